@@ -1,0 +1,274 @@
+Nyanza-PFB interface
+====================
+
+This is what a user of ``nyanza_pfb`` sees at its ports and registers. The
+function and arithmetic behind the records are in the specification
+(``doc/plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 140.8 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - a sample is on ``in_i`` and ``in_q``
+   * - ``in_i``, ``in_q``
+     - in
+     - 12
+     - ``clk_core``
+     - west
+     - sample, two's complement
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - a record is on ``out_record``
+   * - ``out_record``
+     - out
+     - 48
+     - ``clk_core``
+     - east
+     - ``{bin[7:0], fs[7:0], q[15:0], i[15:0]}``
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - north
+     - AHB clock, 96 MHz, asynchronous to ``clk_core``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - north
+     - AHB reset, active low, released on an ``hclk`` edge
+   * - ``ahb_*``
+     - in/out
+     -
+     - ``hclk``
+     - north
+     - AHB-Lite slave
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - north
+     - interrupt, active high level
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - west
+     - scan shift enable and scan mode; 0 in operation
+   * - ``scan_in``, ``scan_out``
+     - in/out
+     - 8
+     -
+     - west/east
+     - scan chains
+
+Every input is registered at its edge and every output comes from a
+register. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are not used.
+
+Sample stream
+-------------
+
+A sample is taken in every ``clk_core`` cycle with ``in_valid`` high. There is
+no backpressure. Samples must be at least five cycles apart, and hops (128
+samples) at least 704 cycles apart. The FM stream (one sample per 5.5 cycles)
+meets both. Samples are captured only while ``CTRL.RUN`` is 1 and the
+scanner has finished its start-up (see Sessions).
+
+Records
+-------
+
+Each frame gives 256 records, two cycles apart, with ``out_valid`` high for one
+cycle each. The records leave in FFT position order ``p = 0..255`` and carry
+bin ``bitrev8(p)``: bins 0, 128, 64, 192, 32 and so on. The last record (bin
+255) leaves exactly ``LATENCY`` cycles after the cycle in which ``in_valid``
+carried the frame's hop-completing sample. ``LATENCY`` is the same in FM and
+AM and in every frame.
+
+Bin ``b`` covers the frequency ``b`` times the bin spacing above the centre,
+and bins above 128 the negative frequencies ``(b - 256)`` times the spacing.
+The spacing is 100 kHz at the FM rate and 9 kHz at the AM rate.
+
+Sessions
+--------
+
+Setting ``CTRL.RUN`` starts a session. The scanner waits until the last frame
+of any earlier session has left (at most ``LATENCY`` cycles), clears the
+detector state (256 cycles), and then captures samples. The first frame comes
+from the session's 1,536th captured sample, and then one from every 128th
+sample. Clearing ``RUN`` stops capture at once. A frame whose hop has
+completed is finished, and no later hop starts a frame.
+
+Registers
+---------
+
+Byte addresses; every register is 32 bits wide and only word accesses are
+accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``CTRL``
+     - rw
+     - 0
+     - 0 ``RUN``; 1 ``MODE`` (0 FM, 1 AM); 7:4 ``SNAP_PERIOD``
+   * - 0x0004
+     - ``SHIFT_FM``
+     - rw
+     - 0
+     - 3:0 ``ENV``; 7:4 ``DEV``; 11:8 ``NOISE``
+   * - 0x0008
+     - ``SHIFT_AM``
+     - rw
+     - 0
+     - as ``SHIFT_FM``
+   * - 0x000C
+     - ``STATUS``
+     - r, w1c
+     - 0
+     - 0 ``OVERRUN`` (sticky, write 1 to clear); 31:16 ``FRAME_COUNT``
+   * - 0x0010
+     - ``IRQ_ENABLE``
+     - rw
+     - 0
+     - 0 overrun; 1 frame done
+   * - 0x0014
+     - ``IRQ_STATUS``
+     - r, w1c
+     - 0
+     - 0 overrun; 1 frame done
+   * - 0x0018
+     - ``LATENCY``
+     - r
+     - ``LATENCY``
+     - 15:0 the latency in ``clk_core`` cycles
+   * - 0x001C
+     - ``SNAP_COUNT``
+     - r
+     - 0
+     - 15:0 snapshots completed in this session
+   * - 0x1000 to 0x1BFC
+     - ``COEF[i]``
+     - rw
+     - none
+     - 13:0 tap ``h[i]``, ``i = (address - 0x1000) / 4``; reads sign-extend
+   * - 0x2000 to 0x37FC
+     - ``HISTORY[p]``
+     - r
+     - none
+     - slot ``p``: 11:0 ``i``, 27:16 ``q``, each sign-extended to 16 bits
+   * - 0x4000 to 0x5FFC
+     - ``QUALITY[b][s]``
+     - r
+     - none
+     - 15:0 snapshot slot ``s`` of bin ``b``, address ``0x4000 + 4 (8 b + s)``
+
+Unused bits read as 0 and ignore writes. ``FRAME_COUNT`` counts frames whose
+last record has left, modulo 65,536, and restarts at 0 with each session.
+``SNAP_COUNT`` counts from 0 in each session; the newest snapshot is in slot
+``(SNAP_COUNT - 1) mod 8``.
+
+A snapshot holds ``fs`` in 15:8, the multipath indicator in 7:4 and the noise
+indicator in 3:0.
+
+AHB-Lite
+--------
+
+The slave takes one transfer at a time. An address phase with ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ starts a transfer. IDLE and
+BUSY get a zero-wait OKAY. During the data phase ``ahb_hreadyout`` is low
+until the access is done in the ``clk_core`` domain, which takes a few cycles
+of each clock, and up to 520 ``clk_core`` cycles for a coefficient access that
+meets a FIR pass.
+
+An ERROR response (two cycles, the first with ``ahb_hreadyout`` low) is given
+for a size other than a word, an unaligned address, an address outside the
+table, a write to a read-only register or window, and any transfer while the
+core domain is in reset or not yet out of it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - host reads history while samples are written
+     - the read returns the slot's content before or after the write; which
+       one is free
+   * - host reads quality while a snapshot is written
+     - the read returns the old or the new snapshot of that slot; which one is
+       free
+   * - coefficient access during a FIR pass
+     - the access waits until the pass has ended, then completes; the pass
+       uses the coefficients it started with
+   * - ``RUN`` cleared during a frame
+     - the frame finishes with all its records; no later hop starts a frame
+   * - ``RUN`` set again before the last frame has left
+     - the new session starts after that frame, as described in Sessions
+   * - ``MODE``, shifts or ``SNAP_PERIOD`` changed mid-frame
+     - a frame uses the values in force at its frame start (cycle 2)
+   * - hop less than 704 cycles after the last frame start
+     - overrun: no frame, ``STATUS.OVERRUN`` and ``IRQ_STATUS`` bit 0 set
+   * - write of 1 to an ``IRQ_STATUS`` bit in the cycle its event occurs
+     - the event wins; the bit stays set
+   * - interrupt clear
+     - ``irq`` falls a few ``hclk`` cycles after the write completes; the
+       handler reads ``IRQ_STATUS`` back before it returns, and ``irq`` is
+       low once that read completes
+
+Resets
+------
+
+Each reset must be held low for at least 100 ns, which covers the core
+reset synchronizer and both sides of the host crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - its own domain
+     - what the other domain sees
+   * - ``rst_core_n``
+     - all core logic, settings and counters return to their reset values;
+       memory contents are kept
+     - AHB transfers get ERROR until the core is out of reset; a transfer
+       that was waiting for the core ends with ERROR
+   * - ``hresetn``
+     - the AHB slave and its side of the crossing
+     - a core access that was taken completes in the core or is dropped as a
+       whole; settings in the core are kept

@@ -1,0 +1,403 @@
+Nyanza-PFB specification
+========================
+
+Nyanza-PFB is the band-capture scanner of the car-radio SoC. It takes the
+digitizer's complex baseband stream, splits it into 256 bins with a
+2x-oversampled polyphase filter bank, and sends one 48-bit record per bin and
+frame to the RDS demodulator on the east edge. The host loads coefficients,
+sets the scanner up and reads the quality history over AHB-Lite on the north
+edge. The block is one flat hard macro, ``nyanza_pfb``, on IHP SG13G2, closed
+at 140.8 MHz at the slow corner.
+
+The ports, registers and host-visible ordering rules are in the interface
+specification (``doc/interface.rst``). This document gives the function, the
+arithmetic, the schedule, the units, the clocking and the floorplan.
+
+Data flow
+---------
+
+The FM stream runs at 25.6 MS/s, one sample every 5.5 cycles of ``clk_core``.
+The LW/MW stream runs at 2.304 MS/s. Both are processed identically: the
+hardware only sees a valid-qualified sample stream, and ``MODE`` selects the
+detector's averaging constants.
+
+A hop is 128 samples (half the FFT length). Every hop that completes while
+the scanner runs starts one frame: 256 FIR outputs, one 256-point FFT, and 256
+detector results and records. At the FM rate a hop lasts 704 cycles, which is
+the sustained frame period.
+
+Sessions and sample numbering
+-----------------------------
+
+A session starts when ``RUN`` is set. The scanner first waits until no frame
+is in flight, then clears the detector state (256 cycles), then captures
+samples. The first captured sample of the session has number ``c = 0``.
+Samples are captured only while ``RUN`` is 1.
+
+* Sample ``c`` is stored in slot ``p = c mod 1536``.
+* Sample ``c`` completes a hop when ``c mod 128 = 127``. Its hop number is
+  ``h = (c + 1) / 128``.
+* A hop with ``c >= 1535`` (the history is full) starts a frame, unless the
+  previous frame started less than 704 cycles earlier (overrun, see below).
+  The first frame of a session therefore has ``h = 12``.
+* The hop-completing sample of a frame is written ``S``.
+
+A frame is odd when its ``h`` is odd. Because 1536 is a multiple of 256,
+``h mod 2`` is bit 7 of ``(S mod 1536) + 1``.
+
+Arithmetic
+----------
+
+All values are two's complement unless called unsigned. ``>>`` is an
+arithmetic (flooring) shift. ``sat16(x)`` clamps to [-32768, 32767] and
+``sat8u(x)`` to [0, 255].
+
+Prototype and coefficients
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prototype has 1,536 taps ``h[0..1535]`` with ``h[n] = h[1535 - n]``. The
+host loads the 768 unique taps ``h[0..767]`` as 14-bit values. The block never
+checks their content.
+
+FIR
+~~~
+
+For bin ``k`` (0 to 255) of the frame with hop sample ``S``:
+
+.. code-block:: text
+
+   acc_i[k] = sum over m = 0..5 of  h[k + 256 m] * x_i[S - k - 256 m]
+   acc_q[k] = sum over m = 0..5 of  h[k + 256 m] * x_q[S - k - 256 m]
+   u_i[k]   = sat16((acc_i[k] + 256) >> 9)
+   u_q[k]   = sat16((acc_q[k] + 256) >> 9)
+
+where ``h[n]`` for ``n >= 768`` is ``h[1535 - n]``. Each product is 12 x 14
+bits and the sum of six fits 29 bits. The shift of 9 gives a gain of 16 for a
+branch whose six taps sum to 8192, so a full-scale input reaches full scale at
+the FIR output. The FIR computes bins in descending order, 255 first.
+
+FFT
+~~~
+
+The FFT takes the FIR outputs in arrival order ``v[n] = u[255 - n]``,
+``n = 0..255``, and computes the forward transform
+``X[b] = sum over n of v[n] exp(-j 2 pi b n / 256)``, scaled by 1/256, as a
+radix-2² decimation-in-frequency pipeline. With ``v`` in arrival order, a tone
+``exp(+j 2 pi q t / 256)`` at the input peaks in bin ``b = q``, so a station
+above the centre frequency lands in a bin above 0 (and one below it in a bin
+above 128).
+
+The eight radix-2 stages are four stage pairs ``t = 0..3``. Pair ``t`` works on
+blocks of ``L = 256 / 4^t`` consecutive positions. Within a block, position
+``i = a (L/2) + b (L/4) + c`` with ``a, b`` in {0, 1} and ``0 <= c < L/4``.
+
+.. code-block:: text
+
+   stage 2t+1 (span L/2):  y[0,b,c] = sat16((x[0,b,c] + x[1,b,c] + 1) >> 1)
+                           y[1,b,c] = sat16((x[0,b,c] - x[1,b,c] + 1) >> 1)
+   trivial twiddle:        y[1,1,c] = (Im y[1,1,c], sat16(-Re y[1,1,c]))     (times -j)
+   stage 2t+2 (span L/4):  z[a,0,c] = sat16((y[a,0,c] + y[a,1,c] + 1) >> 1)
+                           z[a,1,c] = sat16((y[a,0,c] - y[a,1,c] + 1) >> 1)
+   twiddle, t = 0..2:      z[a,b,c] = z[a,b,c] * W[(4^t c (a + 2 b)) mod 256]
+
+Each radix-2 stage rounds half up and saturates, as the sums and differences
+of two 16-bit values need 17 bits. The twiddle table holds the 16-bit values
+
+.. code-block:: text
+
+   W_re[i] = floor(32767 cos(2 pi i / 256) + 0.5)
+   W_im[i] = floor(-32767 sin(2 pi i / 256) + 0.5)
+
+and a twiddle multiply of ``x_re + j x_im`` gives
+
+.. code-block:: text
+
+   re = sat16((x_re W_re - x_im W_im + 16384) >> 15)
+   im = sat16((x_re W_im + x_im W_re + 16384) >> 15)
+
+Every value after stages 2, 4 and 6 passes through the multiplier, index 0
+included. Saturation is reached by full-scale antiphase inputs (a difference
+of 32,768) and after a 45-degree twiddle (up to 46,340).
+
+The output leaves in position order ``p = 0..255``. Position ``p`` holds bin
+``b = bitrev8(p)``. Bin ``b`` is odd exactly when ``p >= 128``.
+
+Odd-frame correction
+~~~~~~~~~~~~~~~~~~~~
+
+The window of frame ``h`` starts at sample ``128 h - 256``, so bin ``b``
+carries a phase of ``(-1)^(b h)`` against the session's time origin. On odd
+frames every odd bin is negated, ``(I, Q) = (sat16(-I), sat16(-Q))``. All
+later processing uses the corrected value.
+
+CORDIC
+~~~~~~
+
+Vectoring on the corrected bin ``(I, Q)``, with ``x`` and ``y`` 18 bits wide and
+``z`` a 16-bit binary angle (65,536 per turn):
+
+.. code-block:: text
+
+   if I < 0:  x = -I, y = -Q, z = 32768     else:  x = I, y = Q, z = 0
+   for i = 0..11:
+     if y >= 0:  x, y, z = x + (y >> i), y - (x >> i), z + A[i]
+     else:       x, y, z = x - (y >> i), y + (x >> i), z - A[i]
+   magnitude = x          (unsigned, at most 76,316)
+   phase     = z mod 65536
+
+   A = 8192 4836 2555 1297 651 326 163 81 41 20 10 5
+
+``A[i] = floor(atan(2^-i) 65536 / (2 pi) + 0.5)``. The shifts in one iteration
+use the ``x`` and ``y`` from before it. The magnitude carries the CORDIC gain
+of about 1.6468, which the field-strength table absorbs.
+
+Field strength
+~~~~~~~~~~~~~~
+
+An 8-bit value in 0.5 dB steps of the magnitude ``M``:
+
+.. code-block:: text
+
+   M = 0:   fs = 0
+   else:    e  = floor(log2 M)                       (0 to 16)
+            f  = the four bits below the leading one of M, zero-filled
+            fs = sat8u((e * 12330 + T[f]) >> 10)
+
+   T = 0 1078 2095 3057 3969 4837 5665 6456 7213 7939 8637 9308 9955 10579 11182 11765
+
+``T[f] = floor(40 log10(1 + f / 16) 1024 + 0.5)`` and 12,330 is
+``40 log10(2) 1024`` rounded, the steps of one octave.
+
+Detector state and averages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bin has one 64-bit state word: ``prev_phase`` in bits 15:0, ``avg_env``
+in 31:16, ``avg_dev`` in 47:32 and ``avg_noise`` in 63:48, all unsigned. The
+frame's shifts ``s_env``, ``s_dev`` and ``s_noise`` (0 to 15) come from
+``SHIFT_FM`` or ``SHIFT_AM`` according to the frame's ``MODE``.
+
+.. code-block:: text
+
+   env       = magnitude >> 1                                   (16 bits)
+   dev       = |env - avg_env|                                  (old avg_env)
+   dphi      = phase - prev_phase, as a 16-bit signed value     (wraps)
+   noise     = (dphi * dphi) >> 15                              (at most 32,768)
+   avg_env'  = avg_env   + ((env   - avg_env)   >> s_env)
+   avg_dev'  = avg_dev   + ((dev   - avg_dev)   >> s_dev)
+   avg_noise'= avg_noise + ((noise - avg_noise) >> s_noise)
+   prev_phase' = phase
+
+The differences are 17-bit signed values and the results stay within
+[0, 65535]. The phase difference between frames is the high-pass of the
+bin's phase, so ``avg_noise`` is the high-pass energy of the phase that
+ultrasonic noise raises. ``avg_dev`` follows the envelope deviation that
+multipath raises.
+
+Record and snapshot
+~~~~~~~~~~~~~~~~~~~
+
+The record of bin ``b`` is ``{b[7:0], fs[7:0], Q[15:0], I[15:0]}`` with the
+corrected ``I`` and ``Q``. On a snapshot frame the quality writer stores
+
+.. code-block:: text
+
+   snapshot = {fs[7:0], min(15, avg_dev' >> 8)[3:0], min(15, avg_noise' >> 8)[3:0]}
+
+for each bin, in slot ``n mod 8``, where ``n`` counts the snapshots of the
+session from 0. Frame ``f`` of a session (counted from 0) is a snapshot frame
+when ``f mod (SNAP_PERIOD + 1) = 0``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - word layout
+   * - history 0, 1, 2
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - slot ``p`` is in memory ``(p div 256) mod 3``, word ``p mod 256``, bits
+       23:0 when ``p div 256 < 3`` and 47:24 otherwise; a sample is
+       ``{q[11:0], i[11:0]}``
+   * - coefficients
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - word ``w`` holds ``h[w]`` in 13:0, ``h[w + 256]`` in 27:14 and
+       ``h[w + 512]`` in 41:28; bits 47:42 are written as 0
+   * - FFT delay
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - delay lines of stages 1 (128) and 2 (64), two 32-bit samples a word
+   * - detector state
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - word ``b`` is bin ``b``'s state
+   * - quality 0, 1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - word ``b`` of quality 0 holds slots 0 to 3 of bin ``b`` (slot ``s`` in
+       bits ``16 s + 15 : 16 s``), quality 1 slots 4 to 7
+
+Each macro sits behind a wrapper (``nyanza_sram_256x48``,
+``nyanza_sram_256x64``) that registers every pin and captures the read data in
+a register beside the macro. A read requested in cycle ``t`` is available from
+the wrapper in cycle ``t + 3``. The pin registers have no reset, so an access
+under way when ``rst_core_n`` falls still sees stable pins until the clock
+edge that samples it. BIST inputs are tied inactive and ``A_DLY`` is tied to 1.
+
+One bin's six samples share one word address in the three history memories:
+tap ``m`` of bin ``k`` is in block ``(B - m) mod 6`` with
+``B = ((S - k) mod 1536) div 256``. Read as ``{mem2.hi, mem1.hi, mem0.hi,
+mem2.lo, mem1.lo, mem0.lo}`` (blocks 5 down to 0), the word is reversed and
+rotated by ``5 - B`` to put tap 0 first.
+
+Memory port use per frame
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - fixed use in a 704-cycle frame
+     - other users
+   * - history
+     - 256 FIR reads on alternate cycles of the 512-cycle pass
+     - 128 sample writes, on cycles the FIR does not use; host reads last
+   * - coefficients
+     - 512 FIR reads, every cycle of the pass
+     - host reads and writes, outside the pass
+   * - FFT delay
+     - stages 1 and 2: one read and one write per two samples each
+     - fill writes of the next frame, through a one-word buffer
+   * - detector state
+     - 256 reads and 256 writes
+     - the clear at session start
+   * - quality
+     - 256 masked writes per snapshot frame
+     - host reads
+
+Frame schedule and latency
+--------------------------
+
+Cycle 0 is the cycle in which ``in_valid`` carries the hop-completing sample at
+the west port. The schedule is fixed from that cycle and has no stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - hop-completing sample at the port
+   * - 1
+     - sample registered; hop detected
+   * - 2
+     - frame start
+   * - 3 + 2 j
+     - history read for bin ``255 - j``
+   * - 3 + P_fir + 2 j
+     - FIR output ``j`` enters the FFT
+   * - last record
+     - ``LATENCY``, the constant in the ``LATENCY`` register
+
+The schedule needs hops at least 704 cycles apart and samples at least five
+cycles apart. A hop that completes less than 704 cycles after the hop that
+started the previous frame is an overrun: its frame is skipped and
+``STATUS.OVERRUN`` is set.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_input``
+     - ``nyanza_input``
+     - port registers, sample count, history memories and their arbitration
+   * - ``u_sequencer``
+     - ``nyanza_sequencer``
+     - session states, frame start, overrun, per-frame settings
+   * - ``u_fir``
+     - ``nyanza_fir``
+     - history read, lanes, coefficient memory
+   * - ``u_fft``
+     - ``nyanza_fft``
+     - radix-2² SDF FFT and its delay memory
+   * - ``u_detector``
+     - ``nyanza_detector``
+     - odd-frame correction, CORDIC, field strength, state memory, record
+   * - ``u_quality``
+     - ``nyanza_quality``
+     - snapshot writes and the quality memories
+   * - ``u_host``
+     - ``nyanza_host``
+     - AHB-Lite slave, host crossing, register file, interrupt
+
+Unit boundaries
+---------------
+
+All units run on ``clk_core`` with the synchronized reset ``rst_n``
+(asynchronous assertion), except the AHB side of ``u_host``. Every stream
+below carries one value every two cycles while it runs, exactly, and its
+first value is marked by ``first``. Each unit's latency is a fixed number of
+cycles that no setting or data changes.
+
+Capture (``u_input``)
+  ``in_valid``, ``in_i`` and ``in_q`` are registered at the port. While
+  ``capture_enable`` is 1, each registered sample is captured:
+  ``sample_valid`` pulses in the cycle after the port cycle, with
+  ``sample_slot`` = ``c mod 1536`` and ``history_full`` = 1 when
+  ``c >= 1535``. ``capture_restart`` (one cycle) sets the next sample's ``c``
+  to 0. The sample is written to its history slot within two cycles, in a
+  cycle without ``fir_read``. ``fir_read`` with ``fir_address`` reads the same
+  word of all three history memories, and ``history_word`` =
+  ``{mem2, mem1, mem0}`` holds it from three cycles later until the next read
+  lands. ``fir_read`` never comes in two consecutive cycles. Host reads take
+  the remaining cycles: ``host_req`` is held with ``host_address`` (the slot)
+  until ``host_ack`` pulses with ``host_rdata`` = ``{q, i}``.
+
+Sequencer (``u_sequencer``)
+  Runs the session states (idle, wait for no frame in flight, clear, capture).
+  A captured sample with ``sample_slot mod 128 = 127`` and ``history_full``
+  completes a hop. If the previous frame started at least 704 cycles before
+  the frame start that this hop would give, ``frame_start`` pulses in the next
+  cycle (cycle 2) with ``frame_slot`` = ``S mod 1536``; otherwise
+  ``overrun_event`` pulses. ``frame_odd``, ``frame_shift`` (``{s_noise,
+  s_dev, s_env}``) and ``frame_snapshot`` are updated at ``frame_start`` and
+  held until the next one. The detector takes them with its first input of
+  the frame, which comes less than 704 cycles after the frame start.
+  ``clear_start`` (one cycle) starts the state clear, and ``clear_busy`` is 1
+  until it ends. ``detector_busy`` is 1 while any bin is in the detector.
+
+FIR (``u_fir``)
+  On ``frame_start`` it reads the history for bins 255 down to 0, one bin
+  every two cycles, and the coefficient words ``k`` and ``255 - k`` for bin
+  ``k``, and sends ``u[255]`` first on ``out_*``. Host accesses to the
+  coefficient memory (``host_req`` held until ``host_ack``; ``host_address``
+  is the tap index 0 to 767) take cycles in which the FIR does not read,
+  that is, they wait for the end of a running pass. ``FIR_LANES`` (3 to 6)
+  sets the number of lanes.
+
+FFT (``u_fft``)
+  Takes the FIR stream and sends the transform in position order on
+  ``out_*``, with ``out_position`` = ``p``. Frames arrive at least 704 cycles
+  apart, at either cycle parity.
+
+Detector (``u_detector``)
+  Takes the FFT stream and sends one record per bin on ``record_*``,
+  registered at the output. ``record_last`` pulses with a frame's last
+  record. On snapshot frames it sends ``snapshot_*`` for each bin, with
+  ``snapshot_last`` on the last one. It holds the state memory and clears it
+  (all words to zero) on ``clear_start``.
+
+Quality writer (``u_quality``)
+  Writes each snapshot to slot ``n mod 8`` of its bin with the bit mask, and
+  counts ``n`` up after ``snapshot_last``. ``session_restart`` sets ``n`` to 0.
+  ``snap_count`` is ``n``. Host reads (``host_address`` = ``{bin, slot}``)
+  take the cycles without a snapshot write.
+
+Host (``u_host``)
+  AHB-Lite slave on ``hclk``, the crossing to ``clk_core``, the register file
+  on ``clk_core`` and ``irq``. It decodes host accesses to the three memory
+  ports above.
