@@ -197,7 +197,7 @@ accepted.
      - 15:0 snapshot slot ``s`` of bin ``b``, address ``0x4000 + 4 (8 b + s)``
 
 Unused bits read as 0 and ignore writes. ``FRAME_COUNT`` counts frames whose
-last record has left, modulo 65,536, and restarts at 0 with each session.
+last record has left since the core reset, modulo 65,536.
 ``SNAP_COUNT`` counts from 0 in each session; the newest snapshot is in slot
 ``(SNAP_COUNT - 1) mod 8``.
 

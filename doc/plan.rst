@@ -72,7 +72,7 @@ For bin ``k`` (0 to 255) of the frame with hop sample ``S``:
    u_q[k]   = sat16((acc_q[k] + 256) >> 9)
 
 where ``h[n]`` for ``n >= 768`` is ``h[1535 - n]``. Each product is 12 x 14
-bits and the sum of six fits 29 bits. The shift of 9 gives a gain of 16 for a
+bits and the sum of six fits 28 bits. The shift of 9 gives a gain of 16 for a
 branch whose six taps sum to 8192, so a full-scale input reaches full scale at
 the FIR output. The FIR computes bins in descending order, 255 first.
 
@@ -100,8 +100,10 @@ blocks of ``L = 256 / 4^t`` consecutive positions. Within a block, position
                            z[a,1,c] = sat16((y[a,0,c] - y[a,1,c] + 1) >> 1)
    twiddle, t = 0..2:      z[a,b,c] = z[a,b,c] * W[(4^t c (a + 2 b)) mod 256]
 
-Each radix-2 stage rounds half up and saturates, as the sums and differences
-of two 16-bit values need 17 bits. The twiddle table holds the 16-bit values
+Each radix-2 stage rounds half up and saturates, as the differences of two
+16-bit values need 17 bits. A rounded half sum never leaves the 16-bit range,
+and a rounded half difference is never below -32767, so the trivial twiddle's
+negation never saturates. The twiddle table holds the 16-bit values
 
 .. code-block:: text
 
@@ -127,8 +129,10 @@ Odd-frame correction
 
 The window of frame ``h`` starts at sample ``128 h - 256``, so bin ``b``
 carries a phase of ``(-1)^(b h)`` against the session's time origin. On odd
-frames every odd bin is negated, ``(I, Q) = (sat16(-I), sat16(-Q))``. All
-later processing uses the corrected value.
+frames every odd bin is negated, ``(I, Q) = (-I, -Q)``. All later processing
+uses the corrected value. An odd bin leaves the FFT through a twiddle of
+index 0 or a butterfly difference, and neither gives -32768, so the negation
+needs no saturation.
 
 CORDIC
 ~~~~~~
@@ -166,7 +170,8 @@ An 8-bit value in 0.5 dB steps of the magnitude ``M``:
    T = 0 1078 2095 3057 3969 4837 5665 6456 7213 7939 8637 9308 9955 10579 11182 11765
 
 ``T[f] = floor(40 log10(1 + f / 16) 1024 + 0.5)`` and 12,330 is
-``40 log10(2) 1024`` rounded, the steps of one octave.
+``40 log10(2) 1024`` rounded, the steps of one octave. The magnitude stays
+below 2^17, so ``fs`` is at most 194 and the clamp never acts.
 
 Detector state and averages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,7 +210,9 @@ corrected ``I`` and ``Q``. On a snapshot frame the quality writer stores
 
 for each bin, in slot ``n mod 8``, where ``n`` counts the snapshots of the
 session from 0. Frame ``f`` of a session (counted from 0) is a snapshot frame
-when ``f mod (SNAP_PERIOD + 1) = 0``.
+when ``f mod (SNAP_PERIOD + 1) = 0``. Only frames that start count, so a
+hop lost to an overrun is not counted. A new ``SNAP_PERIOD`` takes effect
+after the next snapshot frame.
 
 Memories
 --------

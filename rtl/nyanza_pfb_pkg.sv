@@ -1,8 +1,6 @@
 // Constants shared by the units of the filter bank.
 package nyanza_pfb_pkg;
 
-  localparam int FIR_LANES_DEFAULT = 3;
-
   // Port-to-port cycles from the hop-completing sample to the frame's last record.
   localparam int LATENCY = 1100;
 

@@ -1,0 +1,35 @@
+{
+  "top": "nyanza_pfb",
+  "files": [
+    "rtl/nyanza_pfb_pkg.sv",
+    "rtl/nyanza_sram_256x48.sv",
+    "rtl/nyanza_sram_256x64.sv",
+    "rtl/nyanza_clock_gate.sv",
+    "rtl/nyanza_sync.sv",
+    "rtl/nyanza_reset_sync.sv",
+    "rtl/nyanza_sequencer.sv",
+    "rtl/nyanza_pfb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.102, "target_ns": 7.102},
+    {"port": "hclk", "period_ns": 10.416, "target_ns": 10.416}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "nyanza_pfb_tb",
+    "files": ["tb/nyanza_pfb_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=fm"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/nyanza_model.py",
+  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/nyanza_pfb.func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_frame", "claimed": 704},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any RTL was written,
+and a second set of cases was worked through the plan later. Each finding was
+checked by working the case again, and the plan or the specification was
+changed where it held. No requirement was eased. The last column names the
+test run (``+test=NAME`` of the top-level testbench) or the flow run that
+covers the case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``hresetn`` released through a synchronizer leaves the slave in reset
+       with ``ahb_hreadyout`` high during the master's first transfer, so a
+       write is lost and a read returns OKAY with the reset value.
+     - serious
+     - ``hresetn`` is used directly in the ``hclk`` domain and timed against
+       ``hclk``.
+     - ``resets``: a write and a read in the first ``hclk`` cycle after
+       ``hresetn`` ends, alone and with ``rst_core_n``.
+   * - R2
+     - A reset of one domain in the middle of a crossing lets the core decode
+       an address that is being cleared, or lets a stale acknowledge answer
+       the next transfer.
+     - serious
+     - The core copies address, data and direction when it takes a request
+       and drops a waiting access if the request falls. The slave raises a
+       request only when it sees the acknowledge low. The interface gives
+       each reset's minimum length.
+     - ``resets``: each reset at its minimum length in every cycle of a
+       crossing and of a waiting coefficient access, then an access in the
+       first cycle after.
+   * - R3
+     - A coefficient write after the write that clears ``RUN`` collides with
+       the FIR pass that is still running.
+     - serious
+     - Host coefficient access takes only cycles that the FIR does not use,
+       whatever ``RUN`` is. A frame whose hop has completed is finished.
+     - ``restart``: stop inside a FIR pass, reload, restart, all frames
+       bit-exact.
+   * - R4
+     - Full-scale inputs overflow an FFT difference and a twiddle product,
+       and the CORDIC needs 18 bits, with no rule given.
+     - minor
+     - The specification gives saturation at every butterfly, trivial
+       twiddle, twiddle and negation, and 18-bit CORDIC registers.
+     - ``fullscale``: saturating and all-zero frames bit-exact.
+   * - R5
+     - ``irq`` can still be high when the clearing write completes.
+     - minor
+     - The handler reads ``IRQ_STATUS`` back after the clear.
+     - ``host``: ``irq`` is low once the read-back completes.
+   * - R6
+     - Rotating the history word by ``B`` gives taps 1 to 5 the wrong samples.
+     - minor
+     - The word is reversed, then rotated by ``5 - B``.
+     - ``fm``, ``am`` and ``workload`` reach every value of ``B``.
+   * - R7
+     - The latency budget counted from the registered sample came to 1,101
+       cycles port to port.
+     - minor
+     - Latency is counted port to port.
+     - ``workload``: ``latency_cycles`` and ``latency_spread_cycles``.
+   * - R8
+     - Hops 705 to 767 cycles apart put two overlapping frames on opposite
+       parities of the FFT memory, and the fill writes find no free cycle.
+     - minor
+     - A fill write takes the first memory cycle that neither stage's fixed
+       accesses use, through a one-word buffer.
+     - ``hops``: spacings 704, 705 and 767 bit-exact.
+   * - R9
+     - Band S held 61 to 65% of the logic in 42% of the free area.
+     - serious
+     - Halos are in the height budget and FFT stages 4 to 8 sit in band N.
+     - Trial placement: placed density per band.
+   * - R10
+     - Six full complex multipliers put the block near 45,000 placed cells.
+     - serious
+     - Radix-2² FFT with three twiddle multiplies, each on two real
+       multipliers over a two-cycle slot.
+     - Trial synthesis: cells unit by unit.
+   * - R11
+     - The plan's registers came to at least 5,600 flops.
+     - minor
+     - Flops recounted, chains of about 780.
+     - Trial synthesis and the scan stitch.
+   * - R12
+     - A 1.6:1 core gave a die of 1.58:1.
+     - minor
+     - The die is 1.6:1 and the core is derived inside it.
+     - Floorplan check in CI.
+   * - R13
+     - With 250 um openings the middle macro row overflows the core.
+     - serious
+     - Openings are sized by what crosses them, at least 150 um.
+     - The floorplan script fails if a row does not fit.
+   * - R14
+     - SRAM data and mask inputs need 1.05 ns of hold at the slow corner,
+       not 0.85 ns.
+     - minor
+     - Hold per pin group; ``A_BM`` tied high where whole words are written.
+     - Sign-off timing, hold into every macro pin at both corners.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - If the FFT indexes its input by the FIR's bin number ``k``, a tone above
+       the centre comes out mirrored (``q = 10`` in bin 246), and a model
+       written the same way agrees.
+     - serious
+     - The specification defines the transform on the arrival order
+       ``v[n] = u[255 - n]``, so a tone at ``+q`` lands in bin ``q``.
+     - ``tone``: a +1 MHz tone peaks in bin 10, checked from the records
+       alone.
+   * - S2
+     - ``hresetn`` clears the crossing's address and data registers while the
+       core is sampling them, so the core can write a mixed word.
+     - serious
+     - The crossing's address, data, direction and read-data registers have
+       no reset and load only for a new access.
+     - ``resets``: each reset in every cycle of a crossing; no memory port sees
+       a wrong address or data.
+   * - S3
+     - The asynchronous assertion of ``rst_core_n`` clears SRAM address and
+       enable registers inside the macro's setup and hold window.
+     - serious
+     - Every SRAM pin is driven from a pin register without reset, so the
+       pins change only at clock edges.
+     - Structure of the SRAM wrapper; simulation cannot show the window.
+   * - S4
+     - A quick stop and restart starts the state clear while the old frame
+       still writes its state, so the new session starts from old averages.
+     - serious
+     - The clear starts only once no frame is in flight and the detector is
+       idle.
+     - ``restart``: a restart within 100 cycles of a hop, first frame
+       bit-exact.
