@@ -1,0 +1,13 @@
+# SYNTHESIS
+# $(call synthesize,OUT_DIR,RTL_FILES)
+synthesize = gatesyn tools/synth.tcl $(1) $(2)
+
+# LAYOUT
+# $(call layout,STAGE_SCRIPT) runs one OpenROAD stage script in laypnr, through tools/stage.tcl.
+layout = STAGE_SCRIPT=$(1) laypnr --no-guess -exit -no_init -no_splash tools/stage.tcl
+
+# SIMULATION
+simulate = poppy sim $(1)
+
+# EQUIVALENCE
+equivalence = eqcheck --config $(1)
