@@ -1,0 +1,65 @@
+include tools/tools.mk
+
+DESIGN := nyanza_pfb
+export BUILD_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.shift.sdc constraints/nyanza_pfb.common.sdc
+LOGS := $(BUILD_DIR)/logs
+
+.PHONY: all synth floorplan macros pins taps grid scan_swap place scan_stitch place_stitched check_floorplan clean FORCE
+.DELETE_ON_ERROR:
+
+all: place_stitched check_floorplan
+
+# FINGERPRINTS
+# A stage runs again only when the content of its inputs or its command changes: the
+# fingerprint file is rewritten, and so looks newer, only when the hash differs.
+define fingerprint
+	@mkdir -p $(@D) $(LOGS)
+	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run
+	$(1) > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# SYNTHESIS
+$(BUILD_DIR)/synth.sha256: FORCE
+	$(call fingerprint,$(call synthesize,OUT,RTL),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/config.tcl)
+
+$(BUILD_DIR)/synth/$(DESIGN).v: $(BUILD_DIR)/synth.sha256
+	$(call run,$(call synthesize,$(BUILD_DIR)/synth,$(RTL_FILES)),synth)
+
+synth: $(BUILD_DIR)/synth/$(DESIGN).v
+
+# LAYOUT THROUGH GLOBAL PLACEMENT
+# stage, the result it starts from, and the scripts it sources besides its own
+define stage
+$(BUILD_DIR)/$(1).sha256: FORCE $(2)
+	$$(call fingerprint,$$(call layout,flow/$(1).tcl),$(2) flow/$(1).tcl $(3) flow/config.tcl $(SDC_FILES) tools/stage.tcl)
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sha256
+	$$(call run,$$(call layout,flow/$(1).tcl),$(1))
+
+$(1): $(BUILD_DIR)/$(1).odb
+endef
+
+$(eval $(call stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v,flow/macro_rows.tcl))
+$(eval $(call stage,macros,$(BUILD_DIR)/floorplan.odb,flow/open.tcl flow/macro_rows.tcl))
+$(eval $(call stage,pins,$(BUILD_DIR)/macros.odb,flow/open.tcl flow/macro_rows.tcl))
+$(eval $(call stage,taps,$(BUILD_DIR)/pins.odb,flow/open.tcl))
+$(eval $(call stage,grid,$(BUILD_DIR)/taps.odb,flow/open.tcl))
+$(eval $(call stage,scan_swap,$(BUILD_DIR)/grid.odb,flow/open.tcl))
+$(eval $(call stage,place,$(BUILD_DIR)/scan_swap.odb,flow/open.tcl flow/report_timing.tcl))
+$(eval $(call stage,scan_stitch,$(BUILD_DIR)/place.odb,flow/open.tcl))
+$(eval $(call stage,place_stitched,$(BUILD_DIR)/scan_stitch.odb,flow/open.tcl flow/report_timing.tcl))
+
+# CHECKS
+check_floorplan: place_stitched
+	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,70 @@
+# DESIGN
+set design nyanza_pfb
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_names {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_lefs [lmap name $sram_names { string cat $sram_dir/lef/$name.lef }]
+# The kit's SRAM Liberty, whose read data limit of 64 fF is real, where the platform's copy
+# reads 6.4e-14 pF. Macros come last, since the first Liberty file sets the units.
+set slow_libs [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  [lmap name $sram_names { string cat $sram_dir/lib/${name}_slow_1p08V_125C.lib }]]
+set func_sdc constraints/nyanza_pfb.func.sdc
+set thread_count 4
+
+# SYNTHESIS
+# Clock gates come only from the wrappers, and sighold and the wide reset flop are barred as
+# by the platform. Synthesis also leaves out the scan flops, which the scan swap brings in,
+# and the delay cells, which only hold repair needs.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set synth_dont_use [concat $dont_use_cells {sg13g2_sdf* sg13g2_dlygate4sd*}]
+
+# FLOORPLAN
+set die_aspect 1.6
+set core_utilization 0.54
+set core_margin 25.0           ;# ring of 16.5 um and its clearance
+set site_name CoreSite
+set macro_halo 20.0
+# SRAMs in a row keep a gap, so that no rule across their edges depends on abutment.
+set macro_spacing 4.8
+set min_opening 150.0
+set west_crossing 100          ;# host accesses through the west opening
+set east_crossing 40           ;# FFT stream through the east opening
+
+# SCAN
+set scan_flops {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_gate sg13g2_slgcp_1
+set core_chains 7
+set host_chain 7               ;# scan_in[7] to scan_out[7] holds the hclk flops
+set scan_column_width 40.0
+
+# PINS
+set west_pins {clk_core rst_core_n in_valid in_i* in_q* scan_en scan_mode scan_in*}
+set east_pins {out_valid out_record* scan_out*}
+set north_pins {hclk hresetn ahb_* irq}
+set pin_hor_layer Metal3
+set pin_ver_layer Metal2
+
+# POWER GRID
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 15.0
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# PLACEMENT
+set place_density 0.60

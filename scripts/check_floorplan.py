@@ -1,0 +1,341 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import os
+import re
+import subprocess
+import sys
+
+SIDES = {"west": "west_pins", "east": "east_pins", "north": "north_pins"}
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+# Row of each SRAM by the unit that owns it, and the DEF orientation that faces its pins into a band.
+MACRO_ROWS = {"u_input": ("south", "FS"), "u_fir": ("middle", "N"), "u_fft": ("middle", "N"),
+              "u_detector": ("upper", "FS"), "u_quality": ("north", "N")}
+
+
+# SETTINGS
+def flow_settings(config):
+    script = ("source %s\n"
+              "foreach name [info globals] {\n"
+              "  if {[array exists ::$name] || [string match tcl* $name] || $name in {env argv argv0 argc}} continue\n"
+              "  puts \"$name\\t[string map {\\n { }} [set ::$name]]\"\n"
+              "}\n") % config
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit("cannot read %s: %s" % (config, result.stderr.strip()))
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value
+    return settings
+
+
+# LEF
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "block": False, "outputs": set()}
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["CLASS", "BLOCK"]:
+                masters[name]["block"] = True
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                masters[name]["outputs"].add(pin)
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return masters
+
+
+# DEF
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "rows": [], "special_layers": set()}
+    text = open(path, errors="replace").read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    box = [int(v) / scale for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = box
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, _, count, _, step, _ = match.groups()
+        design["rows"].append((int(x) / scale, int(y) / scale, (int(x) + int(count) * int(step)) / scale))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for statement in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
+        if match:
+            name, master, _, x, y, orient = match.groups()
+            design["components"][name] = {"master": master, "x": int(x) / scale, "y": int(y) / scale, "orient": orient}
+        elif re.search(r"-\s+(\S+)\s+(\S+)", statement):
+            name, master = re.search(r"-\s+(\S+)\s+(\S+)", statement).groups()
+            design["components"][name] = {"master": master, "x": None, "y": None, "orient": None}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for statement in section.split(";"):
+        match = re.search(r"-\s+(\S+)", statement)
+        if not match:
+            continue
+        layers = re.findall(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        point = (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None
+        design["pins"][match.group(1)] = {"layers": layers, "point": point, "special": "+ SPECIAL" in statement}
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    for match in re.finditer(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1) if section else ""):
+        design["blockages"].append([int(v) / scale for v in match.groups()])
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", section.group(1) if section else ""))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for statement in section.split(";\n"):
+        match = re.search(r"-\s+(\S+)", statement)
+        if not match:
+            continue
+        terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        design["nets"][match.group(1)] = terminals
+        design.setdefault("signal_layers", set()).update(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
+    design.setdefault("signal_layers", set())
+    return design
+
+
+def core_box(design):
+    rows = design["rows"]
+    height = min(y2 - y1 for y1, y2 in zip(sorted({r[1] for r in rows}), sorted({r[1] for r in rows})[1:]))
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + height)
+
+
+def macro_box(design, masters, name):
+    item = design["components"][name]
+    width, height = masters[item["master"]]["size"]
+    if item["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (item["x"], item["y"], item["x"] + width, item["y"] + height)
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print("%s %-22s %s" % ("PASS" if ok else "FAIL", name, detail))
+        self.failed += not ok
+
+
+# CHECKS
+def check_outline(report, settings, placed):
+    x1, y1, x2, y2 = placed["die"]
+    aspect = (x2 - x1) / (y2 - y1)
+    target = float(settings["die_aspect"])
+    report.check("die_aspect", abs(aspect / target - 1.0) <= 0.01, "%.4f against %.2f" % (aspect, target))
+
+
+def check_utilization(report, settings, masters, floorplan):
+    scan = settings["scan_flops"].split()
+    twin = dict(zip(scan[0::2], scan[1::2]))
+    area = 0.0
+    for item in floorplan["components"].values():
+        width, height = masters[twin.get(item["master"], item["master"])]["size"]
+        area += width * height
+    x1, y1, x2, y2 = core_box(floorplan)
+    utilization = area / ((x2 - x1) * (y2 - y1))
+    target = float(settings["core_utilization"])
+    report.check("utilization", abs(utilization - target) <= 0.005,
+                 "%.4f of the core at the floorplan, flops at scan size, against %.2f" % (utilization, target))
+
+
+def check_macros(report, settings, masters, placed):
+    halo = float(settings["macro_halo"])
+    core = core_box(placed)
+    macros = {name: item for name, item in placed["components"].items() if masters[item["master"]]["block"]}
+    rows = {}
+    for name, item in sorted(macros.items()):
+        unit = re.split(r"[./]", name)[0]
+        if unit not in MACRO_ROWS:
+            report.check("macro_owner", False, "%s belongs to no macro row" % name)
+            continue
+        row, orient = MACRO_ROWS[unit]
+        rows.setdefault(row, []).append(macro_box(placed, masters, name))
+        report.check("macro_orientation", item["orient"] == orient, "%s %s, expected %s" % (name, item["orient"], orient))
+        x1, y1, x2, y2 = macro_box(placed, masters, name)
+        face = (x1, y1 - halo, x2, y1) if orient == "N" else (x1, y2, x2, y2 + halo)
+        covered = sum(overlap(face, blockage) for blockage in placed["blockages"])
+        report.check("macro_halo", covered >= 0.999 * (x2 - x1) * halo,
+                     "%s pin face %.0f%% under a hard blockage of %.0f um" % (name, 100.0 * covered / ((x2 - x1) * halo), halo))
+    report.check("macro_count", len(macros) == 8, "%d SRAMs" % len(macros))
+    if set(rows) != {"south", "middle", "upper", "north"}:
+        report.check("macro_rows", False, "rows found: %s" % sorted(rows))
+        return
+    report.check("south_row", all(abs(b[1] - core[1]) < 0.01 for b in rows["south"]), "on the core's south edge")
+    report.check("north_row", all(core[3] - b[3] < 3.78 for b in rows["north"]), "on the core's north edge")
+    middle_top = max(b[3] for b in rows["middle"])
+    report.check("middle_rows", all(abs(b[1] - middle_top) < 0.01 for b in rows["upper"]), "back to back")
+    west = min(b[0] for b in rows["middle"] + rows["upper"]) - core[0]
+    east = core[2] - max(b[2] for b in rows["middle"] + rows["upper"])
+    least = float(settings["min_opening"])
+    report.check("openings", min(west, east) >= least, "west %.1f um, east %.1f um, at least %.0f" % (west, east, least))
+    return rows
+
+
+def check_pins(report, settings, placed):
+    x1, y1, x2, y2 = placed["die"]
+    sides = {side: settings[key].split() for side, key in SIDES.items()}
+    wrong = []
+    signal = [name for name, pin in placed["pins"].items() if not pin["special"]]
+    for name in sorted(signal):
+        side = [s for s, patterns in sides.items() if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+        x, y = placed["pins"][name]["point"]
+        edges = {"west": x - x1, "east": x2 - x, "north": y2 - y, "south": y - y1}
+        found = min(edges, key=edges.get)
+        if len(side) != 1 or found != side[0]:
+            wrong.append("%s on the %s edge" % (name, found))
+    report.check("pin_sides", not wrong, "%d of %d signal pins off their planned edge %s" % (len(wrong), len(signal), " ".join(wrong[:5])))
+
+
+def check_layers(report, settings, placed):
+    low, high = settings["signal_layers"].split("-")
+    top = settings["top_signal_layer"]
+    allowed = LAYER_ORDER[:LAYER_ORDER.index("Metal5") + 1]
+    report.check("signal_layers", low in allowed and high in allowed and top == "Metal5",
+                 "flow routes signals on %s-%s, top %s" % (low, high, top))
+    pins = {layer for pin in placed["pins"].values() if not pin["special"] for layer in pin["layers"]}
+    report.check("pin_layers", pins <= set(allowed), "signal pins on %s" % " ".join(sorted(pins)))
+    report.check("signal_wires", placed["signal_layers"] <= set(allowed),
+                 "signal wiring on %s" % (" ".join(sorted(placed["signal_layers"])) or "no layer yet"))
+    report.check("grid_layers", "TopMetal2" not in placed["special_layers"],
+                 "power grid on %s" % " ".join(sorted(placed["special_layers"])))
+
+
+def check_chains(report, settings, masters, placed):
+    scan = settings["scan_flops"].split()
+    twins = set(scan[1::2])
+    flops = {name for name, item in placed["components"].items() if item["master"] in twins}
+    pins_of = {}
+    for net, terminals in placed["nets"].items():
+        for inst, pin in terminals:
+            pins_of[(inst, pin)] = net
+
+    def root(inst):
+        seen = set()
+        net = pins_of.get((inst, "CLK"))
+        while net and net not in seen:
+            seen.add(net)
+            terminals = placed["nets"][net]
+            ports = [pin for inst, pin in terminals if inst == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [(i, p) for i, p in terminals if i != "PIN" and p in masters[placed["components"][i]["master"]]["outputs"]]
+            if len(drivers) != 1:
+                return None
+            driver = drivers[0][0]
+            net = pins_of.get((driver, "CLK")) or pins_of.get((driver, "A"))
+        return None
+
+    # Scan inputs and the scan output that a net reaches, also through buffers and inverters
+    # that placement put on it.
+    def reach(net, port):
+        loads, ends, nets = [], False, [net]
+        for net in nets:
+            for inst, pin in placed["nets"][net]:
+                if inst == "PIN":
+                    ends = ends or pin == port
+                elif pin == "SCD":
+                    loads.append(inst)
+                elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", placed["components"][inst]["master"]):
+                    output = pins_of.get((inst, "X")) or pins_of.get((inst, "Y"))
+                    if output and output not in nets:
+                        nets.append(output)
+        return loads, ends
+
+    core_chains = int(settings["core_chains"])
+    host_chain = int(settings["host_chain"])
+    chained = {}
+    lengths = []
+    for index in range(core_chains + 1):
+        net = pins_of.get(("PIN", "scan_in[%d]" % index))
+        chain = []
+        while net is not None:
+            loads, ends = reach(net, "scan_out[%d]" % index)
+            if ends and not loads:
+                break
+            if len(loads) != 1 or loads[0] in chained:
+                net = None
+                break
+            chain.append(loads[0])
+            chained[loads[0]] = index
+            net = pins_of.get((loads[0], "Q"))
+        clock = "hclk" if index == host_chain else "clk_core"
+        clocks = {root(inst) for inst in chain}
+        report.check("scan_chain", net is not None and chain and clocks == {clock},
+                     "%d: scan_in[%d] to scan_out[%d] through %d flops on %s" % (index, index, index, len(chain), " ".join(sorted(map(str, clocks)))))
+        if chain:
+            report.check("chain_end", "first_stage" not in chain[-1], "%d ends on %s" % (index, chain[-1]))
+        for first, second in zip(chain, chain[1:]):
+            if "first_stage" in first:
+                follows = [inst for inst, pin in placed["nets"][pins_of[(first, "Q")]] if pin == "D"]
+                report.check("synchronizer", follows == [second], "%s is followed by its own second stage" % first)
+        if index != host_chain:
+            lengths.append(len(chain))
+    report.check("chain_count", len(chained) == len(flops), "%d of %d scan flops in %d chains" % (len(chained), len(flops), core_chains + 1))
+    report.check("chain_balance", lengths and max(lengths) - min(lengths) <= 2,
+                 "clk_core chains of %s flops" % " ".join(map(str, lengths)))
+
+
+def check_bands(report, settings, masters, placed, rows):
+    core = core_box(placed)
+    middle_bottom = min(b[1] for b in rows["middle"])
+    upper_top = max(b[3] for b in rows["upper"])
+    regions = {"band S": (core[0], core[1], core[2], middle_bottom),
+               "middle": (core[0], middle_bottom, core[2], upper_top),
+               "band N": (core[0], upper_top, core[2], core[3])}
+    macros = [b for row in rows.values() for b in row]
+    for name, region in regions.items():
+        free = overlap(region, region) - sum(overlap(region, b) for b in macros + placed["blockages"])
+        used = 0.0
+        for item in placed["components"].values():
+            master = masters[item["master"]]
+            if master["block"] or item["x"] is None:
+                continue
+            width, height = master["size"]
+            used += overlap(region, (item["x"], item["y"], item["x"] + width, item["y"] + height))
+        density = used / free
+        report.check("density", density < 0.60, "%s %.1f%% of %.0f um2 free" % (name, 100.0 * density, free))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build/nyanza_pfb")
+    parser.add_argument("--config", default="flow/config.tcl")
+    parser.add_argument("--floorplan", help="DEF of the floorplan, default BUILD/floorplan.def")
+    parser.add_argument("--placed", help="DEF of the placed design, default BUILD/place_stitched.def")
+    arguments = parser.parse_args()
+    settings = flow_settings(arguments.config)
+    lefs = [settings["tech_lef"], settings["cell_lef"]] + settings["macro_lefs"].split()
+    missing = [path for path in lefs if not os.path.exists(path)]
+    if missing:
+        sys.exit("missing LEF: %s" % " ".join(missing))
+    masters = read_lef(lefs)
+    floorplan = read_def(arguments.floorplan or os.path.join(arguments.build, "floorplan.def"))
+    placed = read_def(arguments.placed or os.path.join(arguments.build, "place_stitched.def"))
+
+    report = Report()
+    check_outline(report, settings, placed)
+    check_utilization(report, settings, masters, floorplan)
+    rows = check_macros(report, settings, masters, placed)
+    check_pins(report, settings, placed)
+    check_layers(report, settings, placed)
+    check_chains(report, settings, masters, placed)
+    if rows:
+        check_bands(report, settings, masters, placed, rows)
+    print("%s: %d failed" % ("FLOORPLAN CHECK FAILED" if report.failed else "FLOORPLAN CHECK PASSED", report.failed))
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
