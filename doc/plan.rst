@@ -355,12 +355,12 @@ Capture (``u_input``)
   ``capture_enable`` is 1, each registered sample is captured:
   ``sample_valid`` pulses in the cycle after the port cycle, with
   ``sample_slot`` = ``c mod 1536`` and ``history_full`` = 1 when
-  ``c >= 1535``. ``capture_restart`` (one cycle) sets the next sample's ``c``
-  to 0. The sample is written to its history slot within two cycles, in a
+  ``c >= 1535``. A sample registered in the cycle of ``capture_restart``
+  (one cycle), or the first one after it, has ``c = 0``. The sample is written to its history slot within two cycles, in a
   cycle without ``fir_read``. ``fir_read`` with ``fir_address`` reads the same
   word of all three history memories, and ``history_word`` =
-  ``{mem2, mem1, mem0}`` holds it from three cycles later until the next read
-  lands. ``fir_read`` never comes in two consecutive cycles. Host reads take
+  ``{mem2, mem1, mem0}`` is valid three cycles later (a host read can change
+  one memory's part from the cycle after). ``fir_read`` never comes in two consecutive cycles. Host reads take
   the remaining cycles: ``host_req`` is held with ``host_address`` (the slot)
   until ``host_ack`` pulses with ``host_rdata`` = ``{q, i}``.
 
@@ -382,8 +382,9 @@ FIR (``u_fir``)
   every two cycles, and the coefficient words ``k`` and ``255 - k`` for bin
   ``k``, and sends ``u[255]`` first on ``out_*``. Host accesses to the
   coefficient memory (``host_req`` held until ``host_ack``; ``host_address``
-  is the tap index 0 to 767) take cycles in which the FIR does not read,
-  that is, they wait for the end of a running pass. ``FIR_LANES`` (3 to 6)
+  is the tap index 0 to 767) are not taken from ``frame_start`` (cycle 2) to
+  the pass's last coefficient read (cycle 514), so they wait for the end of a
+  running pass. A write taken before ``frame_start`` is used by that pass. ``FIR_LANES`` (3 to 6)
   sets the number of lanes.
 
 FFT (``u_fft``)
