@@ -7,29 +7,86 @@
     "rtl/nyanza_clock_gate.sv",
     "rtl/nyanza_sync.sv",
     "rtl/nyanza_reset_sync.sv",
+    "rtl/nyanza_input.sv",
     "rtl/nyanza_sequencer.sv",
+    "rtl/nyanza_fir_lane.sv",
+    "rtl/nyanza_fir.sv",
+    "rtl/nyanza_fft_butterfly.sv",
+    "rtl/nyanza_fft_multiplier.sv",
+    "rtl/nyanza_fft_twiddle_rom.sv",
+    "rtl/nyanza_fft_twiddle.sv",
+    "rtl/nyanza_fft_stage.sv",
+    "rtl/nyanza_fft_front.sv",
+    "rtl/nyanza_fft.sv",
+    "rtl/nyanza_detector_cordic.sv",
+    "rtl/nyanza_detector_log.sv",
+    "rtl/nyanza_detector_average.sv",
+    "rtl/nyanza_detector.sv",
+    "rtl/nyanza_quality.sv",
+    "rtl/nyanza_host_ahb.sv",
+    "rtl/nyanza_host_core.sv",
+    "rtl/nyanza_host_regs.sv",
+    "rtl/nyanza_host.sv",
     "rtl/nyanza_pfb.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.102, "target_ns": 7.102},
-    {"port": "hclk", "period_ns": 10.416, "target_ns": 10.416}
+    {
+      "port": "clk_core",
+      "period_ns": 7.102,
+      "target_ns": 7.102
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.416,
+      "target_ns": 10.416
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "nyanza_pfb_tb",
-    "files": ["tb/nyanza_pfb_tb.sv"],
+    "files": [
+      "tb/nyanza_pfb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=fm"]
+    "plusargs": [
+      "+test=fm"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/nyanza_model.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/nyanza_pfb.func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_frame", "claimed": 704},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/nyanza_pfb.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_frame",
+    "claimed": 704
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -196,7 +196,9 @@ accepted.
      - none
      - 15:0 snapshot slot ``s`` of bin ``b``, address ``0x4000 + 4 (8 b + s)``
 
-Unused bits read as 0 and ignore writes. ``FRAME_COUNT`` counts frames whose
+Unused bits read as 0 and ignore writes. ``IRQ_STATUS`` bits are set by
+their events whatever ``IRQ_ENABLE`` holds, and ``irq`` is the OR of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` bit by bit. ``FRAME_COUNT`` counts frames whose
 last record has left since the core reset, modulo 65,536.
 ``SNAP_COUNT`` counts from 0 in each session; the newest snapshot is in slot
 ``(SNAP_COUNT - 1) mod 8``.
@@ -214,10 +216,10 @@ until the access is done in the ``clk_core`` domain, which takes a few cycles
 of each clock, and up to 520 ``clk_core`` cycles for a coefficient access that
 meets a FIR pass.
 
-An ERROR response (two cycles, the first with ``ahb_hreadyout`` low) is given
-for a size other than a word, an unaligned address, an address outside the
+An ERROR response is given for a size other than a word, an unaligned address, an address outside the
 table, a write to a read-only register or window, and any transfer while the
-core domain is in reset or not yet out of it.
+core domain is in reset or not yet out of it. It takes three cycles: one wait
+state while the registered address is decoded, then the two ERROR cycles.
 
 Where requests meet
 -------------------
@@ -244,7 +246,8 @@ Where requests meet
      - a frame uses the values in force at its frame start (cycle 2)
    * - hop less than 704 cycles after the last frame start
      - overrun: no frame, ``STATUS.OVERRUN`` and ``IRQ_STATUS`` bit 0 set
-   * - write of 1 to an ``IRQ_STATUS`` bit in the cycle its event occurs
+   * - write of 1 to an ``IRQ_STATUS`` or ``STATUS.OVERRUN`` bit in the cycle
+       its event occurs
      - the event wins; the bit stays set
    * - interrupt clear
      - ``irq`` falls a few ``hclk`` cycles after the write completes; the
@@ -255,7 +258,9 @@ Resets
 ------
 
 Each reset must be held low for at least 100 ns, which covers the core
-reset synchronizer and both sides of the host crossing.
+reset synchronizer and both sides of the host crossing. At power-up both
+clocks must run while the resets are asserted, and ``hresetn`` must be low
+before ``rst_core_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -270,5 +275,7 @@ reset synchronizer and both sides of the host crossing.
        that was waiting for the core ends with ERROR
    * - ``hresetn``
      - the AHB slave and its side of the crossing
-     - a core access that was taken completes in the core or is dropped as a
-       whole; settings in the core are kept
+     - a core access that was taken completes in the core and its answer is
+       dropped; settings in the core are kept; the first transfer after the
+       reset may wait for that access (up to about 520 ``clk_core`` cycles for
+       a coefficient)

@@ -1,0 +1,3 @@
+`verilator_config
+// The package also holds constants of other units
+lint_off -rule UNUSEDPARAM -file "*/nyanza_pfb_pkg.sv"
