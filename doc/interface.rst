@@ -119,9 +119,11 @@ The spacing is 100 kHz at the FM rate and 9 kHz at the AM rate.
 Sessions
 --------
 
-Setting ``CTRL.RUN`` starts a session. The scanner waits until the last frame
-of any earlier session has left (at most ``LATENCY`` cycles), clears the
-detector state (256 cycles), and then captures samples. The first frame comes
+A write that changes ``CTRL.RUN`` from 0 to 1 starts a session. The scanner
+waits until the last frame of any earlier session has left (at most
+``LATENCY`` cycles), clears the detector state (256 cycles), and then
+captures samples. Capture starts at most 300 ``clk_core`` cycles after the
+write completes, or after the last record of a frame in flight. The first frame comes
 from the session's 1,536th captured sample, and then one from every 128th
 sample. Clearing ``RUN`` stops capture at once. A frame whose hop has
 completed is finished, and no later hop starts a frame.
@@ -200,7 +202,7 @@ Unused bits read as 0 and ignore writes. ``IRQ_STATUS`` bits are set by
 their events whatever ``IRQ_ENABLE`` holds, and ``irq`` is the OR of
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit by bit. ``FRAME_COUNT`` counts frames whose
 last record has left since the core reset, modulo 65,536.
-``SNAP_COUNT`` counts from 0 in each session; the newest snapshot is in slot
+``SNAP_COUNT`` returns to 0 when a session starts capturing; the newest snapshot is in slot
 ``(SNAP_COUNT - 1) mod 8``.
 
 A snapshot holds ``fs`` in 15:8, the multipath indicator in 7:4 and the noise
@@ -218,7 +220,9 @@ meets a FIR pass.
 
 An ERROR response is given for a size other than a word, an unaligned address, an address outside the
 table, a write to a read-only register or window, and any transfer while the
-core domain is in reset or not yet out of it. It takes three cycles: one wait
+core domain is in reset or not yet out of it (from three ``hclk`` cycles
+after ``rst_core_n`` falls until the core is out of reset). It takes three
+cycles: one wait
 state while the registered address is decoded, then the two ERROR cycles.
 
 Where requests meet
@@ -242,8 +246,11 @@ Where requests meet
      - the frame finishes with all its records; no later hop starts a frame
    * - ``RUN`` set again before the last frame has left
      - the new session starts after that frame, as described in Sessions
-   * - ``MODE``, shifts or ``SNAP_PERIOD`` changed mid-frame
+   * - ``MODE`` or shifts changed mid-frame
      - a frame uses the values in force at its frame start (cycle 2)
+   * - ``SNAP_PERIOD`` changed within a session
+     - the frames up to and including the next snapshot frame keep the old
+       spacing, and the new period counts from that frame
    * - hop less than 704 cycles after the last frame start
      - overrun: no frame, ``STATUS.OVERRUN`` and ``IRQ_STATUS`` bit 0 set
    * - write of 1 to an ``IRQ_STATUS`` or ``STATUS.OVERRUN`` bit in the cycle

@@ -103,6 +103,7 @@ module nyanza_detector (
 
   nyanza_clock_gate u_lane_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (active),
     .scan_enable (scan_en),
     .gated_clk   (lane_clk)
@@ -110,6 +111,7 @@ module nyanza_detector (
 
   nyanza_clock_gate u_slot_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (active & slot_end),
     .scan_enable (scan_en),
     .gated_clk   (slot_clk)
@@ -117,6 +119,7 @@ module nyanza_detector (
 
   nyanza_clock_gate u_record_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (record_load),
     .scan_enable (scan_en),
     .gated_clk   (record_clk)

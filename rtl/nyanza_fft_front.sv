@@ -111,6 +111,7 @@ module nyanza_fft_front (
 
   nyanza_clock_gate u_pair1_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pair1_enable),
     .scan_enable (scan_en),
     .gated_clk   (pair1_clk)
@@ -118,6 +119,7 @@ module nyanza_fft_front (
 
   nyanza_clock_gate u_word1_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (word1_enable),
     .scan_enable (scan_en),
     .gated_clk   (word1_clk)
@@ -170,6 +172,7 @@ module nyanza_fft_front (
 
   nyanza_clock_gate u_old1_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (old1_enable),
     .scan_enable (scan_en),
     .gated_clk   (old1_clk)
@@ -177,6 +180,7 @@ module nyanza_fft_front (
 
   nyanza_clock_gate u_high1_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (load1),
     .scan_enable (scan_en),
     .gated_clk   (high1_clk)
@@ -202,6 +206,7 @@ module nyanza_fft_front (
 
   nyanza_clock_gate u_out1_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (sweep_slot),
     .scan_enable (scan_en),
     .gated_clk   (out1_clk)
@@ -251,6 +256,7 @@ module nyanza_fft_front (
 
   nyanza_clock_gate u_old2_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (old2_enable),
     .scan_enable (scan_en),
     .gated_clk   (old2_clk)
@@ -258,6 +264,7 @@ module nyanza_fft_front (
 
   nyanza_clock_gate u_high2_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (load2),
     .scan_enable (scan_en),
     .gated_clk   (high2_clk)
@@ -280,6 +287,7 @@ module nyanza_fft_front (
 
   nyanza_clock_gate u_out2_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (slot2),
     .scan_enable (scan_en),
     .gated_clk   (out2_clk)
@@ -293,6 +301,7 @@ module nyanza_fft_front (
 
   nyanza_clock_gate u_pair2_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pair2_enable),
     .scan_enable (scan_en),
     .gated_clk   (pair2_clk)
@@ -300,6 +309,7 @@ module nyanza_fft_front (
 
   nyanza_clock_gate u_word2_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (word2_enable),
     .scan_enable (scan_en),
     .gated_clk   (word2_clk)

@@ -77,6 +77,7 @@ module nyanza_fft_stage #(
 
   nyanza_clock_gate u_slot_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (slot),
     .scan_enable (scan_en),
     .gated_clk   (slot_clk)

@@ -112,6 +112,7 @@ module nyanza_fft_twiddle #(
 
   nyanza_clock_gate u_real_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (sums_valid),
     .scan_enable (scan_en),
     .gated_clk   (real_clk)
@@ -119,6 +120,7 @@ module nyanza_fft_twiddle #(
 
   nyanza_clock_gate u_imag_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (results_valid),
     .scan_enable (scan_en),
     .gated_clk   (imag_clk)

@@ -187,6 +187,7 @@ module nyanza_fir #(
   // clone them per lane group.
   nyanza_clock_gate u_tap_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (read_pipe[3]),
     .scan_enable (scan_en),
     .gated_clk   (tap_clk)
@@ -202,6 +203,7 @@ module nyanza_fir #(
   // give every lane the same coefficient slot in both cycles.
   nyanza_clock_gate u_coefficient_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (read_pipe[3] | read_pipe[4]),
     .scan_enable (scan_en),
     .gated_clk   (coefficient_clk)
@@ -239,6 +241,7 @@ module nyanza_fir #(
 
     nyanza_fir_lane u_lane (
       .clk           (clk),
+      .rst_n         (rst_n),
       .scan_en       (scan_en),
       .enable        (lane_enable),
       .select_second (read_pipe[5]),
@@ -254,6 +257,7 @@ module nyanza_fir #(
   // LANE SUM, FIRST STAGE
   nyanza_clock_gate u_pair_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (read_pipe[7]),
     .scan_enable (scan_en),
     .gated_clk   (pair_clk)
@@ -287,6 +291,7 @@ module nyanza_fir #(
 
   nyanza_clock_gate u_output_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (read_pipe[8]),
     .scan_enable (scan_en),
     .gated_clk   (output_clk)

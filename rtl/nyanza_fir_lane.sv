@@ -1,6 +1,7 @@
 // One FIR lane: complex sample times real coefficient, accumulated over the two cycles of a bin.
 module nyanza_fir_lane (
   input  logic               clk,
+  input  logic               rst_n,
   input  logic               scan_en,
   input  logic               enable,
   input  logic               select_second,    // second cycle of the bin
@@ -27,6 +28,7 @@ module nyanza_fir_lane (
 
   nyanza_clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (enable),
     .scan_enable (scan_en),
     .gated_clk   (lane_clk)

@@ -2,7 +2,7 @@
 package nyanza_pfb_pkg;
 
   // Port-to-port cycles from the hop-completing sample to the frame's last record.
-  localparam int LATENCY = 1100;
+  localparam int LATENCY = 1067;
 
   localparam int HOP_MIN_CYCLES = 704;
 
