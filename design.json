@@ -65,7 +65,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=fm"
+      "+test=fm",
+      "+test=am",
+      "+test=workload",
+      "+test=hops",
+      "+test=fullscale",
+      "+test=tone",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=restart +verilator+rand+reset+2",
+      "+test=host +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",
