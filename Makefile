@@ -6,7 +6,8 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.shift.sdc constraints/nyanza_pfb.common.sdc
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan macros pins taps grid scan_swap place scan_stitch place_stitched check_floorplan clean FORCE
+.PHONY: all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
+  cts repair global_route route gds picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place_stitched check_floorplan
@@ -52,8 +53,26 @@ $(eval $(call stage,taps,$(BUILD_DIR)/pins.odb,flow/open.tcl))
 $(eval $(call stage,grid,$(BUILD_DIR)/taps.odb,flow/open.tcl))
 $(eval $(call stage,scan_swap,$(BUILD_DIR)/grid.odb,flow/open.tcl))
 $(eval $(call stage,place,$(BUILD_DIR)/scan_swap.odb,flow/open.tcl flow/report_timing.tcl))
-$(eval $(call stage,scan_stitch,$(BUILD_DIR)/place.odb,flow/open.tcl))
+$(eval $(call stage,clone,$(BUILD_DIR)/place.odb,flow/open.tcl flow/loads.tcl))
+$(eval $(call stage,scan_stitch,$(BUILD_DIR)/clone.odb,flow/open.tcl))
 $(eval $(call stage,place_stitched,$(BUILD_DIR)/scan_stitch.odb,flow/open.tcl flow/report_timing.tcl))
+
+# CLOCK TREE TO ROUTING
+$(eval $(call stage,cts,$(BUILD_DIR)/place_stitched.odb,flow/open_corners.tcl flow/report_timing.tcl flow/loads.tcl))
+$(eval $(call stage,repair,$(BUILD_DIR)/cts.odb,flow/open_corners.tcl flow/report_timing.tcl))
+$(eval $(call stage,global_route,$(BUILD_DIR)/repair.odb,flow/open_corners.tcl flow/report_timing.tcl))
+$(eval $(call stage,route,$(BUILD_DIR)/global_route.odb,flow/open_corners.tcl flow/report_timing.tcl flow/loads.tcl))
+
+# FINAL VIEWS
+$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/route.odb flow/stream.py
+	$(call run,klayout -zz -rd def_file=$(BUILD_DIR)/final/$(DESIGN).def -rd gds_file=$@ -r flow/stream.py,gds)
+
+gds: $(BUILD_DIR)/final/$(DESIGN).gds
+
+doc/layout.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/picture.tcl
+	$(call run,QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl,picture)
+
+picture: doc/layout.png
 
 # CHECKS
 check_floorplan: place_stitched
@@ -63,3 +82,5 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+include scripts/checks.mk

@@ -10,8 +10,11 @@ set macro_lefs [lmap name $sram_names { string cat $sram_dir/lef/$name.lef }]
 # reads 6.4e-14 pF. Macros come last, since the first Liberty file sets the units.
 set slow_libs [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   [lmap name $sram_names { string cat $sram_dir/lib/${name}_slow_1p08V_125C.lib }]]
+# The kit's SRAM views have no fast corner at -40 C, so the -55 C one stands in for it.
+set fast_libs [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  [lmap name $sram_names { string cat $sram_dir/lib/${name}_fast_1p32V_m55C.lib }]]
 set func_sdc constraints/nyanza_pfb.func.sdc
-set thread_count 4
+set thread_count 8
 
 # SYNTHESIS
 # Clock gates come only from the wrappers, and sighold and the wide reset flop are barred as
@@ -62,9 +65,40 @@ set top_strap_offset 13.6
 set macro_strap_width 2.0
 set macro_strap_pitch 15.0
 
+# PLACEMENT
+set place_density 0.60
+
+# CLONING
+set clone_load_limit 24
+
+# CLOCK TREE
+# The kit's Liberty allows a fanout of 8, clock nets included, and the typical corner
+# allows 150 ps at a clock pin, which 200 ps at the slow corner keeps.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_root_buffer sg13g2_buf_8
+set clock_cluster_diameter 60.0
+set clock_max_slew 0.20
+set clock_max_skew 0.15
+
+# TIMING REPAIR
+# SRAM data and mask pins ask up to 1.05 ns of hold at the slow corner, so hold repair
+# keeps a margin beyond the estimate.
+set setup_margin 0.05
+set hold_margin 0.10
+set slew_margin 10
+
 # ROUTING
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
-
-# PLACEMENT
-set place_density 0.60
+# Global route capacity left free on each layer, so that detailed routing converges
+# without crowding Metal2 beside the cell pins.
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+# Decap cells break Metal1 spacing in the kit's rules, so the rows get plain fill.
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set rc_rules $platform_dir/rcx_patterns.rules
+# Extraction is nominal, so the corners scale its capacitance by the spread of the kit's
+# other rule sets.
+set corner_capacitance {slow 1.12 fast 0.88}

@@ -26,3 +26,34 @@ proc report_placed_timing {file} {
   report_checks -path_delay min -group_path_count 1 -digits 3 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout >> $file
 }
+
+# Setup at the slow corner, hold at both, cells, and the clock tree, with the parasitics
+# that the stage set. The first lines are the figures that a run table takes.
+proc report_corner_timing {file} {
+  set cells 0
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} { continue }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set report [open $file w]
+  puts $report [format "setup_wns_slow %.3f" [worst_slack -max -scene slow]]
+  puts $report [format "setup_tns_slow %.3f" [total_negative_slack -max -scene slow]]
+  puts $report [format "hold_wns_slow %.3f" [worst_slack -min -scene slow]]
+  puts $report [format "hold_wns_fast %.3f" [worst_slack -min -scene fast]]
+  puts $report [format "hold_tns_fast %.3f" [total_negative_slack -min -scene fast]]
+  puts $report [format "cells %d" $cells]
+  puts $report [format "cell_area_um2 %.1f" $area]
+  close $report
+  foreach scene {slow fast} {
+    report_clock_skew -scenes $scene -digits 3 >> $file
+    report_clock_latency -scenes $scene -digits 3 >> $file
+  }
+  report_checks -path_delay max -scenes slow -group_path_count 2 -fields {fanout capacitance slew} -digits 3 >> $file
+  report_checks -path_delay min -scenes slow -group_path_count 1 -digits 3 >> $file
+  report_checks -path_delay min -scenes fast -group_path_count 1 -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout >> $file
+}

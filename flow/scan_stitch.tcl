@@ -1,4 +1,4 @@
-set previous_stage place
+set previous_stage clone
 source flow/open.tcl
 
 set twins [dict values $scan_flops]
