@@ -29,8 +29,12 @@ set core_utilization 0.54
 set core_margin 25.0           ;# ring of 16.5 um and its clearance
 set site_name CoreSite
 set macro_halo 20.0
-# SRAMs in a row keep a gap, so that no rule across their edges depends on abutment.
+# SRAMs keep a gap to each other, in a row and back to back, so that no rule across
+# their edges depends on abutment.
 set macro_spacing 4.8
+# The SRAMs' well reaches their edge, and a cell row against a face without pins
+# broke the kit's 1.8 um well spacing (NW.b1). Cells keep this distance there.
+set macro_keepout 2.4
 set min_opening 150.0
 set west_crossing 100          ;# host accesses through the west opening
 set east_crossing 40           ;# FFT stream through the east opening

@@ -16,13 +16,14 @@ set row_height [$site getHeight]
 set site_width [$site getWidth]
 
 # BANDS
-# Edge rows sit on the core edges and the middle rows stand back to back, so the two
+# Edge rows sit on the core edges and the middle rows stand back to back with the row
+# spacing between them, so the two
 # logic bands share what the rows and their pin-face halos leave of the core height.
-set band [expr {([$core dy] - 4 * $macro_height - 4 * $halo) / 2}]
+set band [expr {([$core dy] - 4 * $macro_height - 4 * $halo - $spacing) / 2}]
 set south_y $core_bottom
 set middle_y [expr {$core_bottom + $macro_height + 2 * $halo + $band}]
 set middle_y [expr {$core_bottom + ($middle_y - $core_bottom) / $row_height * $row_height}]
-set upper_y [expr {$middle_y + $macro_height}]
+set upper_y [expr {$middle_y + $macro_height + $spacing}]
 set north_y [expr {$core_bottom + ($core_top - $macro_height - $core_bottom) / $row_height * $row_height}]
 
 # OPENINGS
@@ -77,14 +78,20 @@ foreach inst $placed {
 
 # HALOS
 # Cells stay out of a strip along each pin face, which the router needs to reach the
-# 260 to 340 pins of a macro. The other faces may touch cells.
+# 260 to 340 pins of a macro, and out of a narrow strip along the other faces. The side
+# strips are as wide as the gap in a row, so no cell lands between two SRAMs.
+set keepout [expr {round($macro_keepout * $dbu)}]
 foreach inst $placed {
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MX"} {
     odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]
+    odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $keepout}] [$box xMax] [$box yMin]
   } else {
     odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]
+    odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keepout}]
   }
+  odb::dbBlockage_create $block [expr {[$box xMin] - $spacing}] [$box yMin] [$box xMin] [$box yMax]
+  odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $spacing}] [$box yMax]
 }
 
 # REPORT

@@ -175,7 +175,8 @@ def check_macros(report, settings, masters, placed):
     report.check("south_row", all(abs(b[1] - core[1]) < 0.01 for b in rows["south"]), "on the core's south edge")
     report.check("north_row", all(core[3] - b[3] < 3.78 for b in rows["north"]), "on the core's north edge")
     middle_top = max(b[3] for b in rows["middle"])
-    report.check("middle_rows", all(abs(b[1] - middle_top) < 0.01 for b in rows["upper"]), "back to back")
+    gap = float(settings["macro_spacing"])
+    report.check("middle_rows", all(abs(b[1] - middle_top - gap) < 0.01 for b in rows["upper"]), "back to back, %.1f um apart" % gap)
     west = min(b[0] for b in rows["middle"] + rows["upper"]) - core[0]
     east = core[2] - max(b[2] for b in rows["middle"] + rows["upper"])
     least = float(settings["min_opening"])

@@ -81,3 +81,41 @@ input_ns = [0.0, 10.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_ahb.request", "u_host.u_core.acknowledge", "u_host.u_core.core_ready", "u_host.u_regs.irq_level"]
+reason = "four-phase request and acknowledge of the host crossing, the core's ready level and the interrupt level, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_ahb.request_write", "u_host.u_ahb.request_wdata", "u_host.u_ahb.request_target", "u_host.u_ahb.request_index"]
+reason = "request word held stable from before the request rises until the acknowledge is seen, taken by the core when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_core.response_rdata"]
+reason = "read data loaded before the acknowledge rises and held until the request falls, taken by the slave when the synchronized acknowledge rises"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "AHB-Lite signals that a slave with one transfer at a time and no protection levels does not need"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "write data above the widest register field (the 14-bit coefficient); unused bits ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, and IDLE and BUSY alike"

@@ -1,0 +1,54 @@
+Runs
+====
+
+One row per run that decided something. Setup and hold slacks are at the
+slow corner unless marked, in ns. Placement rows use estimated parasitics and
+ideal clocks; routed rows use extracted parasitics and the built trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS setup
+     - TNS setup
+     - WNS hold
+     - overflow
+     - router DRC
+     - cells
+     - cell area um2
+     - record
+   * - trial placement
+     - 97567a6
+     - stitched placement
+     - +0.830
+     - 0
+     - -0.730
+     - not routed
+     - not routed
+     - 34,962 (synthesis)
+     - 739,090 (synthesis, scan size)
+     - Trial placement
+   * - first route
+     - 2552a8f
+     - routed, GDS
+     - +0.792
+     - 0
+     - +0.159 (fast +0.077)
+     - 1 gcell edge by one track
+     - 0
+     - 43,216
+     - 832,017
+     - First route
+   * - sign-off timing on the first route
+     - 2552a8f
+     - sign-off timing groups
+     - +0.834
+     - 0
+     - +0.173 (fast +0.065)
+     - not judged
+     - not judged
+     - 43,216
+     - 832,017
+     - First route
