@@ -300,10 +300,19 @@ the west port. The schedule is fixed from that cycle and has no stall.
      - frame start
    * - 3 + 2 j
      - history read for bin ``255 - j``
-   * - 3 + P_fir + 2 j
+   * - 12 + 2 j
      - FIR output ``j`` enters the FFT
-   * - last record
-     - ``LATENCY``, the constant in the ``LATENCY`` register
+   * - 542 + 2 p
+     - FFT output at position ``p``
+   * - 557 + 2 p
+     - record of position ``p`` at the east port
+   * - 1,067
+     - last record, the constant in the ``LATENCY`` register
+
+The FIR takes nine cycles from a history read to its output, the FFT 530
+cycles from its first input to its first output (510 of them waiting for the
+last input), and the detector 15. That leaves 33 cycles of the 1,100-cycle
+limit unused.
 
 The schedule needs hops at least 704 cycles apart and samples at least five
 cycles apart. A hop that completes less than 704 cycles after the hop that
@@ -409,3 +418,209 @@ Host (``u_host``)
   AHB-Lite slave on ``hclk``, the crossing to ``clk_core``, the register file
   on ``clk_core`` and ``irq``. It decodes host accesses to the three memory
   ports above.
+
+Size
+----
+
+Trial synthesis counted the units one by one, with ``FIR_LANES`` at 3. The
+multipliers dominate, because the kit has no full-adder cell and every adder
+bit costs three cells or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - first estimate
+     - flops
+   * - FFT
+     - 16,861
+     - 11,500
+     - 3,563
+   * - FIR
+     - 8,411
+     - 6,000
+     - 938
+   * - detector
+     - 6,615
+     - 5,300
+     - 1,779
+   * - capture
+     - 991
+     - 600
+     - 543
+   * - host
+     - 873
+     - 1,800
+     - 213
+   * - quality writer
+     - 742
+     - 400
+     - 441
+   * - sequencer and reset
+     - 195
+     - 400
+     - 50
+   * - total
+     - 34,787
+     - 26,300
+     - 7,527
+
+Our estimate is therefore 35,000 synthesized cells and about 43,000 placed,
+after scan, the clock trees, 170 register clones and repair. The FFT holds
+2,016 flops of delay line and three twiddle multipliers of about 4,000 cells
+each. Six lanes would add about 6,000 cells without changing the frame rate,
+so the lane count stays at three.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - domain
+   * - ``clk_core``
+     - 7.102 ns (140.8 MHz)
+     - 0.21 / 0.05 ns
+     - everything but the AHB side of the host
+   * - ``hclk``
+     - 10.416 ns (96 MHz)
+     - 0.31 / 0.05 ns
+     - AHB slave and its side of the crossing
+
+The clocks are asynchronous. The crossing is a four-phase request and
+acknowledge through two-flop synchronizers, with the request word and the
+read data held stable by their senders. Each crossing path is bounded by one
+period of its destination clock with ``set_max_delay -ignore_clock_latency``,
+and its hold check is false. ``irq`` and the core's ready level cross the
+same way.
+
+``rst_core_n`` is asserted asynchronously and released through a two-flop
+synchronizer, which ``scan_mode`` bypasses. ``hresetn`` is used directly in
+the ``hclk`` domain and timed against ``hclk``. Every clock gate opens while
+the core reset is asserted, so the flops behind it are cleared by clock edges
+as well as by their reset pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - both at their functional periods
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - both at 40 ns (25 MHz)
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+AM differs from FM only in the spacing of input samples and the detector's
+shift set, so one functional mode covers both.
+
+Timing plan
+-----------
+
+- Every SRAM pin is driven by a register in the wrapper and its read data is
+  captured by a register beside the macro. The 5.3 ns read path at the slow
+  corner therefore meets nothing but that register.
+- The FIR's 12 x 14 multiplies are split into two 12 x 7 halves, one per
+  stage. Each twiddle multiply takes four cycles: byte products, their sums,
+  then round and saturate. The CORDIC does one iteration per stage.
+- Registers over 23 loads after placement are cloned, and the copies are
+  dealt their loads by position. Together with the scan load no register
+  drives more than 24.
+- SRAM data and mask inputs need up to 1.05 ns of hold at the slow corner.
+  Hold repair runs at both corners with a 0.1 ns margin.
+
+Port budgets are counted from the mean clock arrival at the registers
+(``at_mean_arrival``), so they stay right once the trees are built. The SDC
+is sourced again after the clock tree.
+
+Test
+----
+
+Scan is full. Every flop is swapped to ``sg13g2_sdfrbpq_1`` after the
+floorplan, and the chains are stitched by position after the first global
+placement, so that register clones join them. Seven chains of 1,086 or 1,087
+flops hold the ``clk_core`` flops and one of 91 holds the ``hclk`` flops, so
+no chain crosses a domain and none ends on a synchronizer's first stage. A
+load takes 43.5 us at 25 MHz. Clock gates are ``sg13g2_slgcp_1`` with their
+test enable on ``scan_en``. The SRAMs' contents are not part of any chain.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle. The core holds the synthesized cells, with
+every flop at its scan size (739,090 um2), and the eight SRAMs (656,122 um2)
+at 54% utilization. A margin of 25 um on each side carries the power ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 2,098.56 x 1,311.66 um (1.5999:1)
+   * - core
+     - 2,047.68 x 1,258.74 um, 333 rows
+   * - utilization at the floorplan
+     - 54.1%
+   * - each logic band
+     - about 350 um tall
+   * - west opening
+     - 472.80 um
+   * - east opening
+     - 189.12 um
+
+The SRAMs stand in four horizontal rows, long side west to east, so that no
+macro blocks the west to east flow.
+
+.. code-block:: text
+
+   north   | host |   quality 0 (R0)   |   quality 1 (R0)   |
+           |  band N: FFT stages 4 to 8, detector, quality writer     -> east pins
+           | west |                    | detector state (MX)|  east
+           | open | coefficients (R0)  | FFT delay (R0)     |  open
+   west -> |  band S: capture, FIR lanes, FFT stages 1 to 3
+           | history 0 (MX) | history 1 (MX) | history 2 (MX) |
+   south
+
+- The history row sits on the south edge and the quality row on the north
+  edge, right-aligned so the host keeps the north-west corner.
+- The middle rows stand back to back, 4.8 um apart, and their pins face away
+  from each other into the two bands.
+- Each pin face keeps a 20 um halo for the 260 to 340 pins of a macro. The
+  other faces keep 2.4 um, because the SRAMs' well reaches their edge and a
+  cell row closer than 1.8 um breaks the well spacing rule.
+- The free width beside the middle row is split between the openings in the
+  ratio of what crosses them: about 100 host signals in the west, about 40
+  FFT signals in the east, at least 150 um each.
+- The floorplan script derives every position from the synthesized area and
+  fails if a row does not fit.
+
+Placed density is about 40% in each band, under the 60% that routes clean.
+
+Power grid
+----------
+
+- Metal1 rails along the rows.
+- Metal5 straps, 2 um wide on a 15 um pitch, across each SRAM, joined to its
+  Metal4 supply pins.
+- TopMetal1 vertical straps, 2.2 um wide on a 75.6 um pitch, which are the
+  block's supply pins.
+- A Metal5 and TopMetal1 ring, 5 um wide.
+- Nothing on TopMetal2, which is left to the chip.
+
+Signals route on Metal1 to Metal5. The chip feeds the block over its
+TopMetal1 straps and carries its own part of the drop, so the block keeps its
+static drop well under the 3% per rail of its limits.
+
+Levels
+------
+
+The block is one flat level. There is no hierarchy to time flat, so the
+flat-timing check across levels does not apply, and the sign-off timing of
+the block is its full timing.
