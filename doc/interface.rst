@@ -122,8 +122,9 @@ Sessions
 A write that changes ``CTRL.RUN`` from 0 to 1 starts a session. The scanner
 waits until the last frame of any earlier session has left (at most
 ``LATENCY`` cycles), clears the detector state (256 cycles), and then
-captures samples. Capture starts at most 300 ``clk_core`` cycles after the
-write completes, or after the last record of a frame in flight. The first frame comes
+captures samples. A sample that reaches the port 300 or more ``clk_core``
+cycles after the write completes, or after the last record of a frame in
+flight, is captured. The first frame comes
 from the session's 1,536th captured sample, and then one from every 128th
 sample. Clearing ``RUN`` stops capture at once. A frame whose hop has
 completed is finished, and no later hop starts a frame.
@@ -220,8 +221,9 @@ meets a FIR pass.
 
 An ERROR response is given for a size other than a word, an unaligned address, an address outside the
 table, a write to a read-only register or window, and any transfer while the
-core domain is in reset or not yet out of it (from three ``hclk`` cycles
-after ``rst_core_n`` falls until the core is out of reset). It takes three
+core domain is in reset or not yet out of it (a data phase that ends more
+than three ``hclk`` periods after ``rst_core_n`` falls, until the core is out
+of reset). It takes three
 cycles: one wait
 state while the registered address is decoded, then the two ERROR cycles.
 

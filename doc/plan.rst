@@ -129,10 +129,8 @@ Odd-frame correction
 
 The window of frame ``h`` starts at sample ``128 h - 256``, so bin ``b``
 carries a phase of ``(-1)^(b h)`` against the session's time origin. On odd
-frames every odd bin is negated, ``(I, Q) = (-I, -Q)``. All later processing
-uses the corrected value. An odd bin leaves the FFT through a twiddle of
-index 0 or a butterfly difference, and neither gives -32768, so the negation
-needs no saturation.
+frames every odd bin is negated, ``(I, Q) = (sat16(-I), sat16(-Q))``. All
+later processing uses the corrected value.
 
 CORDIC
 ~~~~~~
@@ -209,10 +207,12 @@ corrected ``I`` and ``Q``. On a snapshot frame the quality writer stores
    snapshot = {fs[7:0], min(15, avg_dev' >> 8)[3:0], min(15, avg_noise' >> 8)[3:0]}
 
 for each bin, in slot ``n mod 8``, where ``n`` counts the snapshots of the
-session from 0. Frame ``f`` of a session (counted from 0) is a snapshot frame
-when ``f mod (SNAP_PERIOD + 1) = 0``. Only frames that start count, so a
-hop lost to an overrun is not counted. A new ``SNAP_PERIOD`` takes effect
-after the next snapshot frame.
+session from 0. A countdown decides which frames are snapshot frames. It is 0
+at the session's first frame. A frame whose countdown is 0 is a snapshot
+frame and loads the countdown with the ``SNAP_PERIOD`` in force at its frame
+start, and any other frame decrements it. With a constant period, frame ``f``
+(counted from 0) is a snapshot frame when ``f mod (SNAP_PERIOD + 1) = 0``.
+Only frames that start count, so a hop lost to an overrun is not counted.
 
 Memories
 --------

@@ -235,7 +235,7 @@ module nyanza_pfb_tb;
   localparam int  MAX_RECORDS     = 65536;
   localparam real HOST_PERIOD_NS  = 10.416;
   localparam real RESET_NS        = 100.0;
-  localparam int  CAPTURE_MARGIN  = 400;    // clk_core cycles from RUN or the last record to the first sample
+  localparam int  CAPTURE_MARGIN  = 300;    // clk_core cycles from the RUN write or the last record to capture
   localparam int  HOST_WAIT_LIMIT = 2000;   // hclk cycles in one data phase
   localparam int  PASS_END        = 512;    // earliest end of a coefficient access taken in a pass, from the hop
 
@@ -513,6 +513,7 @@ module nyanza_pfb_tb;
   int             publish_id;
   host_response_t publish_response;
   bit             junk_in_reset;     // drive a write to SHIFT_FM while hresetn is low
+  real            core_reset_fall;   // time of the last fall of rst_core_n
 
   assign ahb_hready = (bus_owner == OWNER_DUT) ? ahb_hreadyout : (bus_owner == OWNER_OTHER) ? other_ready : 1'b1;
 
@@ -546,7 +547,7 @@ module nyanza_pfb_tb;
     end
     ahb_hsel      = (request.target == TARGET_DUT);
     ahb_htrans    = request.trans;
-    ahb_haddr     = (request.target == TARGET_DUT) ? request.address : 16'($urandom);
+    ahb_haddr     = request.address;
     ahb_hwrite    = request.write;
     ahb_hsize     = request.size;
     ahb_hburst    = request.burst;
@@ -596,10 +597,10 @@ module nyanza_pfb_tb;
         data_taken_time  = $realtime - HOST_PERIOD_NS / 2.0;
         other_waits_left = address_request.other_waits;
         ahb_hwdata       = $urandom;
-        if (bus_owner == OWNER_DUT && data_request.write) begin
+        if (data_request.write) begin
           ahb_hwdata = data_request.write_data;
         end
-      end else if (!(bus_owner == OWNER_DUT && data_request.write)) begin
+      end else if (!(bus_owner != OWNER_NONE && data_request.write)) begin
         ahb_hwdata = $urandom;
       end
 
@@ -609,6 +610,12 @@ module nyanza_pfb_tb;
           if (ahb_hreadyout) begin
             if (ahb_hresp != error_first) begin
               fail($sformatf("ERROR response of %04h is not two cycles long", data_request.address));
+            end
+            // ERROR from three hclk cycles into the core reset
+            if (!ahb_hresp && !rst_core_n &&
+                $realtime + HOST_PERIOD_NS / 2.0 > core_reset_fall + 3.0 * HOST_PERIOD_NS) begin
+              fail($sformatf("%s of %04h ends OKAY %0.1f ns into the core reset", access_name(data_request.write),
+                             data_request.address, $realtime + HOST_PERIOD_NS / 2.0 - core_reset_fall));
             end
             publish_response.result      = ahb_hresp ? RESULT_ERROR : RESULT_OKAY;
             publish_response.read_data   = ahb_hrdata;
@@ -800,6 +807,8 @@ module nyanza_pfb_tb;
   int                 session_frames;
   int                 session_snapshots;
   int                 session_snapshots_done;
+  int                 session_snap_countdown;    // 0 when the next frame to start is a snapshot frame
+  longint             capture_check_cycle;       // capture has started by this clk_core cycle
   int                 session_hops;
   int                 session_samples;
   longint             session_last_start;
@@ -830,6 +839,7 @@ module nyanza_pfb_tb;
     session_frames         = 0;
     session_snapshots      = 0;
     session_snapshots_done = 0;
+    session_snap_countdown = 0;
     session_hops           = 0;
     session_samples        = 0;
     session_last_start     = 0;
@@ -865,7 +875,13 @@ module nyanza_pfb_tb;
     int              slot_number;
 
     shifts         = setting_ctrl[1] ? setting_shift_am[11:0] : setting_shift_fm[11:0];
-    frame.snapshot = (frame.session_frame % (int'(setting_ctrl[7:4]) + 1)) == 0;
+    // A new SNAP_PERIOD is loaded only at a snapshot frame
+    frame.snapshot = session_snap_countdown == 0;
+    if (frame.snapshot) begin
+      session_snap_countdown = int'(setting_ctrl[7:4]);
+    end else begin
+      session_snap_countdown--;
+    end
     if (!frame.check_values) begin
       model_valid = 1'b0;
       return;
@@ -1215,7 +1231,8 @@ module nyanza_pfb_tb;
     reset_from  = $realtime;
     reset_until = 1.0e18;
     if (core) begin
-      rst_core_n = 1'b0;
+      rst_core_n      = 1'b0;
+      core_reset_fall = $realtime;
       core_reset_apply();
     end
     if (host) begin
@@ -1383,17 +1400,59 @@ module nyanza_pfb_tb;
     end
   endtask
 
+  // RUN from 0 to 1, with SNAP_COUNT read before the detector clear can end
+  task automatic set_run(input logic [31:0] ctrl, output longint run_cycle);
+    host_response_t response;
+    int             write_id;
+    int             read_id;
+    write_id = host_issue(host_transfer(1'b1, ADDRESS_CTRL, ctrl | CTRL_RUN));
+    read_id  = host_issue(host_transfer(1'b0, ADDRESS_SNAP_COUNT, 32'd0));
+    host_wait(write_id, response);
+    if (response.result != RESULT_OKAY) begin
+      fail($sformatf("setting RUN ended %s", response.result.name()));
+    end else begin
+      register_written(ADDRESS_CTRL, ctrl | CTRL_RUN);
+    end
+    run_cycle = response.done_cycle + 1;
+    host_wait(read_id, response);
+    if (response.result != RESULT_OKAY || response.read_data != 32'(session_snapshots_done)) begin
+      fail($sformatf("SNAP_COUNT reads %08h (%s) just after RUN was set, expected %0d from the last session",
+                     response.read_data, response.result.name(), session_snapshots_done));
+    end
+    if (response.done_cycle > run_cycle + 200) begin
+      fail($sformatf("SNAP_COUNT read back %0d cycles after RUN was set, too late to see the last session",
+                     response.done_cycle - run_cycle));
+    end
+  endtask
+
+  // Feeding may start SAMPLE_MIN_GAP cycles early, because the first sample
+  // reaches the port no sooner than that after the feed starts.
+  task automatic wait_capture(input longint run_cycle);
+    wait_cycles_after(run_cycle, CAPTURE_MARGIN - SAMPLE_MIN_GAP);
+    wait_cycles_after(record_last_cycle, CAPTURE_MARGIN - SAMPLE_MIN_GAP);
+    capture_check_cycle = core_cycle + SAMPLE_MIN_GAP;
+  endtask
+
+  task automatic check_capture_count();
+    wait_cycles_after(capture_check_cycle, 0);
+    host_check(ADDRESS_SNAP_COUNT, 32'd0, "SNAP_COUNT once capture has started");
+  endtask
+
   // shifts, CTRL and the wait for capture
   task automatic start_session(input int slot, input logic [31:0] ctrl, input bit write_ctrl);
+    longint run_cycle;
     wait_quiet();
     host_write(ADDRESS_SHIFT_FM, case_shift_fm[slot]);
     host_write(ADDRESS_SHIFT_AM, case_shift_am[slot]);
+    run_cycle = core_cycle;
     if (write_ctrl) begin
-      host_write(ADDRESS_CTRL, ctrl | CTRL_RUN);
+      set_run(ctrl, run_cycle);
     end
-    wait_cycles_after(core_cycle, CAPTURE_MARGIN);
-    wait_cycles_after(record_last_cycle, CAPTURE_MARGIN);
+    wait_capture(run_cycle);
     session_begin(slot);
+    fork
+      check_capture_count();
+    join_none
   endtask
 
   task automatic wait_frame_start(input int frame);
@@ -1575,8 +1634,8 @@ module nyanza_pfb_tb;
     check_quality(0, 1'b0, 1'b0, 1);
   endtask
 
-  // Sweep of a reset over every clk_core cycle of a register write that crosses to the core.
-  task automatic trial_register(input int kind, input int offset);
+  // Sweep of a reset over every clk_core cycle of a register access that crosses to the core.
+  task automatic trial_register(input int kind, input int offset, input bit read_victim);
     host_request_t  after[$];
     logic [15:0]    addresses[$];
     logic [31:0]    expected[$];
@@ -1593,7 +1652,7 @@ module nyanza_pfb_tb;
     marker       = 32'(12'(offset * 91 + kind * 7 + 2));
     host_write(ADDRESS_SHIFT_AM, before_value);
 
-    victim = host_issue(host_transfer(1'b1, ADDRESS_SHIFT_AM, new_value));
+    victim = host_issue(host_transfer(!read_victim, ADDRESS_SHIFT_AM, new_value));
     do begin
       @(host_address_event);
     end while (host_address_id != victim);
@@ -1607,8 +1666,14 @@ module nyanza_pfb_tb;
 
     host_wait(victim, response);
     if ((kind == 0 && response.result == RESULT_ERROR) || (kind == 1 && response.result == RESULT_ABORTED)) begin
-      fail($sformatf("reset kind %0d at offset %0d: interrupted write ended %s", kind, offset,
+      fail($sformatf("reset kind %0d at offset %0d: interrupted %s ended %s", kind, offset, access_name(!read_victim),
                      response.result.name()));
+    end
+
+    // an OKAY read was done before the reset and returns the old value
+    if (read_victim && response.result == RESULT_OKAY && response.read_data != before_value) begin
+      fail($sformatf("reset kind %0d at offset %0d: interrupted read of SHIFT_AM gives %08h, expected %08h", kind,
+                     offset, response.read_data, before_value));
     end
     if (early_id >= 0) begin
       host_wait(early_id, response);
@@ -1808,8 +1873,11 @@ module nyanza_pfb_tb;
     $display("register write: %0d clk_core cycles in the data phase", duration - 3);
     for (int kind = 0; kind < 4; kind++) begin
       for (int offset = 0; offset <= duration; offset += (kind < 2) ? 1 : 2) begin
-        trial_register(kind, offset);
+        trial_register(kind, offset, 1'b0);
       end
+    end
+    for (int offset = 0; offset <= duration; offset++) begin
+      trial_register(1, offset, 1'b1);
     end
 
     // a transfer driven during hresetn is not taken
@@ -1900,7 +1968,9 @@ module nyanza_pfb_tb;
     int             ids[$];
     int             clear_id;
     int             set_id;
+    int             stop_id;
     longint         hop;
+    longint         run_cycle;
     host_response_t response;
 
     if (!load_case(0, "fm")) begin
@@ -2000,6 +2070,60 @@ module nyanza_pfb_tb;
     end
     check_counts();
     check_quality(0, 1'b1, 1'b0, 2);
+
+    // RUN cleared during the detector clear, samples offered meanwhile
+    host_write(ADDRESS_CTRL, case_ctrl[0] & ~CTRL_RUN);
+    session_capturing = 1'b0;
+    set_run(case_ctrl[0], run_cycle);
+    wait_cycles_after(run_cycle, 100);
+    fork
+      feed(0, 0, HOP_SAMPLES - 1);
+    join_none
+    host_write(ADDRESS_CTRL, case_ctrl[0] & ~CTRL_RUN);
+    wait_quiet();
+    wait_cycles_after(core_cycle, CAPTURE_MARGIN);
+    host_check(ADDRESS_SNAP_COUNT, 32'(session_snapshots_done), "SNAP_COUNT after a session stopped before capture");
+    for (int slot = 0; slot < HOP_SAMPLES; slot += 9) begin
+      host_wait(host_issue(host_transfer(1'b0, ADDRESS_HISTORY + 16'(4 * slot), 32'd0)), response);
+      if (response.result != RESULT_OKAY) begin
+        fail($sformatf("HISTORY[%0d] read ended %s", slot, response.result.name()));
+      end
+      check_history_read(slot, response.read_data, response.taken_cycle);
+    end
+
+    // RUN cleared, set and cleared again while the last frame drains
+    start_session(0, case_ctrl[0], 1'b1);
+    frames_done = 0;
+    feed(0, 0, HISTORY_SAMPLES - 1);
+    hop      = session_frame_hop[0];
+    clear_id = host_issue(host_transfer(1'b1, ADDRESS_CTRL, case_ctrl[0] & ~CTRL_RUN));
+    set_id   = host_issue(host_transfer(1'b1, ADDRESS_CTRL, case_ctrl[0] | CTRL_RUN));
+    stop_id  = host_issue(host_transfer(1'b1, ADDRESS_CTRL, case_ctrl[0] & ~CTRL_RUN));
+    host_wait(clear_id, response);
+    session_capturing = 1'b0;
+    host_wait(set_id, response);
+    host_wait(stop_id, response);
+    if (response.result != RESULT_OKAY) begin
+      fail($sformatf("second stop ended %s", response.result.name()));
+    end
+    register_written(ADDRESS_CTRL, case_ctrl[0] & ~CTRL_RUN);
+    if (response.done_cycle >= hop + latency_register) begin
+      fail("RUN was not cleared again before the frame in flight left");
+    end
+    wait_quiet();
+    if (frames_done != 1) begin
+      fail($sformatf("%0d frames after the second stop, expected 1", frames_done));
+    end
+    check_counts();
+
+    // a normal session after both stops
+    start_session(0, case_ctrl[0], 1'b1);
+    feed(0, 0, HISTORY_SAMPLES - 1 + HOP_SAMPLES);
+    wait_quiet();
+    if (frames_done != 3) begin
+      fail($sformatf("%0d frames after the stops, expected 3", frames_done));
+    end
+    check_counts();
   endtask
 
   task automatic test_host();
@@ -2015,6 +2139,7 @@ module nyanza_pfb_tb;
     logic [31:0]    data;
     logic [31:0]    shift_fm_new;
     longint         hop;
+    longint         run_cycle;
     logic [15:0]    error_reads[$];
     logic [15:0]    read_only[$];
 
@@ -2103,8 +2228,9 @@ module nyanza_pfb_tb;
     register_written(ADDRESS_SHIFT_FM, 32'h0000_0246);
     register_written(ADDRESS_SHIFT_AM, 32'h0000_0357);
 
-    // an address phase held while another slave inserts wait states
-    request             = host_transfer(1'b1, 16'h0000, 32'd0);
+    // an address phase held while another slave inserts wait states, the other
+    // slave's address and data matching a register here
+    request             = host_transfer(1'b1, ADDRESS_SHIFT_FM, 32'h0000_0BAD);
     request.target      = TARGET_OTHER;
     request.other_waits = 6;
     ids.delete();
@@ -2119,6 +2245,7 @@ module nyanza_pfb_tb;
                        response.result.name(), response.read_data));
       end
     end
+    host_check(ADDRESS_SHIFT_FM, 32'h0000_0468, "SHIFT_FM after transfers to another slave");
 
     // coefficients with junk in the unused bits
     load_coefficients(0, 1'b1);
@@ -2132,8 +2259,8 @@ module nyanza_pfb_tb;
     host_write(ADDRESS_SHIFT_FM, case_shift_fm[0]);
     host_write(ADDRESS_SHIFT_AM, {20'd0, case_shift_fm[0][11:0] ^ 12'h5A3});
     host_write(ADDRESS_IRQ_ENABLE, 32'd0);
-    host_write(ADDRESS_CTRL, CTRL_RUN);
-    wait_cycles_after(core_cycle, CAPTURE_MARGIN);
+    set_run(32'd0, run_cycle);
+    wait_capture(run_cycle);
     session_begin(0);
 
     frame_limit = 11;
@@ -2282,6 +2409,8 @@ module nyanza_pfb_tb;
     publish_pending         = 1'b0;
     publish_id              = -1;
     junk_in_reset           = 1'b0;
+    core_reset_fall         = 0.0;
+    capture_check_cycle     = 0;
     setting_ctrl            = 32'd0;
     setting_shift_fm        = 32'd0;
     setting_shift_am        = 32'd0;
@@ -2293,6 +2422,7 @@ module nyanza_pfb_tb;
     session_frames          = 0;
     session_snapshots       = 0;
     session_snapshots_done  = 0;
+    session_snap_countdown  = 0;
     session_hops            = 0;
     session_samples         = 0;
     session_last_start      = 0;
