@@ -156,3 +156,48 @@ Second review
        idle.
      - ``restart``: a restart within 100 cycles of a hop, first frame
        bit-exact.
+
+Own findings
+------------
+
+Found while the units, the testbench and the layout were built, and handled
+the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - From a random start state, a flop behind a closed clock gate whose
+       reset pin was already low keeps its value, and the detector sent
+       records with no frame due 10 to 14 cycles after reset.
+     - serious
+     - Every clock gate opens while the core reset is asserted.
+     - ``resets``, ``restart`` and ``host`` from random starts; sign-off gate
+       simulation from random starts.
+   * - P2
+     - A coefficient write taken in the frame-start cycle lands after the
+       pass has started, so the pass mixes old and new taps.
+     - minor
+     - Host coefficient accesses are not taken from frame start to the last
+       coefficient read of the pass.
+     - FIR unit test; ``restart``.
+   * - P3
+     - A change of ``SNAP_PERIOD`` within a session had no defined effect on
+       which frames are snapshot frames.
+     - minor
+     - A countdown, loaded at each snapshot frame, decides; the specification
+       and interface give the rule.
+     - ``host``: a period change mid-session, all quality slots compared.
+   * - P4
+     - Cell rows against the SRAM faces without pins came within 1.8 um of
+       the macros' well (196 NW.b1 markers).
+     - serious
+     - Cells keep 2.4 um from those faces and stay out of the gaps between
+       SRAMs, which no longer abut.
+     - Sign-off DRC.
