@@ -1,0 +1,13 @@
+# OWN CHECKS
+# $(call simulate_rtl,TOP,FILES) runs a testbench in four states from an unknown start.
+simulate_rtl = poppy sim --top $(1) $(2)
+
+# $(call simulate_netlist,TOP,FILES) runs a netlist testbench on the kit's cell models, without delays.
+simulate_netlist = poppy sim --top $(1) -nospecify $(2)
+
+# $(call check_equivalence,NETLIST,WORK_DIR,BUDGET_S,RTL_FILES)
+check_equivalence = python3 tools/equivalence.py --netlist $(1) --work $(2) --top $(DESIGN) --threads 4 --budget $(3) $(4)
+
+# The equivalence check under the tool's own name.
+.PHONY: eqcheck
+eqcheck: equivalence
