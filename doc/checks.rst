@@ -1,0 +1,246 @@
+Own sign-off checks
+===================
+
+The sign-off command judges timing, layout, function and the layout rules.
+It does not trace the scan chains, run the RTL in four states, hold register
+loads to the cloning target or look for TopMetal2, and the proof that the last
+netlist of the flow equals the RTL has to run in CI, ahead of any layout
+sign-off. We keep six short checks of our own for these. Each is a make
+target, and ``make own_checks`` runs all six, goes on past a failure and ends
+with a count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - passes when
+   * - ``scan_sim``
+     - stitched netlist, stitch report
+     - every chain shifts a pattern to its ``scan_out`` in exactly its
+       reported length
+   * - ``xcheck``
+     - RTL
+     - no control output is unknown from the first clock edge after reset
+   * - ``equivalence``
+     - last netlist of the flow, RTL
+     - the equivalence checker proves them equal
+   * - ``fanout_check``
+     - last DEF of the flow, clone records
+     - no datapath register drives more than 24 loads
+   * - ``tm2_check``
+     - final GDS
+     - the GDS holds no shape on TopMetal2
+   * - ``clock_slew_check``
+     - SDC files
+     - the SDC sets no clock-path slew limit
+
+Every check ends with one verdict line, ``CHECK NAME: PASS`` or
+``CHECK NAME: FAIL (reason)``, and exits non-zero on a failure. A missing
+input, an unread line, a crash or a time-out is a failure too, because
+``scripts/run_check.sh`` passes a check only when its command exits 0 and its
+own last verdict is PASS. Logs go to ``build/nyanza_pfb/checks/``.
+
+The netlist and the DEF default to the placed and stitched database
+(``place_stitched.v`` and ``.def``). The routed ones are checked with
+``CHECK_NETLIST=build/nyanza_pfb/final/nyanza_pfb.v`` and
+``CHECK_DEF=build/nyanza_pfb/final/nyanza_pfb.def``. The GDS is always the
+final one.
+
+Scan shift
+----------
+
+The simulator runs the stitched netlist on the kit's cell and SRAM models,
+without delays, from an unknown start. ``scan_mode`` and ``scan_en`` are 1, both
+resets are high and both clocks run at the shift period of 40 ns, ``hclk`` a
+third of a period after ``clk_core``. Each chain first gets zeros for its
+length plus 16 cycles, then a single one, then 64 pseudo-random bits. Every
+bit at ``scan_out`` is compared with the bit shifted in exactly the reported
+length earlier, and the cycle in which the one arrives gives the measured
+length.
+
+Before the run, ``tests/scan/chain_lengths.py`` reads the stitch report,
+which must name chains 0 to 7 once each, and holds the sum of the lengths to
+the number of scan flops in the netlist. A flop without scan in the netlist
+fails the check.
+
+- It does not: time the shift path (the sign-off timing does that in shift
+  mode), test capture, or simulate the clock tree with delays.
+- A copy of the netlist with ten buffers ahead of the clock pins of a third
+  of the flops, and four ahead of another third, still shifted correctly. The
+  kit's models are therefore used as they are, with no delay added on ``Q``.
+- Seen to fail: a length of 1,061 given for a chain of 1,062 (the one arrived
+  a cycle late and 29 bits differed), a copy of the netlist with one ``SCD``
+  pin moved to skip a flop (``scan_out`` stayed unknown), and a stitch report
+  that did not match the netlist (7,527 flops in the chains against 7,685 in
+  the netlist).
+
+Four states after reset
+-----------------------
+
+The simulator runs the RTL in four states with the kit's SRAM and clock gate
+models, from an all-unknown start. Both resets are held low for 100 ns, the
+minimum of the interface specification (Resets). ``rst_core_n`` is then
+released, and ``hresetn`` just after the next ``hclk`` edge. The inputs stay
+idle for 400 ``clk_core`` cycles (``in_valid``, ``ahb_hsel``, ``scan_en`` and
+``scan_mode`` low, ``ahb_htrans`` IDLE, ``ahb_hready`` high).
+
+From the first ``clk_core`` edge after release, ``out_valid`` and
+``scan_out`` must be 0 or 1, and so must these controls inside the top:
+``rst_n``, ``run``, ``capture_enable``, ``capture_restart``, ``sample_valid``,
+``frame_start``, ``clear_start``, ``clear_busy``, ``detector_busy``,
+``overrun_event``, ``fir_read``, ``fir_valid``, ``fft_valid``, ``record_last``
+and ``snapshot_valid``. From the first ``hclk`` edge after release, so must
+``ahb_hreadyout``, ``ahb_hresp`` and ``irq``. They are sampled just after each
+edge of their clock and at every change.
+
+- It does not: look at data outputs (``out_record``, ``ahb_hrdata``), which
+  carry unknown memory contents, or run any traffic.
+- Seen to fail: with a copy of ``nyanza_detector.sv`` whose ``record_valid``
+  had lost its reset, ``out_valid`` was unknown in all 804 samples.
+
+Equivalence
+-----------
+
+Synthesis is run again with its inner stages written as hints, and the RTL is
+written as a reference with ``scan_out`` taken off. ``scan_out`` is also taken
+off a copy of the netlist, where it becomes a plain wire. The job lists both
+clocks, holds ``scan_en`` and ``scan_mode`` at 0, names both resets and leaves
+the clock-crossing rule off. Crossings and glitches are therefore not judged
+here. The checker runs in the real folder under ``build/nyanza_pfb/checks/``
+with its inputs one folder below, because it refuses paths through the
+``build`` link. Only a proof passes: a difference, no answer within the budget
+(``EQUIVALENCE_BUDGET``, 3,600 s) or a refused input fails.
+
+Where the RTL leaves a value unknown, the job lets the netlist hold any value
+there, and the log prints the findings behind it. Today that is the read of
+``history_block`` in ``nyanza_fir.sv``, whose index can pass the end of its
+six entries.
+
+- Seen to fail: on a missing netlist, and on the placed netlist (see
+  Results).
+
+Fanout
+------
+
+``scripts/check_fanout.py`` reads the DEF with the cell LEFs and takes the
+registers from the flip-flops of the slow Liberty. For every register output
+it counts the cell inputs reached through buffers, delay cells and inverters,
+so a buffer tree from repair does not hide the gates behind it. The ``SCD``
+pin of the next flop in its chain counts as a load, as in the specification
+(Timing plan). A register whose loads include one of these pins
+is left out, with the reason printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - reason
+   * - ``CLK``, ``A_CLK``
+     - a clock net belongs to the clock tree, and a copied source would add
+       skew
+   * - ``RESET_B``
+     - the asynchronous clear is buffered as a tree and timed by recovery and
+       removal
+   * - ``SCE``
+     - the shift enable is timed in shift mode at 25 MHz and buffered as a tree
+
+Every register output and its count go to ``build/nyanza_pfb/checks/fanout.txt``,
+the top 20 to the log, followed by the clone records of the flow when they
+exist.
+
+- It does not: judge nets that no register drives, or the timing of the
+  clones.
+- Seen to fail: on the placed database from before cloning, where 97
+  registers drove more than 24 loads and ``u_fir.block_pipe[3][0]`` drove 322.
+
+TopMetal2
+---------
+
+``scripts/check_tm2.py`` reads the final GDS with KLayout and counts shapes
+through the whole hierarchy on every datatype of the layer numbers that the
+kit's layer map gives TopMetal2 (134). Any shape fails, so the TM2.bR spacing
+rule has nothing to judge. A missing or unreadable GDS fails too.
+
+- It does not: check TopMetal1 spacing, which the kit's rules judge.
+- Seen to fail: on a small GDS made for the purpose with one TopMetal2 box in
+  a subcell, and on a missing and an unreadable file. The same GDS without
+  the box passed.
+
+Clock slew
+----------
+
+The SDC files set no ``set_max_transition -clock_path``, so there is no
+clock-path slew limit to measure. ``scripts/check_clock_slew.py`` reads every
+SDC under ``constraints/`` and says so. Should such a limit appear, the check
+fails until a measurement of the slew at every clock tree pin, at each corner
+and mode on the final layout, is written.
+
+- Seen to fail: on a copy of the functional SDC with a clock-path limit added,
+  and on a missing SDC.
+
+Results
+-------
+
+These come from the placed and stitched database of the current RTL
+(``build/nyanza_pfb/place_stitched.v`` and ``.def``, 7,698 flops, 171
+register copies in 94 clone sets) and from the routed GDS written from it.
+Two builds of that database gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+     - run time
+   * - ``scan_sim``
+     - PASS
+     - chains of 1,087, 1,086, 1,087, 1,087, 1,087, 1,086, 1,087 and 91 flops,
+       each measured at its reported length with no wrong bit
+     - 5 s
+   * - ``xcheck``
+     - PASS
+     - 804 ``clk_core`` and 544 ``hclk`` samples, no unknown value
+     - under 1 s
+   * - ``equivalence``
+     - FAIL
+     - no answer (exit 2) on the placed netlist
+     - 41.6 min
+   * - ``fanout_check``
+     - PASS
+     - most loads on a datapath register 24, at the limit, and none left out
+       (before cloning 322)
+     - 2 s
+   * - ``tm2_check``
+     - PASS
+     - no shape on TopMetal2
+     - 2 s
+   * - ``clock_slew_check``
+     - PASS
+     - no clock-path slew limit in the SDC
+     - under 1 s
+
+The routed netlist and DEF (``build/nyanza_pfb/final/``) give the same scan
+and fanout results, with the clock tree in place.
+
+The synthesized netlist is proved equal to the RTL in 0.4 min
+(``make equivalence CHECK_NETLIST=build/nyanza_pfb/synth/nyanza_pfb.v``).
+On the placed netlist the checker used up its search budget at 2,484 s
+without finding a relation between the registers, and it names the register
+copies of the clone stage among the registers without a partner. Jobs of the
+synthesized netlist against the placed one, under the modes replace, reset
+and settled and with registers without a reset chosen after reset, all ended
+the same way after 2 to 9 minutes, each naming the 171 copies. Copies of
+registers are proved with hints that name the register each copy repeats.
+Synthesis writes such hints for the copies that it makes itself, but the clone
+stage writes none, so the check stays failed until the copies come with hints
+or are made in synthesis.
+
+Not checked
+-----------
+
+- The scan check does not cover capture or the timing of the shift paths.
+- The equivalence job leaves glitches and clock crossings unjudged, because
+  the clock-crossing rule is off with two clocks.
+- No clock-path slew is measured, since the SDC sets no limit.

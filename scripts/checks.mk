@@ -1,0 +1,67 @@
+include tools/checks.mk
+
+# OWN CHECKS
+# The netlist and DEF are the placed ones by default. The routed ones are checked with
+# CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v and CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def.
+CHECK_NETLIST ?= $(BUILD_DIR)/place_stitched.v
+CHECK_DEF ?= $(BUILD_DIR)/place_stitched.def
+CHECK_GDS ?= $(BUILD_DIR)/final/$(DESIGN).gds
+SCAN_REPORT ?= $(BUILD_DIR)/reports/scan_chains.txt
+CLONE_REPORT ?= $(BUILD_DIR)/reports/clones.txt
+CHECKS_DIR := $(BUILD_DIR)/checks
+EQUIVALENCE_BUDGET ?= 3600
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v
+SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+.PHONY: own_checks scan_sim xcheck equivalence fanout_check tm2_check clock_slew_check
+
+# Every check runs, and the summary counts the failures.
+own_checks:
+	@passed=0; failed=0; \
+	for check in scan_sim xcheck fanout_check tm2_check clock_slew_check equivalence; do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own_checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SCAN SHIFT
+scan_sim:
+	@lengths=$$(python3 tests/scan/chain_lengths.py --report $(SCAN_REPORT) --netlist $(CHECK_NETLIST)) || \
+	  { echo "CHECK SCAN_SIM: FAIL ($$lengths)"; exit 1; }; \
+	scripts/run_check.sh SCAN_SIM 900 $(CHECKS_DIR)/scan_sim.log \
+	  $(call simulate_netlist,nyanza_pfb_scan_tb,$(CELL_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) \
+	    tests/scan/nyanza_pfb_scan_tb.sv +chain_length=$$lengths)
+
+# FOUR STATES AFTER RESET
+xcheck:
+	@scripts/run_check.sh XCHECK 600 $(CHECKS_DIR)/xcheck.log \
+	  $(call simulate_rtl,nyanza_pfb_xcheck_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) \
+	    tests/xcheck/nyanza_pfb_xcheck_tb.sv)
+
+# EQUIVALENCE
+equivalence:
+	@scripts/run_check.sh EQUIVALENCE $$(($(EQUIVALENCE_BUDGET) + 900)) $(CHECKS_DIR)/equivalence.log \
+	  $(call check_equivalence,$(CHECK_NETLIST),$(CHECKS_DIR)/equivalence,$(EQUIVALENCE_BUDGET),$(RTL_FILES))
+
+# FANOUT
+fanout_check:
+	@scripts/run_check.sh FANOUT 300 $(CHECKS_DIR)/fanout.log \
+	  python3 scripts/check_fanout.py --def $(CHECK_DEF) --limit 24 --report $(CHECKS_DIR)/fanout.txt \
+	    --clones $(CLONE_REPORT)
+
+# TOPMETAL2
+tm2_check:
+	@scripts/run_check.sh TM2 300 $(CHECKS_DIR)/tm2.log \
+	  $(KLAYOUT_PYTHON) scripts/check_tm2.py --gds $(CHECK_GDS) --layer-map $(LAYER_MAP)
+
+# CLOCK SLEW
+clock_slew_check:
+	@scripts/run_check.sh CLOCK_SLEW 60 $(CHECKS_DIR)/clock_slew.log \
+	  python3 scripts/check_clock_slew.py $(wildcard constraints/*.sdc)
