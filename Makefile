@@ -7,7 +7,7 @@ SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.shift.sdc co
 LOGS := $(BUILD_DIR)/logs
 
 .PHONY: all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
-  cts repair global_route route gds picture clean FORCE
+  cts repair global_route route eco gds picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place_stitched check_floorplan
@@ -61,10 +61,13 @@ $(eval $(call stage,place_stitched,$(BUILD_DIR)/scan_stitch.odb,flow/open.tcl fl
 $(eval $(call stage,cts,$(BUILD_DIR)/place_stitched.odb,flow/open_corners.tcl flow/report_timing.tcl flow/loads.tcl))
 $(eval $(call stage,repair,$(BUILD_DIR)/cts.odb,flow/open_corners.tcl flow/report_timing.tcl))
 $(eval $(call stage,global_route,$(BUILD_DIR)/repair.odb,flow/open_corners.tcl flow/report_timing.tcl))
-$(eval $(call stage,route,$(BUILD_DIR)/global_route.odb,flow/open_corners.tcl flow/report_timing.tcl flow/loads.tcl))
+$(eval $(call stage,route,$(BUILD_DIR)/global_route.odb,flow/open_corners.tcl flow/report_timing.tcl flow/extract.tcl))
+
+# TIMING ECO
+$(eval $(call stage,eco,$(BUILD_DIR)/route.odb,flow/open_corners.tcl flow/report_timing.tcl flow/extract.tcl flow/loads.tcl))
 
 # FINAL VIEWS
-$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/route.odb flow/stream.py
+$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco.odb flow/stream.py
 	$(call run,klayout -zz -rd def_file=$(BUILD_DIR)/final/$(DESIGN).def -rd gds_file=$@ -r flow/stream.py,gds)
 
 gds: $(BUILD_DIR)/final/$(DESIGN).gds

@@ -91,6 +91,9 @@ set clock_max_skew 0.15
 set setup_margin 0.05
 set hold_margin 0.10
 set slew_margin 10
+# The ECO repairs on extracted wires and reroutes only the nets it touched, so a small
+# margin covers what the new wires add.
+set eco_hold_margin 0.05
 
 # ROUTING
 set signal_layers Metal2-Metal5

@@ -10,11 +10,16 @@ foreach {layer adjustment} $layer_adjustments {
 
 # GLOBAL ROUTE
 # Without -allow_congestion the route stops where usage exceeds the real tracks. Edges
-# over the adjusted capacity alone are counted in the report.
+# over the adjusted capacity alone are counted in the report, which the router writes
+# only when there are some, so an old one is removed first.
+file delete $build_dir/reports/congestion.rpt
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
-set congestion [open $build_dir/reports/congestion.rpt]
-set overflow [regexp -all {violation type} [read $congestion]]
-close $congestion
+set overflow 0
+if {[file exists $build_dir/reports/congestion.rpt]} {
+  set congestion [open $build_dir/reports/congestion.rpt]
+  set overflow [regexp -all {violation type} [read $congestion]]
+  close $congestion
+}
 
 # REPAIR ON ROUTES
 # As in the repair stage, scan enable is left free and no logic is copied or rebuilt.
