@@ -624,3 +624,27 @@ Levels
 The block is one flat level. There is no hierarchy to time flat, so the
 flat-timing check across levels does not apply, and the sign-off timing of
 the block is its full timing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4d19d93, after the first full sign-off run and
+the random-start reset fix. At freeze every testbench run passed bit-exact,
+the design met timing at both corners after routing, and coverage stood at
+99.8% of lines and 99.0% of branches. The outline is frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen value
+   * - die
+     - 2,098.56 x 1,311.66 um, 2,752,600 um2
+   * - core
+     - 2,047.68 x 1,258.74 um (333 rows, 4,266 sites)
+   * - utilization at the floorplan
+     - 54.1%
+
+From now on an RTL change needs a reason from a report, a review finding or
+a failing test. The floorplan script keeps deriving the outline from the
+netlist and fails if the netlist no longer fits the frozen core.

@@ -26,6 +26,10 @@ set synth_dont_use [concat $dont_use_cells {sg13g2_sdf* sg13g2_dlygate4sd*}]
 # FLOORPLAN
 set die_aspect 1.6
 set core_utilization 0.54
+# Outline frozen at RTL freeze: core of 333 rows of 3.78 um and 4,266 sites of
+# 0.48 um, die 2,098.56 x 1,311.66 um.
+set frozen_rows 333
+set frozen_sites 4266
 set core_margin 25.0           ;# ring of 16.5 um and its clearance
 set site_name CoreSite
 set macro_halo 20.0

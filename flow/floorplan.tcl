@@ -53,8 +53,21 @@ set row_count [expr {int(round(($die_height - 2.0 * $margin_y) / $row_height))}]
 set core_height [expr {$row_count * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set site_count [expr {int(round(($die_aspect * $die_height - 2.0 * $margin_x) / $site_width))}]
+
+# The outline was frozen with the RTL. The derivation above stays as a check that
+# the netlist still fits it.
+set derived_rows $row_count
+set derived_sites $site_count
+set row_count $frozen_rows
+set site_count $frozen_sites
+set core_height [expr {$row_count * $row_height}]
+set die_height [expr {$core_height + 2.0 * $margin_y}]
 set core_width [expr {$site_count * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
+set utilization [expr {($cell_area + $macro_area) / $core_width / $core_height}]
+if {$utilization > $core_utilization + 0.02} {
+  error "the netlist fills [format %.1f [expr {100.0 * $utilization}]]% of the frozen core"
+}
 
 # MACRO ROWS
 # Every row must fit across the core, the middle one with both openings, and the
@@ -97,6 +110,7 @@ puts $report [format "die_um %.2f %.2f" $die_width $die_height]
 puts $report [format "aspect %.4f" [expr {$die_width / $die_height}]]
 puts $report [format "utilization %.4f" [expr {($cell_area + $macro_area) / $core_width / $core_height}]]
 puts $report [format "rows %d" $row_count]
+puts $report [format "derived_rows_sites %d %d" $derived_rows $derived_sites]
 puts $report [format "band_um %.2f" $band_height]
 close $report
 
