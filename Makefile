@@ -6,7 +6,7 @@ RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.shift.sdc constraints/nyanza_pfb.common.sdc
 LOGS := $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
+.PHONY: check signoff all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
   cts repair global_route route eco gds picture clean FORCE
 .DELETE_ON_ERROR:
 
@@ -80,6 +80,16 @@ picture: doc/layout.png
 # CHECKS
 check_floorplan: place_stitched
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
+
+# LANDING CHECK AND SIGN-OFF
+# check is the test command of every landing. signoff builds to GDS, runs the whole
+# sign-off and the project's own checks on the routed design, and fails on either.
+check:
+	bash scripts/ci_check.sh
+
+signoff: gds picture
+	signoff run signoff/nyanza_pfb.toml -j 8 --out build/signoff/nyanza_pfb
+	$(MAKE) own_checks CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -5,8 +5,8 @@ The sign-off command judges timing, layout, function and the layout rules.
 It does not trace the scan chains, run the RTL in four states, hold register
 loads to the cloning target or look for TopMetal2, and the proof that the last
 netlist of the flow equals the RTL has to run in CI, ahead of any layout
-sign-off. We keep six short checks of our own for these. Each is a make
-target, and ``make own_checks`` runs all six, goes on past a failure and ends
+sign-off. We keep seven short checks of our own for these. Each is a make
+target, and ``make own_checks`` runs all seven, goes on past a failure and ends
 with a count.
 
 .. list-table::
@@ -34,6 +34,10 @@ with a count.
    * - ``clock_slew_check``
      - SDC files
      - the SDC sets no clock-path slew limit
+   * - ``sram_pins_check``
+     - last DEF of the flow
+     - every SRAM input comes from a flop whose reset is held inactive, or
+       from a tie, through buffers and inverters only
 
 Every check ends with one verdict line, ``CHECK NAME: PASS`` or
 ``CHECK NAME: FAIL (reason)``, and exits non-zero on a failure. A missing
@@ -244,3 +248,22 @@ Not checked
 - The equivalence job leaves glitches and clock crossings unjudged, because
   the clock-crossing rule is off with two clocks.
 - No clock-path slew is measured, since the SDC sets no limit.
+
+SRAM pins and the core reset
+----------------------------
+
+``rst_core_n`` is asserted asynchronously. If it cleared a register that
+drives an SRAM address, data, mask or enable pin, the pin could change inside
+the macro's setup or hold window and corrupt a stored word, which neither
+timing analysis nor RTL simulation shows. The SRAM wrappers therefore give
+their pin registers no reset. ``scripts/check_sram_pins.tcl`` holds the layout
+to that: it walks back from every ``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``,
+``A_WEN`` and ``A_REN`` pin through buffers and inverters to the driving
+cell, which must be a tie or a flop whose ``RESET_B`` traces back to a tie
+high cell.
+
+On the routed database all 984 SRAM inputs pass. It was seen to fail on a
+copy of the routed DEF in which the ``RESET_B`` pin of
+``u_fir.u_coefficients.pin_address[5]`` was moved onto the sequencer's reset
+net: it named that pin and ended ``CHECK SRAM_PINS: FAIL (1 of 984 SRAM
+inputs)``.

@@ -52,3 +52,36 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 43,216
      - 832,017
      - First route
+   * - first full sign-off
+     - 2552a8f
+     - whole sign-off
+     - +0.834
+     - 0
+     - +0.173 (fast +0.065)
+     - not judged
+     - 0 (196 NW.b1 in the kit's deck)
+     - 43,216
+     - 832,017
+     - First full sign-off
+   * - keep-outs, old estimate
+     - 33a1139
+     - routed
+     - +0.680
+     - 0
+     - +0.010 (fast -0.044)
+     - 1 gcell edge
+     - 0
+     - 43,533
+     - 834,051
+     - First full sign-off
+   * - keep-outs, estimate on the sign-off rules, ECO
+     - e69c50d
+     - routed, ECO, GDS
+     - +0.776
+     - 0
+     - +0.220 (fast +0.075)
+     - 1 gcell edge
+     - 0
+     - 43,455
+     - 831,783
+     - First full sign-off

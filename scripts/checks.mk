@@ -20,12 +20,12 @@ SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-.PHONY: own_checks scan_sim xcheck equivalence fanout_check tm2_check clock_slew_check
+.PHONY: own_checks scan_sim xcheck equivalence fanout_check tm2_check clock_slew_check sram_pins_check
 
 # Every check runs, and the summary counts the failures.
 own_checks:
 	@passed=0; failed=0; \
-	for check in scan_sim xcheck fanout_check tm2_check clock_slew_check equivalence; do \
+	for check in scan_sim xcheck fanout_check tm2_check clock_slew_check sram_pins_check equivalence; do \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own_checks: $$passed passed, $$failed failed"; \
@@ -65,3 +65,12 @@ tm2_check:
 clock_slew_check:
 	@scripts/run_check.sh CLOCK_SLEW 60 $(CHECKS_DIR)/clock_slew.log \
 	  python3 scripts/check_clock_slew.py $(wildcard constraints/*.sdc)
+
+# SRAM PINS
+# Every SRAM input comes from a flop without a live reset, so that the core reset
+# never moves a pin between clock edges.
+sram_pins_check:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash scripts/check_sram_pins.tcl > $(CHECKS_DIR)/sram_pins.log 2>&1; \
+	  status=$$?; tail -21 $(CHECKS_DIR)/sram_pins.log | grep -v '^\[INFO'; \
+	  test $$status -eq 0 && tail -1 $(CHECKS_DIR)/sram_pins.log | grep -q 'CHECK SRAM_PINS: PASS'
