@@ -147,7 +147,8 @@ Second review
      - serious
      - Every SRAM pin is driven from a pin register without reset, so the
        pins change only at clock edges.
-     - Structure of the SRAM wrapper; simulation cannot show the window.
+     - The own SRAM pin check on the routed layout; simulation cannot show
+       the window.
    * - S4
      - A quick stop and restart starts the state clear while the old frame
        still writes its state, so the new session starts from old averages.
