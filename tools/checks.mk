@@ -5,8 +5,8 @@ simulate_rtl = poppy sim --top $(1) $(2)
 # $(call simulate_netlist,TOP,FILES) runs a netlist testbench on the kit's cell models, without delays.
 simulate_netlist = poppy sim --top $(1) -nospecify $(2)
 
-# $(call check_equivalence,NETLIST,WORK_DIR,BUDGET_S,RTL_FILES)
-check_equivalence = python3 tools/equivalence.py --netlist $(1) --work $(2) --top $(DESIGN) --threads 4 --budget $(3) $(4)
+# $(call check_equivalence,NETLIST,WORK_DIR,BUDGET_S,RTL_FILES,CLONE_RECORDS)
+check_equivalence = python3 tools/equivalence.py --netlist $(1) --work $(2) --top $(DESIGN) --threads 4 --budget $(3) --clones $(5) $(4)
 
 # The equivalence check under the tool's own name.
 .PHONY: eqcheck

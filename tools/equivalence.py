@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", default="scan_out")
+    parser.add_argument("--clones", help="clone records of the layout")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="seconds of search")
     parser.add_argument("rtl", nargs="+")
@@ -103,8 +104,27 @@ def main():
         print("reference finding: %s" % line)
     golden_x = "dont_care" if loose else "free"
 
+    # REGISTER COPIES
+    # eqcheck finds no answer while the copies of the clone stage are in place, so each copy
+    # is first shown to repeat its register and then merged back into it. The inputs held
+    # at 0 are the constants of the job.
+    netlist = args.netlist
+    if args.clones:
+        netlist = os.path.join(work, "merged.v")
+        command = ["python3", "scripts/merge_register_copies.py", "--netlist", args.netlist, "--clones", args.clones,
+                   "--hold-low", "scan_en", "--hold-low", "scan_mode", "--output", netlist]
+        for library in libraries:
+            command += ["--liberty", library]
+        log = os.path.join(work, "copies.log")
+        with open(log, "w") as output:
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+        lines = open(log).read().strip().splitlines() or ["no output"]
+        print("\n".join(lines))
+        if result.returncode != 0:
+            fail("%s, see %s" % (lines[-1], log))
+
     # NETLIST
-    text = open(args.netlist).read()
+    text = open(netlist).read()
     with open(os.path.join(inputs, "netlist.v"), "w") as output:
         output.write(without_port(text, args.remove_port))
 
