@@ -23,8 +23,9 @@ with a count.
      - RTL
      - no control output is unknown from the first clock edge after reset
    * - ``equivalence``
-     - last netlist of the flow, RTL
-     - the equivalence checker proves them equal
+     - last netlist of the flow, clone records, RTL
+     - every register copy repeats its register, and the equivalence checker
+       proves the netlist with the copies merged equal to the RTL
    * - ``fanout_check``
      - last DEF of the flow, clone records
      - no datapath register drives more than 24 loads
@@ -116,13 +117,44 @@ with its inputs one folder below, because it refuses paths through the
 ``build`` link. Only a proof passes: a difference, no answer within the budget
 (``EQUIVALENCE_BUDGET``, 3,600 s) or a refused input fails.
 
+With the copies of the clone stage in place the checker finds no answer
+(see Results), so the proof comes in two steps.
+``scripts/merge_register_copies.py`` first shows that every copy named in the
+clone records repeats its register, and writes the netlist with each copy
+merged back into it. The checker then proves that merged netlist equal to the
+RTL. A copy repeats its register when:
+
+- its cell has the same pins, pin functions and flip-flop statement in the
+  slow Liberty (the drive strength may differ),
+- each of its inputs is driven by the same logic as the register's own,
+  looking through buffers, delay cells, pairs of inverters and assigns, with
+  the output of every copy counted as that of its register,
+- its ``SCD`` differs only where ``SCE`` of both comes from ``scan_en``
+  alone, which the proof holds at 0.
+
+Under these rules a copy loads what its register loads at the same clock and
+reset, so by induction it holds the same value from the reset, or from the
+first clock edge that reaches both where the register has no reset. Its
+loads, inverters included, can then read the register instead. A copy named in the records but
+missing from the netlist, or a cell named as a copy but missing from the
+records, fails the check. A netlist without any of the copies (the
+synthesized one) passes this step unchanged.
+
 Where the RTL leaves a value unknown, the job lets the netlist hold any value
 there, and the log prints the findings behind it. Today that is the read of
 ``history_block`` in ``nyanza_fir.sv``, whose index can pass the end of its
 six entries.
 
-- Seen to fail: on a missing netlist, and on the placed netlist (see
-  Results).
+- It does not: compare a copy with its register before the first clock
+  edge for the 58 clone sets without a reset, or in shift mode. The scan
+  check covers shifting through the copies.
+- The copy check looks at structure only. A copy whose input logic was
+  rebuilt in another form fails it, even when the function is the same.
+- Seen to fail: on a missing netlist, and on copies of the placed netlist in
+  which one copy (``u_detector.shift[0]`` copy 1) had its ``D``, its
+  ``RESET_B`` or its ``SCE`` moved to another net, or had been renamed so
+  that the clone records no longer named it. Before the copies were merged, the placed netlist gave no
+  answer after 41.6 min.
 
 Fanout
 ------
@@ -208,9 +240,9 @@ Two builds of that database gave the same figures.
      - 804 ``clk_core`` and 544 ``hclk`` samples, no unknown value
      - under 1 s
    * - ``equivalence``
-     - FAIL
-     - no answer (exit 2) on the placed netlist
-     - 41.6 min
+     - PASS
+     - 171 copies of 94 registers merged, then proved equal to the RTL
+     - 0.4 min
    * - ``fanout_check``
      - PASS
      - most loads on a datapath register 24, at the limit, and none left out
@@ -226,20 +258,20 @@ Two builds of that database gave the same figures.
      - under 1 s
 
 The routed netlist and DEF (``build/nyanza_pfb/final/``) give the same scan
-and fanout results, with the clock tree in place.
+and fanout results, with the clock tree in place. The routed netlist also
+passes the equivalence check in 0.4 min. Its copies are fed through the clock
+tree, hold buffers and repair buffers, and all 171 are merged. The checker
+leaves out one antenna cell, which only loads a net.
 
-The synthesized netlist is proved equal to the RTL in 0.4 min
+The synthesized netlist passes in 0.4 min as well, with no copy to merge
 (``make equivalence CHECK_NETLIST=build/nyanza_pfb/synth/nyanza_pfb.v``).
-On the placed netlist the checker used up its search budget at 2,484 s
-without finding a relation between the registers, and it names the register
-copies of the clone stage among the registers without a partner. Jobs of the
-synthesized netlist against the placed one, under the modes replace, reset
-and settled and with registers without a reset chosen after reset, all ended
-the same way after 2 to 9 minutes, each naming the 171 copies. Copies of
-registers are proved with hints that name the register each copy repeats.
-Synthesis writes such hints for the copies that it makes itself, but the clone
-stage writes none, so the check stays failed until the copies come with hints
-or are made in synthesis.
+The whole target, synthesis included, takes under half a minute on each
+netlist. The copy check alone takes 4 s.
+
+Without the merge, the checker used up its search budget on the placed
+netlist at 2,484 s and named the 171 copies among the registers without a
+partner. Jobs of the synthesized netlist against the placed one, under the
+modes replace, reset and settled, ended the same way after 2 to 9 minutes.
 
 Not checked
 -----------
@@ -247,6 +279,8 @@ Not checked
 - The scan check does not cover capture or the timing of the shift paths.
 - The equivalence job leaves glitches and clock crossings unjudged, because
   the clock-crossing rule is off with two clocks.
+- A register copy without a reset is taken as equal to its register only from
+  the first clock edge that reaches both.
 - No clock-path slew is measured, since the SDC sets no limit.
 
 SRAM pins and the core reset

@@ -48,7 +48,7 @@ xcheck:
 # EQUIVALENCE
 equivalence:
 	@scripts/run_check.sh EQUIVALENCE $$(($(EQUIVALENCE_BUDGET) + 900)) $(CHECKS_DIR)/equivalence.log \
-	  $(call check_equivalence,$(CHECK_NETLIST),$(CHECKS_DIR)/equivalence,$(EQUIVALENCE_BUDGET),$(RTL_FILES))
+	  $(call check_equivalence,$(CHECK_NETLIST),$(CHECKS_DIR)/equivalence,$(EQUIVALENCE_BUDGET),$(RTL_FILES),$(CLONE_REPORT))
 
 # FANOUT
 fanout_check:
