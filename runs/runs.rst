@@ -85,3 +85,14 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 43,455
      - 831,783
      - First full sign-off
+   * - sign-off of the frozen design
+     - e69c50d
+     - whole sign-off, recorded
+     - +0.862
+     - 0
+     - +0.220 (fast +0.069)
+     - 1 gcell edge
+     - 0 (kit deck clean)
+     - 43,455
+     - 831,783
+     - Sign-off of the frozen design
