@@ -7,7 +7,7 @@ SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.shift.sdc co
 LOGS := $(BUILD_DIR)/logs
 
 .PHONY: check signoff all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
-  cts repair global_route route eco gds picture clean FORCE
+  cts repair global_route route eco gds picture views clean FORCE
 .DELETE_ON_ERROR:
 
 all: place_stitched check_floorplan
@@ -77,6 +77,20 @@ doc/layout.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/picture.tcl
 
 picture: doc/layout.png
 
+# HAND-OFF VIEWS
+# One session a corner, because a session with several corners gives the fast model the
+# slow delays. The slow session also writes the abstract, the SDC and the pin order.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow fast typical
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/eco.odb flow/views.tcl flow/config.tcl $(SDC_FILES) tools/stage.tcl tools/views.tcl
+	$(call run,VIEW_CORNER=$* $(call layout,tools/views.tcl),views_$*)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+	@scripts/run_check.sh VIEWS 300 $(VIEWS_DIR)/check.log \
+	  python3 scripts/check_views.py --views $(VIEWS_DIR) --netlist $(BUILD_DIR)/final/$(DESIGN).v \
+	    --def $(BUILD_DIR)/final/$(DESIGN).def --corners $(VIEW_CORNERS)
+
 # CHECKS
 check_floorplan: place_stitched
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
@@ -87,7 +101,7 @@ check_floorplan: place_stitched
 check:
 	bash scripts/ci_check.sh
 
-signoff: gds picture
+signoff: gds picture views
 	signoff run signoff/nyanza_pfb.toml -j 8 --out build/signoff/nyanza_pfb
 	$(MAKE) own_checks CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def
 
