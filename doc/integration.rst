@@ -59,7 +59,7 @@ the clock insertion delay of both trees as clock tree path arcs, so the chip's
 tree must be balanced against them.
 
 The port budgets in the SDC count from the mean clock arrival at the
-registers, which the sign-off helper that the SDC sources finds in the routed
+registers, which the sign-off procedure that the SDC sources finds in the routed
 block. At the chip, the budgets are met when the boundary arcs of the models
 fit the chip's own paths.
 
