@@ -70,3 +70,8 @@ max = 1100
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Outline frozen at RTL freeze: die 2,098.56 x 1,311.66 um, 1.6:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2752600
