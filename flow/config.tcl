@@ -107,8 +107,9 @@ set top_signal_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
-# Decap cells break Metal1 spacing in the kit's rules, so the rows get plain fill.
-set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# Decap fills every gap of four sites or more and plain fill the rest. Fill is placed
+# ahead of detailed routing, so that the router keeps its Metal1 clear of the decap pins.
+set filler_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_rules $platform_dir/rcx_patterns.rules
 # Extraction is nominal, so the corners scale its capacitance by the spread of the kit's
 # other rule sets.

@@ -75,16 +75,18 @@ dict for {name pins} [net_pins $block] {
 }
 puts "nets changed: $changed"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-set drc [open $build_dir/reports/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $drc]]
-close $drc
-puts "router violations: $violations"
 
 # FILL
 filler_placement $filler_cells
 global_connect
 check_placement
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+set drc [open $build_dir/reports/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $drc]]
+close $drc
+puts "router violations: $violations"
 
 # FINAL FILES
 # Extraction drops the router's patches, so the database is written ahead of it.

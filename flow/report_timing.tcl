@@ -35,7 +35,7 @@ proc report_corner_timing {file} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} { continue }
+    if {[$master isBlock] || [$master getName] in $::filler_cells} { continue }
     incr cells
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }

@@ -4,17 +4,17 @@ source flow/open_corners.tcl
 source flow/report_timing.tcl
 source flow/extract.tcl
 
+# FILL
+filler_placement $filler_cells
+global_connect
+check_placement
+
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 set drc [open $build_dir/reports/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $drc]]
 close $drc
 puts "router violations: $violations"
-
-# FILL
-filler_placement $filler_cells
-global_connect
-check_placement
 
 # ROUTED DATABASE
 # Extraction drops the router's patches, so the database is written ahead of it.
