@@ -5,6 +5,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_core hclk}]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
+# CLOCK TRANSITION
+# Every pin of both trees is held to 0.20 ns at each corner. The slow corner binds, and at the
+# register clock pins the typical slew, two thirds of the slow one, then stays under 150 ps.
+set_max_transition -clock_path 0.20 [all_clocks]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.05 [all_outputs]

@@ -539,6 +539,55 @@ Port budgets are counted from the mean clock arrival at the registers
 (``at_mean_arrival``), so they stay right once the trees are built. The SDC
 is sourced again after the clock tree.
 
+Clock transition
+~~~~~~~~~~~~~~~~
+
+Both modes hold every pin of both clock trees to a transition of 0.20 ns at
+each corner (``set_max_transition -clock_path`` in the SDC part that the two
+modes share). The bounds that we derive it from are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin or rule
+     - slow
+     - typical
+     - fast
+   * - flop and clock gate ``CLK``, characterized input transition
+     - 0.019 to 2.507 ns
+     - 0.019 to 2.507 ns
+     - 0.019 to 2.507 ns
+   * - SRAM ``A_CLK``, ``max_transition``
+     - 0.595 ns
+     - 0.476 ns
+     - 0.380 ns
+   * - sign-off, slew at register clock pins
+     -
+     - 150 ps
+     -
+
+The trees are slowest at the slow corner, so every bound is taken there. At
+the register clock pins the typical slew is at most 0.663 of the slow one,
+and the fast slew at most 0.463. On tree buffer inputs and ports the fast
+slew reaches 0.745 of the slow one. We measured these ratios with the
+clock-slew check (Own sign-off checks, Clock slew) on the layout of the
+sign-off run of e69c50d and on the first layout built to the limit, each
+with the parasitics of its sign-off run. Sign-off's typical bar then allows
+226 ps at the slow corner. The SRAM clock pin allows 595 ps there, and its
+fast limit corresponds to about 510 ps. The flops are characterized far
+beyond either. We take 0.20 ns, which keeps the typical slew at a register
+clock pin near 133 ps, 17 ps under the bar, to cover the differences between
+the flow's extraction and sign-off's. Scan shift runs the same trees and
+sign-off holds it to the same 150 ps, so the shift mode takes the same value.
+
+The tree builder aims its slew only at the register pins. With its default
+load on each tree cell, the first trees had a trunk ``sg13g2_buf_8`` driving
+about 290 fF across half the core, up to 0.30 ns at its loads at the slow
+corner. The clock tree stage therefore lets each tree cell drive only 3% of
+its Liberty load limit, and raises any tree buffer whose loads still see over
+0.14 ns in the placement estimate by one size. ``make own_checks`` measures
+the final layout against the limit.
+
 Test
 ----
 

@@ -80,14 +80,20 @@ set place_density 0.60
 set clone_load_limit 24
 
 # CLOCK TREE
-# The kit's Liberty allows a fanout of 8, clock nets included, and the typical corner
-# allows 150 ps at a clock pin, which 200 ps at the slow corner keeps.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The kit's Liberty allows a fanout of 8, clock nets included. The SDC holds every pin of the
+# trees to 0.20 ns at each corner, and the builder aims at the same at the register pins.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# smallest first
 set clock_cluster_size 8
 set clock_root_buffer sg13g2_buf_8
 set clock_cluster_diameter 60.0
 set clock_max_slew 0.20
 set clock_max_skew 0.15
+# Tree cells may drive this share of their Liberty load limit. At the builder's default a
+# trunk sg13g2_buf_8 drove 290 fF across half the core, 12% of its 2.4 pF.
+set clock_load_share 0.03
+# Tree buffers whose loads see more than this at the slow corner in the placement estimate
+# are raised one size after the build. Routed clock slews came out up to a fifth above it.
+set clock_driver_slew 0.14
 
 # TIMING REPAIR
 # SRAM data and mask pins ask up to 1.05 ns of hold at the slow corner, so hold repair

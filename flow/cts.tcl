@@ -20,7 +20,7 @@ check_placement
 # behind a clock gate and is balanced with that gate's branch.
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -max_slew $clock_max_slew \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -sink_buffer_max_cap_derate $clock_load_share
 
 # CLOCK FANOUT
 # The tree builder can leave a root above the fanout limit (hclk drives 13 leaf buffers
@@ -38,6 +38,36 @@ foreach net [$block getNets] {
   }
 }
 puts "clock nets split with $split buffers"
+
+# TREE DRIVERS
+# The builder aims its slew at the register pins only. A tree buffer whose loads still see
+# more than clock_driver_slew at the slow corner is raised one size, for up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach net [sta::find_all_clk_nets] {
+    set driver ""
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst <= $clock_driver_slew} { continue }
+    set size [expr {$driver eq "" ? -1 : [lsearch $clock_buffers [[[$driver instance] cell] name]]}]
+    if {$size < 0 || $size == [llength $clock_buffers] - 1} {
+      set source [expr {$driver eq "" ? "its port" : [get_full_name [$driver instance]]}]
+      puts "clock net [$net getName] stays at [format %.3f $worst] ns behind $source"
+      continue
+    }
+    replace_cell [$driver instance] [lindex $clock_buffers [expr {$size + 1}]]
+    incr resized
+  }
+  puts "clock tree buffers raised in round $round: $resized"
+  if {$resized == 0} { break }
+}
 detailed_placement
 check_placement
 

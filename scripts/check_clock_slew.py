@@ -1,7 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
+import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
+
+CORNERS = ("slow", "typical", "fast")
+KINDS = ("port", "buffer", "gate", "mux", "flop", "sram", "other")
 
 
 def fail(reason):
@@ -28,30 +34,139 @@ def commands(path):
         joined = ""
 
 
+# The clock-path transition limits of a mode, following the SDC files that it sources.
+# A limit is kept only in the plain form set_max_transition -clock_path VALUE [all_clocks].
+def clock_limits(path, seen=()):
+    if not os.path.isfile(path):
+        fail("no SDC at %s" % path)
+    limits = []
+    for number, words in commands(path):
+        where = "%s:%d" % (path, number)
+        if words[0] == "source" and words[-1].endswith(".sdc"):
+            if words[-1] in seen:
+                fail("%s sources %s again" % (where, words[-1]))
+            limits += clock_limits(words[-1], seen + (path,))
+        elif words[0] == "set_max_transition" and "-clock_path" in words:
+            text = " ".join(words)
+            match = re.fullmatch(r"set_max_transition -clock_path ([0-9.]+) \[all_clocks\]", text)
+            if not match:
+                fail("%s: cannot read '%s'" % (where, text))
+            limits.append((float(match.group(1)), where))
+    return limits
+
+
+def measure(mode, sdc, args):
+    table = os.path.join(args.work, "clock_slew_%s.tsv" % mode)
+    log = os.path.join(args.work, "clock_slew_%s.log" % mode)
+    if os.path.exists(table):
+        os.remove(table)
+    environment = dict(os.environ)
+    environment.update({
+        "CLOCK_SLEW_DEF": args.def_file,
+        "CLOCK_SLEW_SDC": sdc,
+        "CLOCK_SLEW_SPEF": " ".join("%s %s" % item for item in args.spef.items()),
+        "CLOCK_SLEW_TABLE": table,
+    })
+    command = [args.openroad, "-exit", "-no_init", "-no_splash", "-threads", "1", args.script]
+    with open(log, "w") as output:
+        try:
+            status = subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            return mode, "timed out after %d s, see %s" % (args.timeout, log), None
+    if status != 0:
+        return mode, "openroad ended with exit %d, see %s" % (status, log), None
+    if not os.path.isfile(table):
+        return mode, "openroad wrote no table, see %s" % log, None
+    return mode, None, table
+
+
+def read_table(path):
+    slews = []
+    unannotated = []
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "unannotated" and len(fields) == 2:
+            unannotated.append(fields[1])
+        elif fields[0] == "slew" and len(fields) == 6 and fields[1] in CORNERS and fields[3] in KINDS:
+            try:
+                slews.append((fields[1], fields[2], fields[3], fields[4], float(fields[5])))
+            except ValueError:
+                fail("%s:%d: unread slew '%s'" % (path, number, fields[5]))
+        else:
+            fail("%s:%d: unread line" % (path, number))
+    return slews, unannotated
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("sdc", nargs="+")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
+    parser.add_argument("--spef", action="append", required=True, help="CORNER=SPEF")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--script", default="scripts/check_clock_slew.tcl")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
-    limits = []
-    for path in args.sdc:
+    # INPUTS
+    modes = dict(item.split("=", 1) for item in args.mode)
+    args.spef = dict(item.split("=", 1) for item in args.spef)
+    if sorted(args.spef) != sorted(CORNERS):
+        fail("parasitics given for %s, not for each of %s" % (", ".join(sorted(args.spef)), ", ".join(CORNERS)))
+    for path in [args.def_file, args.script] + list(args.spef.values()):
         if not os.path.isfile(path):
-            fail("no SDC at %s" % path)
-        for number, words in commands(path):
-            if words[0] == "set_max_transition" and "-clock_path" in words:
-                limits.append("%s:%d: %s" % (path, number, " ".join(words)))
-    print("read %s" % ", ".join(args.sdc))
+            fail("no file at %s" % path)
+    limits = {}
+    for mode, sdc in modes.items():
+        found = clock_limits(sdc)
+        if not found:
+            fail("the %s SDC (%s) sets no set_max_transition -clock_path" % (mode, sdc))
+        limits[mode] = min(found)
+        print("%s: limit %.3f ns from %s" % (mode, limits[mode][0], limits[mode][1]))
+    print("layout %s" % args.def_file)
+    for corner in CORNERS:
+        print("%s parasitics %s" % (corner, args.spef[corner]))
+    os.makedirs(args.work, exist_ok=True)
 
-    if not limits:
-        print("The SDC sets no clock-path slew limit (set_max_transition -clock_path), so there is none to measure.")
-        print("CHECK CLOCK_SLEW: PASS")
-        return
+    # MEASUREMENT
+    with ThreadPoolExecutor(max_workers=len(modes)) as pool:
+        results = list(pool.map(lambda item: measure(item[0], item[1], args), modes.items()))
+    for mode, error, table in results:
+        if error:
+            fail("%s: %s" % (mode, error))
 
-    # A limit on clock paths must be measured on the final layout at every corner and mode.
-    # That measurement is not written yet, so a limit in the SDC fails here until it is.
-    for limit in limits:
-        print(limit)
-    fail("the SDC limits the clock-path slew, and no measurement of it is written")
+    # VERDICT
+    over = []
+    print("%-6s %-8s %7s %10s %10s %10s  %s" % ("mode", "corner", "pins", "limit_ns", "worst_ns", "over", "worst pin"))
+    for mode, error, table in results:
+        limit = limits[mode][0]
+        slews, unannotated = read_table(table)
+        if unannotated:
+            fail("%s: %d pins of clock nets without parasitics, first %s" % (mode, len(unannotated), unannotated[0]))
+        for corner in CORNERS:
+            pins = [row for row in slews if row[0] == corner]
+            if not pins:
+                fail("%s: no clock pin measured at the %s corner" % (mode, corner))
+            for kind in ("flop", "buffer"):
+                if not any(row[2] == kind for row in pins):
+                    fail("%s: no %s clock pin at the %s corner" % (mode, kind, corner))
+            worst = max(pins, key=lambda row: row[4])
+            missed = [row for row in pins if row[4] > limit]
+            over += [(mode,) + row for row in missed]
+            print("%-6s %-8s %7d %10.3f %10.3f %10d  %s" % (mode, corner, len(pins), limit, worst[4], len(missed), worst[3]))
+        for kind in KINDS:
+            rows = [row for row in slews if row[0] == "slow" and row[2] == kind]
+            if rows:
+                worst = max(rows, key=lambda row: row[4])
+                print("  %-6s %-6s %5d pins, worst at slow %.3f ns at %s" % (mode, kind, len(rows), worst[4], worst[3]))
+
+    if over:
+        print("pins over the limit:")
+        for mode, corner, clocks, kind, pin, slew in sorted(over, key=lambda row: -row[5]):
+            print("  %-6s %-8s %-9s %-7s %.3f ns  %s" % (mode, corner, clocks, kind, slew, pin))
+        fail("%d clock pin slews over the limit" % len(over))
+    print("CHECK CLOCK_SLEW: PASS")
 
 
 if __name__ == "__main__":

@@ -62,9 +62,24 @@ tm2_check:
 	  $(KLAYOUT_PYTHON) scripts/check_tm2.py --gds $(CHECK_GDS) --layer-map $(LAYER_MAP)
 
 # CLOCK SLEW
+# Every pin of both clock trees on the final layout, in each mode at each corner, against the
+# SDC's clock-path limit. The parasitics are the flow's own unless CLOCK_SLEW_PARASITICS names
+# the parasitics folder of a sign-off run (build/signoff/nyanza_pfb/parasitics).
+CLOCK_SLEW_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
+CLOCK_SLEW_PARASITICS ?=
+ifeq ($(CLOCK_SLEW_PARASITICS),)
+CLOCK_SLEW_SPEF := slow=$(BUILD_DIR)/final/$(DESIGN)_slow.spef typical=$(BUILD_DIR)/final/$(DESIGN).spef \
+  fast=$(BUILD_DIR)/final/$(DESIGN)_fast.spef
+else
+CLOCK_SLEW_SPEF := slow=$(CLOCK_SLEW_PARASITICS)/slow_1p08V_125C.spef typical=$(CLOCK_SLEW_PARASITICS)/typ_1p20V_25C.spef \
+  fast=$(CLOCK_SLEW_PARASITICS)/fast_1p32V_m40C.spef
+endif
+
 clock_slew_check:
-	@scripts/run_check.sh CLOCK_SLEW 60 $(CHECKS_DIR)/clock_slew.log \
-	  python3 scripts/check_clock_slew.py $(wildcard constraints/*.sdc)
+	@scripts/run_check.sh CLOCK_SLEW 1200 $(CHECKS_DIR)/clock_slew.log \
+	  python3 scripts/check_clock_slew.py --def $(CLOCK_SLEW_DEF) $(addprefix --spef ,$(CLOCK_SLEW_SPEF)) \
+	    --mode func=constraints/$(DESIGN).func.sdc --mode shift=constraints/$(DESIGN).shift.sdc \
+	    --work $(CHECKS_DIR)/clock_slew
 
 # SRAM PINS
 # Every SRAM input comes from a flop without a live reset, so that the core reset
