@@ -7,7 +7,7 @@ SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.shift.sdc co
 LOGS := $(BUILD_DIR)/logs
 
 .PHONY: check signoff all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
-  cts repair global_route route eco gds picture views clean FORCE
+  cts repair global_route route eco gds picture view_files views handoff records clean FORCE
 .DELETE_ON_ERROR:
 
 all: place_stitched check_floorplan
@@ -79,17 +79,53 @@ picture: doc/layout.png
 
 # HAND-OFF VIEWS
 # One session a corner, because a session with several corners gives the fast model the
-# slow delays. The slow session also writes the abstract, the SDC and the pin order.
+# slow delays. Each hand-off SDC is resolved from its mode's SDC on the routed block and
+# then timed again on its own, and the check compares the port slacks of both sessions and
+# the models with the sign-off run named by VIEWS_SIGNOFF.
 VIEWS_DIR := $(BUILD_DIR)/views
+VIEWS_WORK := $(BUILD_DIR)/views_check
+VIEWS_SIGNOFF ?= build/signoff_full2
 VIEW_CORNERS := slow fast typical
+VIEW_MODES := func shift
+VIEW_INPUTS := $(BUILD_DIR)/eco.odb flow/view_setup.tcl flow/config.tcl $(SDC_FILES)
+VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.txt \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+  $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/$(DESIGN)_$(case).sdc)
+view_job = VIEW_JOB=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3)
+view_layout = $(call view_job,$(1),$(2),$(3)) $(call layout,tools/views.tcl)
+# The SDC is resolved and timed in OpenROAD, the timer that sign-off runs, because the layout
+# tool times an output delay on a reference register against that register's early arrival.
+view_timer = $(call view_job,$(1),$(2),$(3)) openroad -exit -no_init -no_splash -threads 4 flow/views_sdc.tcl
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/eco.odb flow/views.tcl flow/config.tcl $(SDC_FILES) tools/stage.tcl tools/views.tcl
-	$(call run,VIEW_CORNER=$* $(call layout,tools/views.tcl),views_$*)
+$(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_WORK)/%_constraints.tsv: $(VIEW_INPUTS) flow/views_sdc.tcl
+	$(call run,$(call view_timer,sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))),views_sdc_$*)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
-	@scripts/run_check.sh VIEWS 300 $(VIEWS_DIR)/check.log \
-	  python3 scripts/check_views.py --views $(VIEWS_DIR) --netlist $(BUILD_DIR)/final/$(DESIGN).v \
-	    --def $(BUILD_DIR)/final/$(DESIGN).def --corners $(VIEW_CORNERS)
+$(VIEWS_WORK)/%_handoff.tsv: $(VIEWS_DIR)/$(DESIGN)_%.sdc
+	$(call run,$(call view_timer,slacks,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))),views_slacks_$*)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_func_%.sdc flow/views.tcl tools/stage.tcl tools/views.tcl
+	$(call run,$(call view_layout,model,func,$*),views_model_$*)
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.txt &: $(VIEW_INPUTS) flow/views.tcl tools/stage.tcl tools/views.tcl
+	$(call run,$(call view_layout,abstract,,slow),views_abstract)
+
+view_files: $(VIEW_FILES) $(foreach case,$(VIEW_CASES),$(VIEWS_WORK)/$(case)_handoff.tsv)
+
+# The views may name none of the tools, whose commands the include of tools/ holds.
+VIEW_TOOLS := $(firstword $(synthesize)) $(word 2,$(call layout)) $(firstword $(simulate)) $(firstword $(equivalence))
+
+views: view_files
+	@scripts/run_check.sh VIEWS 900 $(VIEWS_WORK)/check.log \
+	  python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --signoff $(VIEWS_SIGNOFF) \
+	    --netlist $(BUILD_DIR)/final/$(DESIGN).v --def $(BUILD_DIR)/final/$(DESIGN).def \
+	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --tools $(VIEW_TOOLS)
+
+# The views of the routed block are copied into views/, which is committed. The sign-off
+# run holds them equal to the ones just built, and make signoff then checks them against it.
+handoff: view_files
+	mkdir -p views
+	cp $(VIEW_FILES) views/
 
 # CHECKS
 check_floorplan: place_stitched
@@ -101,9 +137,24 @@ check_floorplan: place_stitched
 check:
 	bash scripts/ci_check.sh
 
-signoff: gds picture views
-	signoff run signoff/nyanza_pfb.toml -j 8 --out build/signoff/nyanza_pfb
-	$(MAKE) own_checks CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def
+SIGNOFF_RUN := build/signoff/$(DESIGN)
+
+signoff: gds picture view_files
+	signoff run signoff/nyanza_pfb.toml -j 8 --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
+	$(MAKE) views VIEWS_SIGNOFF=$(SIGNOFF_RUN)
+	$(MAKE) own_checks CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def \
+	  CLOCK_SLEW_PARASITICS=$(SIGNOFF_RUN)/parasitics
+
+# RUN RECORD TABLES
+# The stage slack and register clone tables of the run record, from the sign-off run.
+RECORD_DIR ?= runs/tables
+
+records:
+	@mkdir -p $(RECORD_DIR)
+	python3 scripts/stage_slack.py $(SIGNOFF_RUN) --out $(RECORD_DIR)/stage_slack.rst
+	python3 scripts/clone_table.py --clones $(BUILD_DIR)/reports/clones.txt \
+	  --routed $(BUILD_DIR)/reports/clones_routed.txt --def $(BUILD_DIR)/final/$(DESIGN).def \
+	  --signoff-run $(SIGNOFF_RUN) --work $(BUILD_DIR)/checks/clones --out $(RECORD_DIR)/clones.rst
 
 clean:
 	rm -rf $(BUILD_DIR)

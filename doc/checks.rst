@@ -33,8 +33,9 @@ with a count.
      - final GDS
      - the GDS holds no shape on TopMetal2
    * - ``clock_slew_check``
-     - SDC files
-     - the SDC sets no clock-path slew limit
+     - SDC of each mode, final DEF, parasitics of three corners
+     - no pin of a clock tree is over the SDC's clock-path limit at any corner
+       in either mode
    * - ``sram_pins_check``
      - last DEF of the flow
      - every SRAM input comes from a flop whose reset is held inactive, or
@@ -206,14 +207,45 @@ rule has nothing to judge. A missing or unreadable GDS fails too.
 Clock slew
 ----------
 
-The SDC files set no ``set_max_transition -clock_path``, so there is no
-clock-path slew limit to measure. ``scripts/check_clock_slew.py`` reads every
-SDC under ``constraints/`` and says so. Should such a limit appear, the check
-fails until a measurement of the slew at every clock tree pin, at each corner
-and mode on the final layout, is written.
+Both modes limit the clock-path transition to 0.20 ns, derived in the
+specification (Timing plan, Clock transition). ``scripts/check_clock_slew.py``
+reads the limit from each mode's SDC and the SDC files that it sources. A mode
+without the limit fails, and so does a limit that is not written as
+``set_max_transition -clock_path VALUE [all_clocks]``. The script then runs
+``scripts/check_clock_slew.tcl`` in openroad, one session a mode, on the final
+DEF with the slow, typical and fast Liberty (the SRAMs' -55 C view at the fast
+corner) and the parasitics of each corner, clocks propagated. At each corner
+it reads the larger of the rise and fall slew at every pin of every clock
+net: the clock ports, tree buffers, clock gate inputs and outputs, muxes, and
+the flop and SRAM clock pins. A pin over the limit fails the check, and every
+such pin is listed with its mode, corner, kind and slew.
 
-- Seen to fail: on a copy of the functional SDC with a clock-path limit added,
-  and on a missing SDC.
+The parasitics are the flow's own corner extractions in
+``build/nyanza_pfb/final/``. ``CLOCK_SLEW_PARASITICS=build/signoff/nyanza_pfb/parasitics``
+takes those of a sign-off run instead, and ``CLOCK_SLEW_DEF`` names another
+layout. The check also fails on a missing file, a corner without parasitics, a
+clock net pin that a corner's parasitics leave unannotated, a mode or corner
+without a flop or buffer clock pin, an unread line of the session's table, an
+openroad exit other than 0 and a run over 15 minutes.
+
+Sign-off does not hold this limit for us. Its electrical check read the same
+SDC on the layout of the sign-off run of e69c50d and passed, while this check
+found that layout's trunk at 0.30 ns.
+
+- It does not: judge data pins, which sign-off's electrical check does, or
+  the skew and insertion delay of the trees, which its clocks check judges.
+- Seen to fail: on the layout of the sign-off run of e69c50d, whose trunk
+  buffer ``clkbuf_1_0__f_clk_core`` drives about 290 fF. With the flow's
+  parasitics four pins were over at the slow corner in each mode, worst
+  ``clkbuf_2_0__f_clk_core/A`` at 0.274 ns. With those of its sign-off run
+  that pin read 0.296 ns, and 0.214 ns at the typical corner.
+- Seen to fail: on the current layout with copies of the SDC at 0.15 ns
+  (``clk_core``, ``clkbuf_0_clk_core/A``, a clock gate and the subtree root
+  behind it, four pins in each mode), on SDC copies without the limit, on a
+  limit written with a variable, with the typical parasitics left out, with a
+  missing SPEF, with a typical SPEF cut after 20 MB (openroad stopped on a
+  syntax error and exited 1), and with the fast corner's SPEF taken from
+  another layout (9,002 clock pins unannotated).
 
 Results
 -------
@@ -254,8 +286,11 @@ Two builds of that database gave the same figures.
      - 2 s
    * - ``clock_slew_check``
      - PASS
-     - no clock-path slew limit in the SDC
-     - under 1 s
+     - on the routed layout of the first build to the limit: worst 0.193 ns
+       at the slow corner (``clkbuf_0_clk_core/A``, behind the ``clk_core``
+       port), 0.088 ns at a flop, 0.056 ns at an SRAM, none of the 11,226 pins
+       over in either mode
+     - 35 s
 
 The routed netlist and DEF (``build/nyanza_pfb/final/``) give the same scan
 and fanout results, with the clock tree in place. The routed netlist also
@@ -281,7 +316,8 @@ Not checked
   the clock-crossing rule is off with two clocks.
 - A register copy without a reset is taken as equal to its register only from
   the first clock edge that reaches both.
-- No clock-path slew is measured, since the SDC sets no limit.
+- Clock slew is read on the flow's extraction unless a sign-off run's
+  parasitics are named.
 
 SRAM pins and the core reset
 ----------------------------
@@ -301,3 +337,115 @@ copy of the routed DEF in which the ``RESET_B`` pin of
 ``u_fir.u_coefficients.pin_address[5]`` was moved onto the sequencer's reset
 net: it named that pin and ended ``CHECK SRAM_PINS: FAIL (1 of 984 SRAM
 inputs)``.
+
+Stage slack and clone tables
+----------------------------
+
+Two scripts turn a finished run into tables for the run records. They judge
+no limit, but they fail like a check: a missing file or report section, a
+line they cannot read, or figures that do not add up end them with ``FAIL``
+and exit 1, and no table is written.
+
+``scripts/stage_slack.py RUN --out FILE`` reads the timing facts of the
+sign-off run ``RUN`` in the functional mode at the slow corner
+(``timing/func/slow_1p08V_125C/sta.tsv``). The file must end with its
+``end`` line, and its worst slack must equal the least of its slack lines.
+Every setup and recovery endpoint is sorted into a pipeline stage group. A
+path whose two ends sit on different clocks is a crossing, and every other
+endpoint must match exactly one pattern on the RTL register names, so an
+endpoint left over or claimed twice fails. A group without endpoints in the
+mode is listed as such. The five worst setup endpoints at the slow corner and
+the five worst hold endpoints at the fast corner are then looked up in
+``setup.rpt`` and ``hold.rpt`` and digested. A path that the report does not
+hold is listed as missing.
+
+``scripts/clone_table.py`` reads the clone stage report
+(``reports/clones.txt``) and holds its table rows and copy lists to its
+summary line. The loads of every register and copy in the final DEF come
+from ``scripts/check_fanout.py``, so a copy missing from the layout fails.
+``--routed`` adds the slack of the ECO stage, and ``--signoff-run`` times the
+outputs of every register and copy on that run's layout and parasitics with
+``scripts/register_slack.tcl``.
+
+- They do not: judge slack or fanout against a limit, which the sign-off and
+  ``fanout_check`` do, or sort hold endpoints into stage groups.
+- Seen to fail: the stage table on a copy of the slow timing facts cut at
+  5,000,000 bytes (an unread slack line at line 22,935), on the same file
+  without its last line (no end line), on a copy with one extra endpoint
+  ``u_fir.spare_tap[3]`` (it matched no stage group), on a run without
+  ``setup.rpt``, and on a ``setup.rpt`` cut after 500 lines (a path without
+  its slack). In the shift mode a first, wider pattern for the core reset
+  input also claimed a clock gate enable fed from ``rst_core_n``, and the
+  script stopped on the two matches.
+- Seen to fail: the clone table on a report cut after 120 lines (the copy
+  lists named fewer registers than the table), on one that gave
+  ``u_fir.read_pipe[6]`` 7 copies instead of 8 (170 against the summary's
+  171), and on a missing DEF. The timing script ended with exit 1 on a
+  register name that the layout does not hold.
+
+Hand-off views
+--------------
+
+``make views`` ends with ``scripts/check_views.py``, which runs through
+``scripts/run_check.sh`` like the checks above and ends with ``CHECK VIEWS``.
+It reads the views in ``build/nyanza_pfb/views/``, the port slacks that the
+views sessions wrote to ``build/nyanza_pfb/views_check/``, the routed netlist
+and DEF, and the timing facts and extraction of the sign-off run named by
+``VIEWS_SIGNOFF``. It passes when:
+
+- every view opens with its line ``Generated by make views`` and holds no
+  path of the build machine and no name of the tools, which the Makefile takes
+  from the commands of the make include in ``tools/``,
+- the abstract has the die size as its SIZE, every port as a pin exactly
+  where the routed DEF has it, ``VDD`` and ``VSS`` on TopMetal1 only, and
+  nothing on TopMetal2,
+- the pin order lists every port once, at its DEF centre and layer,
+- each hand-off SDC holds no ``source``, variable or arrival procedure, and
+  the routed block timed with it gives the same slack at every port as timed
+  with the mode's own SDC,
+- each model reads back with every port in its direction, a setup arc to
+  every ``in_*`` port and a clock-to-output arc to every ``out_*`` port,
+- the slow and fast models, in a top with their corner's hand-off SDC, give
+  every port's slack, the insertion delay of each clock and every pin's
+  capacitance close to the routed block and to the sign-off run,
+- the fast clock-to-output is below the slow one everywhere.
+
+The tolerances and the figures of the last run are in the integration notes
+(View checks).
+
+- It does not: compare the typical model or the scan shift constraints with
+  sign-off, bound a slack from an input from below by sign-off's (sign-off
+  lists only the worst path of each register), or look at the GDS, the
+  netlist and the SPEF.
+- Seen to fail, on copies of the views of the routed database of e69c50d,
+  each with one fault, against its sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - verdict
+   * - slow model without the two clock-to-output groups of
+       ``ahb_hrdata[0]``
+     - ``CHECK VIEWS: FAIL (the slow model has no arc for ahb_hrdata[0] max,
+       where the routed block has a slack of 4.0204 ns)``
+   * - fast model copied in as the slow one
+     - ``CHECK VIEWS: FAIL (ahb_haddr[0] max at the slow corner: slack 4.4420
+       ns through the model, 4.2230 ns at the routed block)``
+   * - abstract with the pin ``in_i[0]`` moved up by 0.84 um
+     - ``CHECK VIEWS: FAIL (LEF pin in_i[0] is Metal3 0 167.48 0.72 167.68,
+       the DEF has Metal3 0.000 166.640 0.720 166.840)``
+   * - functional slow SDC with the west ``-max`` value 0.1 ns low, timed
+       again
+     - ``CHECK VIEWS: FAIL (in_i[0] max: slack 3.1512 ns with the mode's SDC,
+       3.2512 ns with build/h_views/bad_sdc/views/nyanza_pfb_func_slow.sdc)``
+   * - abstract with the layout tool's own header line put back under the
+       first line
+     - failed, naming the tool and the abstract
+   * - sign-off run that does not exist
+     - ``CHECK VIEWS: FAIL (no file
+       build/signoff/nyanza_pfb/timing/func/slow_1p08V_125C/sta.tsv)``
+
+Taking out only the first of the two clock-to-output groups of
+``ahb_hrdata[0]`` passed, because the second, which the model writes for
+early times, has the same delays within 1 ps.

@@ -104,6 +104,24 @@ scheme = "qualified"
 from = ["u_host.u_core.response_rdata"]
 reason = "read data loaded before the acknowledge rises and held until the request falls, taken by the slave when the synchronized acknowledge rises"
 
+# HAND-OFF VIEWS
+# make handoff copies the checked views of the routed block into views/.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/nyanza_pfb/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/nyanza_pfb/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/nyanza_pfb/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/pin_order.txt"
+built = "build/nyanza_pfb/views/pin_order.txt"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
