@@ -449,3 +449,14 @@ The tolerances and the figures of the last run are in the integration notes
 Taking out only the first of the two clock-to-output groups of
 ``ahb_hrdata[0]`` passed, because the second, which the model writes for
 early times, has the same delays within 1 ps.
+
+Decap capacitance
+-----------------
+
+``scripts/decap_capacitance.py`` gives the figure of the specification's
+power grid section. It counts the decap cells in a DEF and simulates each
+decap cell's transistor netlist from the kit in ngspice at the supply and
+temperature of each corner. It fails when ngspice is missing or prints no
+capacitance, and when the DEF holds no decap cell. It was seen to fail on the
+routed DEF of commit e69c50d, which has plain fill only:
+``decap capacitance: FAIL (no decap cell in build/nyanza_pfb/final/nyanza_pfb.def)``.

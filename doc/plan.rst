@@ -663,9 +663,21 @@ Power grid
 - A Metal5 and TopMetal1 ring, 5 um wide.
 - Nothing on TopMetal2, which is left to the chip.
 
-Signals route on Metal1 to Metal5. The chip feeds the block over its
-TopMetal1 straps and carries its own part of the drop, so the block keeps its
-static drop well under the 3% per rail of its limits.
+Signals route on Metal2 to Metal5, and Metal1 is left to the cells. The chip
+feeds the block over its TopMetal1 straps and carries its own part of the
+drop, so the block keeps its static drop well under the 3% per rail of its
+limits.
+
+The rows are filled with decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``)
+wherever four sites or more are free, and with plain fill in smaller gaps.
+Fill is placed before detailed routing. On the routed block of commit 170d853
+the rows hold 65,502 ``sg13g2_decap_8`` and 8,030 ``sg13g2_decap_4``, which
+is 2.47 nF between the rails at the typical corner (2.35 nF slow, 2.57 nF
+fast), from ``scripts/decap_capacitance.py``. A cycle of the 47 mW workload
+draws about 0.28 nC (39 mA at 1.2 V over 7.1 ns). Were the decap to supply
+a whole cycle's charge alone, the rails would move by 0.11 V; the grid and the
+cells' own capacitance carry most of it in practice.
+The kit's DRC deck finds no marker on the decap (run record "Decap fill").
 
 Levels
 ------
