@@ -97,3 +97,47 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 43,455
      - 831,783
      - Sign-off of the frozen design
+   * - decap as fill after routing, DRC alone
+     - 3f3ae91
+     - routed database of e69c50d refilled, DRC
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 (kit deck clean)
+     - 43,455
+     - 831,783
+     - Decap fill
+   * - decap ahead of routing
+     - 12f5e10
+     - routed, ECO, GDS
+     - +0.774
+     - 0
+     - +0.221 (fast +0.076)
+     - not judged
+     - 0
+     - 43,454
+     - 831,777
+     - Decap fill
+   * - clock trees to 0.20 ns, decap, sign-off recorded
+     - 78422d1
+     - whole sign-off, recorded
+     - +0.892
+     - 0
+     - +0.239 (fast +0.067)
+     - not judged
+     - 0 (kit deck clean)
+     - 43,331
+     - 839,470
+     - Clean sign-off with decap and the new clock trees
+   * - clean sign-off from a fresh clone
+     - c65dc73
+     - rebuilt from synthesis, whole sign-off, own checks
+     - +0.892
+     - 0
+     - +0.239 (fast +0.067)
+     - not judged
+     - 0 (kit deck clean)
+     - 43,331
+     - 839,470
+     - Clean sign-off with decap and the new clock trees

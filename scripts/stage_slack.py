@@ -330,7 +330,8 @@ def path_text(title, results, check):
         lines.append("   - data: %.3f ns at the start pin, then %sthe wire to the end pin in %.3f ns" %
                      (facts["clock_to_output"], cells, facts["logic"]))
         steps = ", ".join("``%s`` %.3f ns (fanout %d)" % step for step in facts["steps"])
-        lines.append("   - largest steps: %s" % steps)
+        if steps:
+            lines.append("   - largest steps: %s" % steps)
         lines.append("")
     return lines
 
