@@ -7,7 +7,7 @@ SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.shift.sdc co
 LOGS := $(BUILD_DIR)/logs
 
 .PHONY: check signoff all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
-  cts repair global_route route eco gds picture view_files views handoff records clean FORCE
+  cts repair global_route route eco gds picture view_files views handoff handoff_files records clean FORCE
 .DELETE_ON_ERROR:
 
 all: place_stitched check_floorplan
@@ -148,6 +148,13 @@ signoff: gds picture view_files
 # RUN RECORD TABLES
 # The stage slack and register clone tables of the run record, from the sign-off run.
 RECORD_DIR ?= runs/tables
+
+# The release record's list of hand-off files, with their sizes and sums.
+HANDOFF_FILES := final/$(DESIGN).gds final/$(DESIGN).v final/$(DESIGN)_slow.spef final/$(DESIGN).spef \
+  final/$(DESIGN)_fast.spef $(patsubst $(BUILD_DIR)/%,%,$(VIEW_FILES))
+
+handoff_files:
+	@python3 scripts/handoff_files.py --root $(BUILD_DIR) $(HANDOFF_FILES)
 
 records:
 	@mkdir -p $(RECORD_DIR)
