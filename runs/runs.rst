@@ -141,3 +141,14 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 43,331
      - 839,470
      - Clean sign-off with decap and the new clock trees
+   * - release bars on the clean build
+     - c65dc73
+     - ``signoff run --release``
+     - +0.892
+     - 0
+     - +0.239 (fast +0.067)
+     - not judged
+     - 0 (kit deck clean, extra rules left out)
+     - 43,331
+     - 839,470
+     - Release 1.0
