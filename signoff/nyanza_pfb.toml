@@ -104,6 +104,13 @@ scheme = "qualified"
 from = ["u_host.u_core.response_rdata"]
 reason = "read data loaded before the acknowledge rises and held until the request falls, taken by the slave when the synchronized acknowledge rises"
 
+# GOALS BEYOND THE SPECIFICATION'S
+# Release 1.1 brings the workload power at the typical corner from 49.9 mW
+# (release 1.0) to 45.0 mW or less, with every release 1.0 figure held.
+[[goal]]
+figure = "power_mw"
+max = 45.0
+
 # HAND-OFF VIEWS
 # make handoff copies the checked views of the routed block into views/.
 [[rebuilt]]
