@@ -11,3 +11,8 @@ check_equivalence = python3 tools/equivalence.py --netlist $(1) --work $(2) --to
 # The equivalence check under the tool's own name.
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# POWER ESTIMATE
+# $(call simulate_activity,TOP,FILES,SAIF,SCOPE) runs a netlist testbench without delays and
+# writes the activity of the nets in SCOPE.
+simulate_activity = poppy sim --top $(1) -nospecify --threads 4 --activity $(3) --activity-scope $(4) $(2)
