@@ -383,6 +383,247 @@ outputs of every register and copy on that run's layout and parasitics with
   171), and on a missing DEF. The timing script ended with exit 1 on a
   register name that the layout does not hold.
 
+Power breakdown
+---------------
+
+``scripts/power_breakdown.py`` sorts a power figure at the typical corner
+into the classes that a power recovery works on. It reads a table of power by
+instance (columns ``instance``, ``cell``, ``internal_w``, ``switching_w``,
+``leakage_w`` and ``total_w``), the toggle rate and static probability of
+every pin on the workload, and the DEF of the same layout. It writes four
+tables in reStructuredText (``--out``) and a summary on stdout:
+
+- power by class, with the count and the mean power of a register,
+- power by unit (first level of the hierarchy) and class,
+- the 30 register groups that take the most power,
+- the reads and writes per frame of each SRAM on the workload, beside those
+  that the frame schedule needs in 704 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - rule
+   * - clock-tree buffers
+     - a buffer or inverter that drives a net marked ``USE CLOCK`` in the DEF
+   * - clock gates
+     - ``sg13g2_slgcp_1`` and any other gating cell
+   * - free-running registers
+     - a flop whose ``CLK`` toggles at the full rate of ``clk_core`` or
+       ``hclk`` (within 0.5%)
+   * - gated registers
+     - every other flop
+   * - lockup latches
+     - latch cells
+   * - data buffers
+     - buffers, delay cells and ties off the clock nets, and the inverters
+       that repair adds at the top level
+   * - SRAM macros, decap and fill
+     - by cell
+   * - logic
+     - every other cell
+
+The frame rate of the workload comes from ``out_valid``. It is high for one
+core cycle per record and 256 records make a frame, so its static
+probability times 140.8 MHz over 256 gives frames per second. Its toggle rate,
+two per record, must agree within 2%. The SRAM pins are driven by the wrapper
+registers, so ``A_MEN`` is high for one core cycle per access and ``A_WEN`` for
+one per write. The detector state memory runs on a gated clock, which stays on
+for a cycle after its last access, so the same count holds there.
+
+The script fails, and writes no table, on a missing file, a missing column,
+an unread line, a row whose three parts do not add up to its total, an
+instance that the DEF does not hold (or the reverse), a flop without ``CLK``
+activity, an SRAM without ``A_CLK``, ``A_MEN`` or ``A_WEN`` activity, an SRAM
+that the table of needed accesses does not name, a clock port that does not
+toggle at its rate, and totals of the classes or units that differ from the
+sum of the table. ``--expect-mw`` also holds the total to a figure rounded to
+0.1 mW. A DEF without clock nets fails unless ``--no-tree`` says that the
+layout has no tree yet.
+
+``make power_breakdown_check`` runs the script on the small cases in
+``tests/cases/power_breakdown/``, which must pass at 9.0 mW, and on a bad copy
+of each input, which must stop with its own reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - verdict
+   * - power table without ``switching_w``
+     - ``missing column switching_w``
+   * - row of ``hold1`` with 0.3 mW against parts of 0.2 mW
+     - ``hold1 internal, switching and leakage do not add up to its total``
+   * - activity line of ``out_valid`` with one figure
+     - ``activity_unread.tcl:3: unread line``
+   * - activity without the clock pin of a gated flop
+     - ``no activity for u_fir.tap[1]$_DFF_P_.CLK``
+   * - good inputs held to 9.5 mW
+     - ``the table adds up to 9.000 mW, not 9.5 mW``
+
+The first version of the case list expected the wrong file name in the third
+reason and the target failed with ``CHECK POWER_BREAKDOWN: FAIL (1 cases)``.
+On the data of the sign-off run of c65dc73 the script also stopped on an
+activity file cut at 6,000,000 bytes (an unread line at line 82,945) and on a
+power table cut to 99,999 rows (the DEF holds 136,439 components).
+
+- It does not: tell a clock-tree buffer from a data buffer in a DEF whose
+  clock nets are not marked, or count host accesses to the SRAMs apart from
+  the schedule's.
+
+Power estimate
+--------------
+
+``make power_estimate`` gives the power of a layout stage on the workload at
+the typical corner, so that a change can be judged before routing. The stage
+is the clock tree by default, and ``POWER_STAGE`` selects ``place_stitched``,
+``route`` or ``eco``. Its files go to ``build/nyanza_pfb/power/STAGE/`` and each
+step prints its time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - tool
+     - work
+   * - ``inputs``
+     - the router, through ``flow/power_inputs.tcl``
+     - opens the stage database, writes its netlist without the cells that
+       have no signal pin and, before routing, the flow's own placement
+       estimate of the parasitics as SPEF, with the clocks propagated
+   * - ``simulation``
+     - the simulator
+     - runs the testbench with ``+test=workload`` on that netlist with the
+       kit's cell and SRAM models and no delays, and writes the activity of
+       the netlist's nets as SAIF. The run must end ``BENCH PASS``.
+   * - ``pins``
+     - ``scripts/saif_pins.py``
+     - gives every cell pin the activity of its net in the stage DEF and
+       writes a SAIF by cell and pin and the activity file of the breakdown.
+       A net or port of the DEF that the simulation lacks fails.
+   * - ``power``
+     - OpenROAD, through ``flow/power.tcl``
+     - reads the typical Liberty of the cells and SRAMs, the stage DEF, the
+       functional SDC and the SPEF (the nominal extraction for ``route`` and
+       ``eco``), propagates the clocks after the tree, annotates the SAIF and
+       writes the power of every instance. A pin left without activity fails.
+   * - ``breakdown``
+     - ``scripts/power_breakdown.py``
+     - writes the tables above to ``breakdown.rst``
+
+Three things shaped these steps. The simulator writes the nets of each
+module scope but none of the kit's cells, so a SAIF of the netlist alone
+annotated only the ports, and the pins are filled in from the nets, which is
+exact in a simulation without delays. OpenROAD cannot read the router's
+database, so it reads the stage DEF. OpenROAD's own ``estimate_parasitics
+-placement`` leaves out the nets of ideal clocks, which put the tree at 8.2 mW
+against 10.3 mW routed until the clocks were propagated first. It then used
+the platform's layer values and put the clock-tree stage at 50.75 mW with a
+tree of 10.9 mW, so the estimate now comes from the router, which follows the
+extraction rules of the route stage (Team tools, Parasitic estimates).
+
+All runs below are on the release 1.0 build (commit c65dc73) with four
+threads. The sign-off column is the sign-off run of that build, on the ECO
+stage with its own extraction. SRAM power rests on the kit's typical Liberty
+of the macros, so every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (mW)
+     - place_stitched
+     - cts
+     - route
+     - eco
+     - sign-off
+   * - clock-tree buffers
+     - 0
+     - 10.385
+     - 10.322
+     - 10.324
+     - 10.148
+   * - clock gates
+     - 0.799
+     - 0.134
+     - 0.134
+     - 0.134
+     - 0.133
+   * - gated registers
+     - 11.062
+     - 10.954
+     - 10.978
+     - 10.978
+     - 10.963
+   * - free-running registers
+     - 15.027
+     - 14.819
+     - 14.810
+     - 14.810
+     - 14.761
+   * - logic
+     - 3.752
+     - 3.805
+     - 3.864
+     - 3.864
+     - 3.819
+   * - data buffers
+     - 0.621
+     - 0.723
+     - 0.945
+     - 0.950
+     - 0.952
+   * - SRAM macros
+     - 8.896
+     - 9.060
+     - 9.060
+     - 9.060
+     - 9.076
+   * - decap and fill
+     - 0
+     - 0
+     - 0.055
+     - 0.055
+     - 0.055
+   * - total
+     - 40.157
+     - 49.879
+     - 50.168
+     - 50.176
+     - 49.908
+   * - run time
+     - 46 s
+     - 67 s
+     - 72 s
+     - 65 s
+     -
+
+The simulation takes 25 to 45 s of each run, the power step 13 to 24 s and
+the rest under 10 s. The activity of the workload equals the sign-off run's
+(the clock pins of ``u_fft.u_stage_3.delay`` toggle 5.22254e7 times a second
+at a probability of 0.0927262 in both, and the frame rate is 90,365 a
+second). On the same layout the estimate is 0.27 mW above sign-off, mostly in
+the clock tree, whose wires the two extractions see differently. At the
+clock-tree stage it is 0.29 mW below the routed figure, mostly because hold
+repair adds 0.22 mW of buffers later and fill 0.055 mW of leakage. Before the tree the clocks are ideal and the
+tree's 10 mW is missing, so ``place_stitched`` serves for the registers,
+logic and SRAMs only.
+
+- It does not: count glitches, since the simulation has no delays, or judge
+  the figure against a limit. A net that is unknown in the four-state run
+  counts as neither 0 nor 1, which lowers its static probability but not its
+  toggles.
+- The router's estimate as written to SPEF holds no parasitics for 2,943 nets
+  driven by repair cells (``rebuffer*``) and 85 driven by ``fanout*``
+  buffers, and OpenROAD lists their drivers as unannotated. These cells take
+  0.648 mW with it, against 0.676 mW with OpenROAD's own estimate.
+- Seen to fail: the pins step on the clock-tree SAIF with the routed DEF
+  (2,041 nets of the DEF are not in the simulation), on a SAIF cut at
+  2,000,000 bytes (an unread net line), and with a scope that the SAIF does
+  not hold. The power step left 266 pins unannotated on a pin SAIF without
+  the coefficient memory, and the target stopped there. The breakdown of
+  ``place_stitched`` stopped on the missing clock nets until ``--no-tree``
+  was given.
+
 Hand-off views
 --------------
 

@@ -20,7 +20,8 @@ SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-.PHONY: own_checks scan_sim xcheck equivalence fanout_check tm2_check clock_slew_check sram_pins_check
+.PHONY: own_checks scan_sim xcheck equivalence fanout_check tm2_check clock_slew_check sram_pins_check \
+  power_breakdown_check power_estimate
 
 # Every check runs, and the summary counts the failures.
 own_checks:
@@ -89,3 +90,35 @@ sram_pins_check:
 	@CHECK_DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash scripts/check_sram_pins.tcl > $(CHECKS_DIR)/sram_pins.log 2>&1; \
 	  status=$$?; tail -21 $(CHECKS_DIR)/sram_pins.log | grep -v '^\[INFO'; \
 	  test $$status -eq 0 && tail -1 $(CHECKS_DIR)/sram_pins.log | grep -q 'CHECK SRAM_PINS: PASS'
+
+# POWER BREAKDOWN
+# The breakdown script must read the small cases and stop on each bad copy of them with
+# its own reason.
+power_breakdown_check:
+	@scripts/run_check.sh POWER_BREAKDOWN 120 $(CHECKS_DIR)/power_breakdown.log \
+	  bash tests/power/breakdown_cases.sh $(CHECKS_DIR)/power_breakdown
+
+# POWER ESTIMATE
+# The workload runs on the netlist of one layout stage (cts, place_stitched, route or eco),
+# and the power at the typical corner is broken down as for sign-off. Each step prints its
+# time.
+POWER_STAGE ?= cts
+POWER_DIR := $(BUILD_DIR)/power/$(POWER_STAGE)
+POWER_ENV := BUILD_DIR=$(BUILD_DIR) POWER_STAGE=$(POWER_STAGE) POWER_DIR=$(POWER_DIR)
+power_step = start=$$(date +%s); $(1) > $(POWER_DIR)/$(2).log 2>&1 || { tail -20 $(POWER_DIR)/$(2).log; \
+  echo "power_estimate: $(2) failed"; exit 1; }; echo "power_estimate: $(2) took $$(($$(date +%s) - start)) s"
+
+power_estimate: $(BUILD_DIR)/$(POWER_STAGE).odb
+	@mkdir -p $(POWER_DIR)
+	@$(call power_step,$(POWER_ENV) $(call layout,flow/power_inputs.tcl),inputs)
+	@$(call power_step,$(call simulate_activity,nyanza_pfb_tb,$(CELL_MODELS) $(SRAM_MODELS) $(POWER_DIR)/netlist.v \
+	  tb/nyanza_pfb_tb.sv +test=workload,$(POWER_DIR)/nets.saif,nyanza_pfb_tb.dut),simulation)
+	@grep -q '^BENCH PASS' $(POWER_DIR)/simulation.log || { echo "power_estimate: the workload failed on the netlist"; exit 1; }
+	@$(call power_step,python3 scripts/saif_pins.py --saif $(POWER_DIR)/nets.saif --scope nyanza_pfb_tb/dut \
+	  --def $(BUILD_DIR)/$(POWER_STAGE).def --out $(POWER_DIR)/pins.saif --activity $(POWER_DIR)/activity.tcl,pins)
+	@$(call power_step,$(POWER_ENV) openroad -exit -no_init -no_splash -threads 4 flow/power.tcl,power)
+	@grep -q '^unannotated *0$$' $(POWER_DIR)/annotation.txt || { echo "power_estimate: pins without activity"; exit 1; }
+	@$(call power_step,python3 scripts/power_breakdown.py --power $(POWER_DIR)/instances.tsv \
+	  --activity $(POWER_DIR)/activity.tcl --def $(BUILD_DIR)/$(POWER_STAGE).def --out $(POWER_DIR)/breakdown.rst \
+	  --title "Power estimate of the $(POWER_STAGE) stage" $(if $(filter place_stitched,$(POWER_STAGE)),--no-tree),breakdown)
+	@cat $(POWER_DIR)/breakdown.log
