@@ -246,9 +246,15 @@ Memories
 Each macro sits behind a wrapper (``nyanza_sram_256x48``,
 ``nyanza_sram_256x64``) that registers every pin and captures the read data in
 a register beside the macro. A read requested in cycle ``t`` is available from
-the wrapper in cycle ``t + 3``. The pin registers have no reset, so an access
-under way when ``rst_core_n`` falls still sees stable pins until the clock
-edge that samples it. BIST inputs are tied inactive and ``A_DLY`` is tied to 1.
+the wrapper in cycle ``t + 3`` and stays there until the next read arrives.
+The pin registers have no reset, so an access under way when ``rst_core_n``
+falls still sees stable pins until the clock edge that samples it. BIST inputs
+are tied inactive and ``A_DLY`` is tied to 1. The FFT delay and detector state
+memories write whole words, so their ``A_BM`` is tied high with no register.
+
+Only the enable and write pins load in every cycle. The address loads for an
+access, the data and mask for a write, and the capture register in the cycle
+after a read, each through a clock gate of its own (Clock gating).
 
 One bin's six samples share one word address in the three history memories:
 tap ``m`` of bin ``k`` is in block ``(B - m) mod 6`` with
@@ -519,6 +525,50 @@ as well as by their reset pins.
 
 AM differs from FM only in the spacing of input samples and the detector's
 shift set, so one functional mode covers both.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register that loads in a cycle whose value nothing uses sits behind a
+``nyanza_clock_gate`` (``sg13g2_slgcp_1``), enabled by control that the unit
+already has. The gates are placed by hand in the RTL, and synthesis infers
+none. Each gate is also opened by ``scan_en`` and while ``rst_core_n`` is
+asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - registers behind them
+     - enable
+   * - SRAM wrappers, each of eight
+     - 3
+     - address, write data and mask, read capture
+     - an access, a write, the cycle after a read
+   * - FIR
+     - 4, and one in each lane
+     - broadcast taps and coefficients, lane products, pair and output sums
+     - the bin pipeline's read flags
+   * - FFT front
+     - 10
+     - stage 1 and 2 pair, word, upper, lower and output registers
+     - the stages' slot and memory control
+   * - FFT stages 3 to 8
+     - 1 each
+     - delay line and output
+     - a slot
+   * - twiddle multipliers
+     - 2 each
+     - real and imaginary results
+     - the slot's valid pipeline
+   * - detector
+     - 3
+     - the bin line, slot registers, the record
+     - a bin, a clear or a state access under way; a slot end; a record
+
+A gate's enable is a register output or a few cells of logic after one,
+because the gate's clock arrives ahead of its registers' clocks.
 
 Timing plan
 -----------

@@ -248,8 +248,10 @@ module nyanza_detector (
   assign state_address  = clear_busy ? clear_address : bit_reverse(state_position);
   assign state_data     = clear_busy ? 64'd0 : state_next;
 
-  nyanza_sram_256x64 u_state (
+  nyanza_sram_256x64 #(.MASKED(1'b0)) u_state (
     .clk        (lane_clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (state_enable),
     .write      (state_write | clear_busy),
     .address    (state_address),

@@ -346,8 +346,10 @@ module nyanza_fft_front (
     end
   end
 
-  nyanza_sram_256x64 u_delay_memory (
+  nyanza_sram_256x64 #(.MASKED(1'b0)) u_delay_memory (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (memory_write),
     .address    (memory_address),

@@ -128,6 +128,8 @@ module nyanza_fir #(
 
   nyanza_sram_256x48 u_coefficients (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (coefficient_enable),
     .write      (coefficient_write),
     .address    (coefficient_address),

@@ -2,6 +2,7 @@
 module nyanza_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [11:0]  in_i,
   input  logic [11:0]  in_q,
@@ -157,6 +158,8 @@ module nyanza_input (
 
     nyanza_sram_256x48 u_memory (
       .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .enable     (enable),
       .write      (write),
       .address    (memory_address),

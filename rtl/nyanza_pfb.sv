@@ -115,6 +115,7 @@ module nyanza_pfb #(
   nyanza_input u_input (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .in_valid        (in_valid),
     .in_i            (in_i),
     .in_q            (in_q),
@@ -222,6 +223,7 @@ module nyanza_pfb #(
   nyanza_quality u_quality (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .session_restart (capture_restart),
     .snapshot_valid  (snapshot_valid),
     .snapshot_last   (snapshot_last),

@@ -2,6 +2,7 @@
 module nyanza_quality (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        session_restart,
   input  logic        snapshot_valid,
   input  logic        snapshot_last,
@@ -75,6 +76,8 @@ module nyanza_quality (
 
   nyanza_sram_256x64 u_memory_0 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (low_enable),
     .write      (snapshot_valid),
     .address    (address),
@@ -85,6 +88,8 @@ module nyanza_quality (
 
   nyanza_sram_256x64 u_memory_1 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (high_enable),
     .write      (snapshot_valid),
     .address    (address),

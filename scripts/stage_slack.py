@@ -27,9 +27,9 @@ def stage_groups():
     groups = [
         ("west port registers", "setup", r"u_input\.port_(valid|sample)%s/D" % BIT),
         ("capture control", "setup", r"u_input\.(next_slot|next_full|write_pending|pending_slot)%s/D" % BIT),
-        ("SRAM pin registers", "setup", MEMORIES + r"\.pin_(address|data|mask|enable|write)%s/D" % BIT),
+        ("SRAM pin registers", "setup", MEMORIES + r"\.(g_mask\.)?pin_(address|data|mask|enable|write)%s/D" % BIT),
         ("SRAM macro inputs", "setup", MEMORIES + r"\.u_macro/A_\w+%s" % BIT),
-        ("SRAM read capture", "setup", MEMORIES + r"\.read_data%s/D" % BIT),
+        ("SRAM read capture", "setup", MEMORIES + r"\.(read_data|read_pending)%s/D" % BIT),
         ("FIR pass control", "setup",
          r"u_fir\.(pass_active|pass_count|fir_read|read_slot|read_pipe|first_pipe|block_pipe)%s/D" % BIT),
         ("FIR tap broadcast", "setup", r"u_fir\.broadcast_tap%s/D" % BIT),
