@@ -559,8 +559,8 @@ asserted.
      - delay line and output
      - a slot
    * - twiddle multipliers
-     - 2 each
-     - real and imaginary results
+     - 4 each
+     - weights and byte products, partial sums, real and imaginary results
      - the slot's valid pipeline
    * - detector
      - 3

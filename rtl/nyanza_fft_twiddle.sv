@@ -27,6 +27,8 @@ module nyanza_fft_twiddle #(
   logic signed [24:0] final_sum;
   logic signed [17:0] rounded;
   logic [15:0]        clamped;
+  logic               operand_clk;
+  logic               sum_clk;
   logic               real_clk;
   logic               imag_clk;
   logic [15:0]        real_part;
@@ -51,10 +53,30 @@ module nyanza_fft_twiddle #(
     end
   end
 
+  // OPERAND AND SUM CLOCKS
+  // Weights and products change only in the two cycles of a slot, and the
+  // partial sums one cycle later. Between slots the gates stay shut, which
+  // leaves the weight of the next position and the last sums in place.
+  nyanza_clock_gate u_operand_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (in_valid | products_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  nyanza_clock_gate u_sum_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (products_valid | sums_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
   // WEIGHTS
-  // Between slots the operands load the weight of the next position, which is
-  // W[0] before a frame. In the first cycle of a slot they swap, so the second
-  // cycle forms the cross products.
+  // In the second cycle of a slot the operands load the weight of the next
+  // position, which is W[0] before a frame. In the first cycle they swap, so
+  // the second cycle forms the cross products.
   nyanza_fft_twiddle_rom #(
     .PAIR (PAIR)
   ) u_rom (
@@ -62,7 +84,7 @@ module nyanza_fft_twiddle #(
     .weight   (rom_weight)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (in_valid) begin
       weight_a <= weight_b;
       weight_b <= weight_a;
@@ -75,7 +97,7 @@ module nyanza_fft_twiddle #(
   // PRODUCTS
   // Cycle one gives a c and b d, cycle two a d and b c, for (a + jb)(c + jd).
   nyanza_fft_multiplier u_multiplier_a (
-    .clk          (clk),
+    .clk          (operand_clk),
     .sample       (in_data[15:0]),
     .weight       (weight_a),
     .high_product (high_a),
@@ -83,7 +105,7 @@ module nyanza_fft_twiddle #(
   );
 
   nyanza_fft_multiplier u_multiplier_b (
-    .clk          (clk),
+    .clk          (operand_clk),
     .sample       (in_data[31:16]),
     .weight       (weight_b),
     .high_product (high_b),
@@ -93,7 +115,7 @@ module nyanza_fft_twiddle #(
   // PARTIAL SUMS
   // The high and low byte products of the two multipliers are summed apart,
   // which keeps each carry chain near 25 bits. The rounding constant goes in low.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     if (products_valid) begin
       high_sum <= 25'($signed(high_a)) - 25'($signed(high_b));
       low_sum  <= 25'($signed(low_a)) - 25'($signed(low_b)) + 25'sd16384;
