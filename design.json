@@ -15,6 +15,7 @@
     "rtl/nyanza_fft_multiplier.sv",
     "rtl/nyanza_fft_twiddle_rom.sv",
     "rtl/nyanza_fft_twiddle.sv",
+    "rtl/nyanza_fft_delay.sv",
     "rtl/nyanza_fft_stage.sv",
     "rtl/nyanza_fft_front.sv",
     "rtl/nyanza_fft.sv",

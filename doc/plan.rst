@@ -555,9 +555,9 @@ asserted.
      - stage 1 and 2 pair, word, upper, lower and output registers
      - the stages' slot and memory control
    * - FFT stages 3 to 8
-     - 1 each
-     - delay line and output
-     - a slot
+     - 1 each, and one per word in stages 3 to 5
+     - delay line and output; each word of the stage 3 to 5 lines
+     - a slot; the write pointer at that word
    * - twiddle multipliers
      - 4 each
      - weights and byte products, partial sums, real and imaginary results
@@ -569,6 +569,12 @@ asserted.
 
 A gate's enable is a register output or a few cells of logic after one,
 because the gate's clock arrives ahead of its registers' clocks.
+
+The delay lines of FFT stages 3 to 5 (32, 16 and 8 words) are register files
+behind the slot clock. A pointer steps on every slot, the word under it is
+read through a multiplexer and written in the same edge, so each word loads
+once in a line length of slots. Stages 6 to 8 keep shift registers, whose
+words all move on every slot.
 
 Timing plan
 -----------

@@ -59,8 +59,9 @@ module nyanza_fft (
 
   // STAGES 3 AND 4
   nyanza_fft_stage #(
-    .SPAN   (32),
-    .ROTATE (1'b1)
+    .SPAN          (32),
+    .ROTATE        (1'b1),
+    .REGISTER_FILE (1'b1)
   ) u_stage_3 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -72,8 +73,9 @@ module nyanza_fft (
   );
 
   nyanza_fft_stage #(
-    .SPAN   (16),
-    .ROTATE (1'b0)
+    .SPAN          (16),
+    .ROTATE        (1'b0),
+    .REGISTER_FILE (1'b1)
   ) u_stage_4 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -98,8 +100,9 @@ module nyanza_fft (
 
   // STAGES 5 AND 6
   nyanza_fft_stage #(
-    .SPAN   (8),
-    .ROTATE (1'b1)
+    .SPAN          (8),
+    .ROTATE        (1'b1),
+    .REGISTER_FILE (1'b1)
   ) u_stage_5 (
     .clk       (clk),
     .rst_n     (rst_n),

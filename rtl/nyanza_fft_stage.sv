@@ -1,7 +1,8 @@
 // FFT delay-feedback stage with its delay line in flops.
 module nyanza_fft_stage #(
-  parameter int SPAN   = 32,     // butterfly span and delay line length, in samples
-  parameter bit ROTATE = 1'b0    // odd stage of a pair: -j on the second quarter
+  parameter int SPAN          = 32,     // butterfly span and delay line length, in samples
+  parameter bit ROTATE        = 1'b0,   // odd stage of a pair: -j on the second quarter
+  parameter bit REGISTER_FILE = 1'b0    // delay line as an addressed register file, SPAN of 2 or more
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,6 +25,7 @@ module nyanza_fft_stage #(
   logic        rotate;
   logic [31:0] delay [SPAN];
   logic [31:0] delayed;
+  logic [31:0] feedback;
   logic [31:0] rotated;
   logic [31:0] total;
   logic [31:0] difference;
@@ -62,8 +64,6 @@ module nyanza_fft_stage #(
   endgenerate
 
   // DATAPATH
-  assign delayed = delay[SPAN-1];
-
   // (re, im) times -j is (im, -re). A difference is never below -32,767, so
   // the negation needs no clamp.
   assign rotated = {-delayed[15:0], delayed[31:16]};
@@ -83,10 +83,33 @@ module nyanza_fft_stage #(
     .gated_clk   (slot_clk)
   );
 
+  // DELAY LINE
+  assign feedback = butterfly ? difference : in_data;
+
+  generate
+    if (REGISTER_FILE) begin : g_register_file
+      nyanza_fft_delay #(
+        .LENGTH (SPAN)
+      ) u_delay (
+        .clk      (slot_clk),
+        .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .in_data  (feedback),
+        .out_data (delayed)
+      );
+    end else begin : g_shift_register
+      assign delayed = delay[SPAN-1];
+    end
+  endgenerate
+
+  // The shift register stays in this block under its old name, so that stages which keep
+  // it also keep their register names.
   always_ff @(posedge slot_clk) begin
-    delay[0] <= butterfly ? difference : in_data;
-    for (int index = 1; index < SPAN; index++) begin
-      delay[index] <= delay[index-1];
+    if (!REGISTER_FILE) begin
+      delay[0] <= feedback;
+      for (int index = 1; index < SPAN; index++) begin
+        delay[index] <= delay[index-1];
+      end
     end
     if (butterfly) begin
       out_data <= total;

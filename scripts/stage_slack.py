@@ -49,7 +49,7 @@ def stage_groups():
     ]
     for stage in range(3, 9):
         groups.append(("FFT butterfly %d" % stage, "setup",
-                       r"u_fft\.u_stage_%d\.(delay|out_data)%s/D" % (stage, BIT)))
+                       r"u_fft\.u_stage_%d\.(delay|out_data|g_register_file\.u_delay\.words)%s/D" % (stage, BIT)))
     for twiddle in range(3):
         prefix = r"u_fft\.u_twiddle_%d\." % twiddle
         groups += [
@@ -63,7 +63,7 @@ def stage_groups():
         ("FFT slot control", "setup",
          r"u_fft\.(out_position|u_front\.(fill_position|fill_parity|word1_pending|sweep\w*|load1|stage1_valid"
          r"|position2|drain2_tick|drain2_slot|load2|write2|out_valid)"
-         r"|u_stage_\d\.(position|drain_tick|drain_slot|out_valid)"
+         r"|u_stage_\d\.(position|drain_tick|drain_slot|out_valid|g_register_file\.u_delay\.pointer)"
          r"|u_twiddle_\d\.(position|products_valid|sums_valid|results_valid|out_valid))%s/D" % BIT),
         ("CORDIC start", "setup", r"u_detector\.start_(x|y|i|q|turned|position)%s/D" % BIT),
     ]

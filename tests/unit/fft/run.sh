@@ -15,6 +15,7 @@ verilator --binary --timing -j 2 -Wno-fatal +define+FUNCTIONAL \
   "$root/rtl/nyanza_fft_twiddle.sv" \
   "$root/rtl/nyanza_fft_twiddle_rom.sv" \
   "$root/rtl/nyanza_fft_multiplier.sv" \
+  "$root/rtl/nyanza_fft_delay.sv" \
   "$root/rtl/nyanza_fft_stage.sv" \
   "$root/rtl/nyanza_fft_butterfly.sv" \
   "$root/rtl/nyanza_clock_gate.sv" \
