@@ -111,6 +111,7 @@ module nyanza_detector_tb;
   nyanza_quality u_quality (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .session_restart (session_restart),
     .snapshot_valid  (snapshot_valid),
     .snapshot_last   (snapshot_last),

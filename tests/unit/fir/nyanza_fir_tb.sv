@@ -54,6 +54,7 @@ module nyanza_fir_tb;
   nyanza_input u_input (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .in_valid        (in_valid),
     .in_i            (in_i),
     .in_q            (in_q),
