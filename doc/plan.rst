@@ -636,13 +636,41 @@ clock pin near 133 ps, 17 ps under the bar, to cover the differences between
 the flow's extraction and sign-off's. Scan shift runs the same trees and
 sign-off holds it to the same 150 ps, so the shift mode takes the same value.
 
-The tree builder aims its slew only at the register pins. With its default
-load on each tree cell, the first trees had a trunk ``sg13g2_buf_8`` driving
-about 290 fF across half the core, up to 0.30 ns at its loads at the slow
-corner. The clock tree stage therefore lets each tree cell drive only 3% of
-its Liberty load limit, and raises any tree buffer whose loads still see over
-0.14 ns in the placement estimate by one size. ``make own_checks`` measures
-the final layout against the limit.
+The tree builder aims its slew only at the register pins, and sizes every
+other tree cell for its own loads at its default load share. On this
+floorplan that leaves a few upper nets too slow, where one buffer drives
+branches across half the core. Loading every tree cell lightly would mend
+them too, but it upsizes the whole tree and raises its power by a third. The
+clock tree stage therefore mends only the nets that need it. Each tree net is
+judged in the placement estimate at the slow corner against 0.15 ns, in
+rounds on legal places until no net changes:
+
+- A tree buffer smaller than ``sg13g2_buf_16`` that drives a slow net is
+  raised one size.
+- A slow net behind ``sg13g2_buf_16``, a clock gate or a port gets one more
+  level. Its loads are halved by place, and each half is driven by a new
+  ``sg13g2_buf_2`` at its centroid, which later rounds raise as needed.
+  Every load of the net gains the same stage.
+
+Routed clock slews came out up to a fifth above the estimate, so 0.15 ns in
+the estimate keeps the routed trees near 0.18 ns at the slow corner.
+
+The leaves set the size of the tree, so the builder clusters sinks for the
+smallest tree buffer. At the slow corner an ``sg13g2_buf_2`` holds 0.16 ns up
+to about 47 fF, which is eight flop clock pins of 2.9 fF and about 160 um of
+wire. Eight flops within 80 um of each other need about that much wire, so
+sinks are clustered within 80 um. Smaller clusters need more leaves, and
+larger ones more wire and larger leaf buffers.
+
+Raising a buffer speeds its branch and a new level slows it, so the mended
+tree is less balanced than the builder left it. The stage then walks each
+tree from its port and delays every branch whose registers all arrive more
+than 0.14 ns before the latest register of that clock, by one
+``sg13g2_buf_2`` at the root of the branch. Such a buffer adds 0.11 to
+0.16 ns at the slow corner, so a delayed branch ends near the latest
+register. None of these rules names a gate or a net, so they hold as clock
+gates are added. ``make own_checks`` measures the final layout against the
+limit.
 
 Test
 ----

@@ -84,16 +84,17 @@ set clone_load_limit 24
 # trees to 0.20 ns at each corner, and the builder aims at the same at the register pins.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# smallest first
 set clock_cluster_size 8
-set clock_root_buffer sg13g2_buf_8
-set clock_cluster_diameter 60.0
+# An sg13g2_buf_2 leaf holds 0.16 ns at the slow corner up to about 47 fF, which is eight
+# flop clock pins and some 160 um of wire, the span of a cluster 80 um across.
+set clock_cluster_diameter 80.0
 set clock_max_slew 0.20
 set clock_max_skew 0.15
-# Tree cells may drive this share of their Liberty load limit. At the builder's default a
-# trunk sg13g2_buf_8 drove 290 fF across half the core, 12% of its 2.4 pF.
-set clock_load_share 0.03
-# Tree buffers whose loads see more than this at the slow corner in the placement estimate
-# are raised one size after the build. Routed clock slews came out up to a fifth above it.
-set clock_driver_slew 0.14
+# Tree nets whose loads see more than this at the slow corner in the placement estimate are
+# mended after the build. Routed clock slews came out up to a fifth above the estimate.
+set clock_net_slew 0.15
+set clock_net_rounds 6
+# Branches that arrive this much before the latest register of their clock are delayed.
+set clock_trim_skew 0.14
 
 # TIMING REPAIR
 # SRAM data and mask pins ask up to 1.05 ns of hold at the slow corner, so hold repair

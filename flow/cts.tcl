@@ -17,34 +17,57 @@ check_placement
 
 # CLOCK TREES
 # Both trees end at flops, clock gates and SRAM clock pins. The detector state SRAM sits
-# behind a clock gate and is balanced with that gate's branch.
+# behind a clock gate and is balanced with that gate's branch. The builder sizes each cell
+# for its own loads at its default load share, and the nets that it leaves too slow are
+# mended below.
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -max_slew $clock_max_slew \
-  -max_skew $clock_max_skew -sink_buffer_max_cap_derate $clock_load_share
+  -max_skew $clock_max_skew
+
+# Loads of a net as {iterm flag x y}, and the pins of such loads.
+proc net_loads {net} {
+  lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { list $iterm 0 {*}[center [$iterm getInst]] } else continue }
+}
+proc load_pins {loads} {
+  lmap load $loads { get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]" }
+}
+
+# Drives each group of loads from a new buffer of the smallest size at the group's centroid.
+proc buffer_groups {groups} {
+  global clock_buffers dbu
+  foreach group $groups {
+    set location [lmap value [centroid $group] { expr {double($value) / $dbu} }]
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [load_pins $group] \
+      -location $location -buffer_name clock_split -net_name clock_split
+  }
+}
 
 # CLOCK FANOUT
-# The tree builder can leave a root above the fanout limit (hclk drives 13 leaf buffers
-# from its port), so such a net gets one more level, with its loads split by place.
+# The builder can leave a root above the fanout limit (hclk drives 13 leaf buffers from
+# its port), so such a net gets one more level, with its loads split by place.
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} { continue }
-  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { list $iterm 0 {*}[center [$iterm getInst]] } else continue }]
+  set loads [net_loads $net]
   if {[llength $loads] <= $clock_cluster_size} { continue }
   set count [expr {([llength $loads] + $clock_cluster_size - 1) / $clock_cluster_size}]
-  foreach group [split_loads $loads $count] {
-    set pins [lmap load $group { get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]" }]
-    insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins -buffer_name clock_split -net_name clock_split
-    incr split
-  }
+  buffer_groups [split_loads $loads $count]
+  incr split $count
 }
 puts "clock nets split with $split buffers"
 
-# TREE DRIVERS
-# The builder aims its slew at the register pins only. A tree buffer whose loads still see
-# more than clock_driver_slew at the slow corner is raised one size, for up to three rounds.
-for {set round 1} {$round <= 3} {incr round} {
+# TREE NETS
+# Every tree net whose loads see more than clock_net_slew at the slow corner gets the
+# smallest change that mends it. A buffer below the largest size is raised one size. A net
+# behind the largest buffer, a clock gate or a port gets a new level instead, with its loads
+# halved by place and each half driven from its centroid, so that every load of the net
+# gains the same stage. New buffers start at the smallest size and are raised in later
+# rounds. Each round is judged on legal places, since moving a cell changes its wires.
+for {set round 1} {$round <= $clock_net_rounds} {incr round} {
+  detailed_placement
   estimate_parasitics -placement
-  set resized 0
+  set raised 0
+  set inserted 0
   foreach net [sta::find_all_clk_nets] {
     set driver ""
     set worst 0.0
@@ -55,20 +78,96 @@ for {set round 1} {$round <= 3} {incr round} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
     }
-    if {$worst <= $clock_driver_slew} { continue }
+    if {$worst <= $clock_net_slew} { continue }
     set size [expr {$driver eq "" ? -1 : [lsearch $clock_buffers [[[$driver instance] cell] name]]}]
-    if {$size < 0 || $size == [llength $clock_buffers] - 1} {
-      set source [expr {$driver eq "" ? "its port" : [get_full_name [$driver instance]]}]
-      puts "clock net [$net getName] stays at [format %.3f $worst] ns behind $source"
+    if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
+      replace_cell [$driver instance] [lindex $clock_buffers [expr {$size + 1}]]
+      puts [format "clock net %s at %.3f ns: %s raised to %s" [$net getName] $worst \
+        [get_full_name [$driver instance]] [lindex $clock_buffers [expr {$size + 1}]]]
+      incr raised
       continue
     }
-    replace_cell [$driver instance] [lindex $clock_buffers [expr {$size + 1}]]
-    incr resized
+    set loads [net_loads [$block findNet [$net getName]]]
+    set count [expr {min(2, [llength $loads])}]
+    buffer_groups [split_loads $loads $count]
+    puts [format "clock net %s at %.3f ns: %d loads under %d new buffers" [$net getName] $worst [llength $loads] $count]
+    incr inserted $count
   }
-  puts "clock tree buffers raised in round $round: $resized"
-  if {$resized == 0} { break }
+  puts "clock tree round $round: $raised buffers raised, $inserted inserted"
+  if {$raised + $inserted == 0} { break }
 }
+if {$round > $clock_net_rounds} { puts "clock tree nets still changing after $clock_net_rounds rounds" }
 detailed_placement
+check_placement
+
+# SKEW
+# Raising a driver speeds its branch and a new level slows it, so the repairs above undo
+# some of the builder's balance. A branch whose registers all arrive more than
+# clock_trim_skew before the latest register of its clock is delayed by one buffer of the
+# smallest size at its root. Such a buffer adds 0.11 to 0.16 ns at the slow corner, so a
+# delayed branch ends near the latest register and at most 0.02 ns past it.
+proc branch_arrivals {net} {
+  global clock_net_names branch_span
+  set low 1e9
+  set high -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set output ""
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [dict exists $clock_net_names [[$other getNet] getName]]} {
+        set output [$other getNet]
+      }
+    }
+    if {$output eq ""} {
+      set early [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      set late $early
+    } else {
+      lassign [branch_arrivals $output] early late
+      dict set branch_span [$inst getName] [list $late $output]
+    }
+    set low [expr {min($low, $early)}]
+    set high [expr {max($high, $late)}]
+  }
+  list $low $high
+}
+
+proc delay_branches {net latest} {
+  global clock_buffers clock_trim_skew branch_span dbu
+  set delayed 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![$iterm isInputSignal] || ![dict exists $branch_span $name]} { continue }
+    lassign [dict get $branch_span $name] late output
+    if {$late < $latest - $clock_trim_skew} {
+      set location [lmap value [center [$iterm getInst]] { expr {double($value) / $dbu} }]
+      insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins "$name/[[$iterm getMTerm] getName]"] \
+        -location $location -buffer_name clock_delay -net_name clock_delay
+      incr delayed
+    } else {
+      incr delayed [delay_branches $output $latest]
+    }
+  }
+  return $delayed
+}
+
+for {set round 1} {$round <= $clock_net_rounds} {incr round} {
+  estimate_parasitics -placement
+  set clock_net_names [dict create]
+  foreach net [sta::find_all_clk_nets] { dict set clock_net_names [$net getName] 1 }
+  set delayed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![dict exists $clock_net_names [$net getName]]} { continue }
+    set branch_span [dict create]
+    lassign [branch_arrivals $net] earliest latest
+    puts [format "clock %s: registers from %.3f to %.3f ns" [$bterm getName] $earliest $latest]
+    incr delayed [delay_branches $net $latest]
+  }
+  puts "clock skew round $round: $delayed branches delayed"
+  if {$delayed == 0} { break }
+  detailed_placement
+}
 check_placement
 
 # PORT BUDGETS
