@@ -40,6 +40,7 @@ done
 
 # FUNCTION
 step model python3 model/check_model.py
+step power_breakdown make power_breakdown_check
 step signoff_function signoff_step build/signoff_ci --only lock,design,bench,coverage,mutants
 
 # FLOW THROUGH GLOBAL PLACEMENT
