@@ -7,7 +7,7 @@ SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.shift.sdc co
 LOGS := $(BUILD_DIR)/logs
 
 .PHONY: check signoff all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
-  cts repair global_route route eco gds picture view_files views handoff handoff_files records clean FORCE
+  cts repair global_route route eco gds picture extracted view_files views handoff handoff_files records clean FORCE
 .DELETE_ON_ERROR:
 
 all: place_stitched check_floorplan
@@ -77,6 +77,16 @@ doc/layout.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/picture.tcl
 
 picture: doc/layout.png
 
+# FINAL EXTRACTION
+# The views and the hand-off parasitics are extracted again from the routed DEF in OpenROAD.
+EXTRACTED := $(BUILD_DIR)/extracted/$(DESIGN).spef $(BUILD_DIR)/extracted/$(DESIGN)_slow.spef \
+  $(BUILD_DIR)/extracted/$(DESIGN)_fast.spef
+
+$(EXTRACTED) &: $(BUILD_DIR)/eco.odb flow/extract_final.tcl flow/config.tcl
+	$(call run,openroad -exit -no_init -no_splash -threads 4 flow/extract_final.tcl,extract_final)
+
+extracted: $(EXTRACTED)
+
 # HAND-OFF VIEWS
 # One session a corner, because a session with several corners gives the fast model the
 # slow delays. Each hand-off SDC is resolved from its mode's SDC on the routed block and
@@ -87,7 +97,7 @@ VIEWS_WORK := $(BUILD_DIR)/views_check
 VIEWS_SIGNOFF ?= build/signoff_full2
 VIEW_CORNERS := slow fast typical
 VIEW_MODES := func shift
-VIEW_INPUTS := $(BUILD_DIR)/eco.odb flow/view_setup.tcl flow/config.tcl $(SDC_FILES)
+VIEW_INPUTS := $(BUILD_DIR)/eco.odb $(EXTRACTED) flow/view_setup.tcl flow/config.tcl $(SDC_FILES)
 VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.txt \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
@@ -150,8 +160,8 @@ signoff: gds picture view_files
 RECORD_DIR ?= runs/tables
 
 # The release record's list of hand-off files, with their sizes and sums.
-HANDOFF_FILES := final/$(DESIGN).gds final/$(DESIGN).v final/$(DESIGN)_slow.spef final/$(DESIGN).spef \
-  final/$(DESIGN)_fast.spef $(patsubst $(BUILD_DIR)/%,%,$(VIEW_FILES))
+HANDOFF_FILES := final/$(DESIGN).gds final/$(DESIGN).v extracted/$(DESIGN)_slow.spef extracted/$(DESIGN).spef \
+  extracted/$(DESIGN)_fast.spef $(patsubst $(BUILD_DIR)/%,%,$(VIEW_FILES))
 
 handoff_files:
 	@python3 scripts/handoff_files.py --root $(BUILD_DIR) $(HANDOFF_FILES)

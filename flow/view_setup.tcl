@@ -12,7 +12,7 @@ set corner $::env(VIEW_CORNER)
 set typical_libs [concat $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   [lmap name $sram_names { string cat $sram_dir/lib/${name}_typ_1p20V_25C.lib }]]
 set corner_libs [dict get [dict create slow $slow_libs fast $fast_libs typical $typical_libs] $corner]
-set corner_spef $build_dir/final/[dict get \
+set corner_spef $build_dir/extracted/[dict get \
   [dict create slow ${design}_slow.spef fast ${design}_fast.spef typical $design.spef] $corner]
 
 # FILE HELPERS
