@@ -4,16 +4,16 @@ nyanza_pfb,bench_latency_cycles,1067
 nyanza_pfb,bench_latency_spread_cycles,0
 nyanza_pfb,bench_sustained_from_ns,142807
 nyanza_pfb,bench_sustained_until_ns,265580
-nyanza_pfb,cell_area_um2,839470
+nyanza_pfb,cell_area_um2,848569
 nyanza_pfb,core_area_um2,2.5775e+06
 nyanza_pfb,die_area_um2,2.7526e+06
-nyanza_pfb,excepted_endpoints,1224
+nyanza_pfb,excepted_endpoints,1422
 nyanza_pfb,exceptions,10
-nyanza_pfb,hold_slack_ns,0.066561
+nyanza_pfb,hold_slack_ns,0.048539
 nyanza_pfb,max_delays_ns,57.518
 nyanza_pfb,period_ns,7.102
-nyanza_pfb,power_mw,49.9076
-nyanza_pfb,setup_slack_ns,0.89173
-nyanza_pfb,synth_cells,34777
-nyanza_pfb,timed_endpoints,33669
-nyanza_pfb,wire_length_um,2.1523e+06
+nyanza_pfb,power_mw,35.0459
+nyanza_pfb,setup_slack_ns,0.809706
+nyanza_pfb,synth_cells,36614
+nyanza_pfb,timed_endpoints,33451
+nyanza_pfb,wire_length_um,2.32537e+06

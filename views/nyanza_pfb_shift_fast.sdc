@@ -32,22 +32,22 @@ set_load 0.05 [all_outputs]
 # The budgets count from the clock arrival at a register near the mean of its tree, so
 # every value below holds that arrival at the fast corner, the late one for -max and
 # the early one for -min, as sign-off times a port on a reference register.
-# clk_core reaches u_fir.broadcast_tap[5][7]$_DFF_P_/CLK after 0.611973 ns early and 0.676391 ns late.
-# hclk reaches u_host.u_ahb.ahb_hrdata[11]$_DFFE_PN0P_/CLK after 0.140448 ns early and 0.155232 ns late.
+# clk_core reaches u_input.g_history[1].u_memory.g_mask.pin_mask[4]$_DFF_P_/CLK after 0.820732 ns early and 0.907125 ns late.
+# hclk reaches u_host.u_ahb.u_ready_sync.first_stage$_DFF_P_/CLK after 0.176096 ns early and 0.194633 ns late.
 
 # WEST SAMPLE STREAM
-set_input_delay -clock clk_core -max 3.4764 [get_ports {in_valid in_i[*] in_q[*]}]
-set_input_delay -clock clk_core -min 0.612 [get_ports {in_valid in_i[*] in_q[*]}]
+set_input_delay -clock clk_core -max 3.7071 [get_ports {in_valid in_i[*] in_q[*]}]
+set_input_delay -clock clk_core -min 0.8207 [get_ports {in_valid in_i[*] in_q[*]}]
 
 # EAST RECORDS
-set_output_delay -clock clk_core -max 2.5236 [get_ports {out_valid out_record[*]}]
-set_output_delay -clock clk_core -min -0.612 [get_ports {out_valid out_record[*]}]
+set_output_delay -clock clk_core -max 2.2929 [get_ports {out_valid out_record[*]}]
+set_output_delay -clock clk_core -min -0.8207 [get_ports {out_valid out_record[*]}]
 
 # NORTH AHB-LITE
-set_input_delay -clock hclk -max 5.3552 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock hclk -min 0.1404 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock hclk -max 5.0448 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
-set_output_delay -clock hclk -min -0.1404 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_input_delay -clock hclk -max 5.3946 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock hclk -min 0.1761 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock hclk -max 5.0054 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_output_delay -clock hclk -min -0.1761 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
 
 # CORE RESET
 # rst_core_n is asynchronous and enters through the reset synchronizer, or straight to the flops
@@ -68,11 +68,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # SCAN PORTS
 # The tester takes a quarter of the shift period at either end.
-set_input_delay -clock clk_core -max 10.6764 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_core -min 0.612 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_core -max 9.3236 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_core -min -0.612 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock hclk -max 10.1552 [get_ports {scan_in[7]}]
-set_input_delay -clock hclk -min 0.1404 [get_ports {scan_in[7]}]
-set_output_delay -clock hclk -max 9.8448 [get_ports {scan_out[7]}]
-set_output_delay -clock hclk -min -0.1404 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -max 10.9071 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_core -min 0.8207 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_core -max 9.0929 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_core -min -0.8207 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock hclk -max 10.1946 [get_ports {scan_in[7]}]
+set_input_delay -clock hclk -min 0.1761 [get_ports {scan_in[7]}]
+set_output_delay -clock hclk -max 9.8054 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk -min -0.1761 [get_ports {scan_out[7]}]

@@ -32,22 +32,22 @@ set_load 0.05 [all_outputs]
 # The budgets count from the clock arrival at a register near the mean of its tree, so
 # every value below holds that arrival at the slow corner, the late one for -max and
 # the early one for -min, as sign-off times a port on a reference register.
-# clk_core reaches u_fft.u_twiddle_0.imag_part[15]$_DFF_P_/CLK after 1.496151 ns early and 1.653640 ns late.
-# hclk reaches u_host.u_ahb.ahb_hrdata[10]$_DFFE_PN0P_/CLK after 0.342621 ns early and 0.378687 ns late.
+# clk_core reaches u_detector.u_cordic.x[9][10]$_DFF_P_/CLK after 1.911563 ns early and 2.112780 ns late.
+# hclk reaches u_host.u_ahb.address[12]$_DFFE_PP_/CLK after 0.447769 ns early and 0.494903 ns late.
 
 # WEST SAMPLE STREAM
-set_input_delay -clock clk_core -max 4.4536 [get_ports {in_valid in_i[*] in_q[*]}]
-set_input_delay -clock clk_core -min 1.4962 [get_ports {in_valid in_i[*] in_q[*]}]
+set_input_delay -clock clk_core -max 4.9128 [get_ports {in_valid in_i[*] in_q[*]}]
+set_input_delay -clock clk_core -min 1.9116 [get_ports {in_valid in_i[*] in_q[*]}]
 
 # EAST RECORDS
-set_output_delay -clock clk_core -max 1.5464 [get_ports {out_valid out_record[*]}]
-set_output_delay -clock clk_core -min -1.4962 [get_ports {out_valid out_record[*]}]
+set_output_delay -clock clk_core -max 1.0872 [get_ports {out_valid out_record[*]}]
+set_output_delay -clock clk_core -min -1.9116 [get_ports {out_valid out_record[*]}]
 
 # NORTH AHB-LITE
-set_input_delay -clock hclk -max 5.5787 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock hclk -min 0.3426 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock hclk -max 4.8213 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
-set_output_delay -clock hclk -min -0.3426 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_input_delay -clock hclk -max 5.6949 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock hclk -min 0.4478 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock hclk -max 4.7051 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_output_delay -clock hclk -min -0.4478 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
 
 # CORE RESET
 # rst_core_n is asynchronous and enters through the reset synchronizer, or straight to the flops
@@ -68,11 +68,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # SCAN PORTS
 # The tester takes a quarter of the shift period at either end.
-set_input_delay -clock clk_core -max 11.6536 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_core -min 1.4962 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_core -max 8.3464 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_core -min -1.4962 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock hclk -max 10.3787 [get_ports {scan_in[7]}]
-set_input_delay -clock hclk -min 0.3426 [get_ports {scan_in[7]}]
-set_output_delay -clock hclk -max 9.6213 [get_ports {scan_out[7]}]
-set_output_delay -clock hclk -min -0.3426 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -max 12.1128 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_core -min 1.9116 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_core -max 7.8872 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_core -min -1.9116 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock hclk -max 10.4949 [get_ports {scan_in[7]}]
+set_input_delay -clock hclk -min 0.4478 [get_ports {scan_in[7]}]
+set_output_delay -clock hclk -max 9.5051 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk -min -0.4478 [get_ports {scan_out[7]}]
