@@ -146,8 +146,15 @@ def check_utilization(report, settings, masters, floorplan):
     x1, y1, x2, y2 = core_box(floorplan)
     utilization = area / ((x2 - x1) * (y2 - y1))
     target = float(settings["core_utilization"])
-    report.check("utilization", abs(utilization - target) <= 0.005,
-                 "%.4f of the core at the floorplan, flops at scan size, against %.2f" % (utilization, target))
+    # Once the outline is frozen the netlist need only fit it, with the margin that the
+    # floorplan stage allows, since later RTL changes move the area but not the core.
+    if "frozen_rows" in settings:
+        report.check("utilization", utilization <= target + 0.02,
+                     "%.4f of the frozen core at the floorplan, flops at scan size, at most %.2f"
+                     % (utilization, target + 0.02))
+    else:
+        report.check("utilization", abs(utilization - target) <= 0.005,
+                     "%.4f of the core at the floorplan, flops at scan size, against %.2f" % (utilization, target))
 
 
 def check_macros(report, settings, masters, placed):
