@@ -250,8 +250,17 @@ found that layout's trunk at 0.30 ns.
 Results
 -------
 
-These come from the placed and stitched database of the current RTL
-(``build/nyanza_pfb/place_stitched.v`` and ``.def``, 7,698 flops, 171
+The clean run of release 1.1 (commit d8e1639, run record "Release 1.1")
+passed all seven on its routed design, 7,594 flops with 175 register copies
+in 99 clone sets: scan shift through chains of 1,072 flops (1,071 in chain 3)
+and 91, no unknown value after reset, 24 loads at most on a datapath register
+(314 before cloning), nothing on TopMetal2, 984 SRAM inputs clear of the
+reset, the worst of 12,184 clock-tree pins at 0.181 ns at the slow corner
+with the sign-off parasitics (0.137 ns at a flop, 0.068 ns at an SRAM), and
+equivalence with the RTL in 0.7 min after all 175 copies were merged.
+
+The table below comes from the placed and stitched database of the release
+1.0 RTL (``build/nyanza_pfb/place_stitched.v`` and ``.def``, 7,698 flops, 171
 register copies in 94 clone sets) and from the routed GDS written from it.
 Two builds of that database gave the same figures.
 

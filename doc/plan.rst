@@ -677,10 +677,10 @@ Test
 
 Scan is full. Every flop is swapped to ``sg13g2_sdfrbpq_1`` after the
 floorplan, and the chains are stitched by position after the first global
-placement, so that register clones join them. Seven chains of 1,086 or 1,087
+placement, so that register clones join them. Seven chains of 1,071 or 1,072
 flops hold the ``clk_core`` flops and one of 91 holds the ``hclk`` flops, so
 no chain crosses a domain and none ends on a synchronizer's first stage. A
-load takes 43.5 us at 25 MHz. Clock gates are ``sg13g2_slgcp_1`` with their
+load takes 42.9 us at 25 MHz. Clock gates are ``sg13g2_slgcp_1`` with their
 test enable on ``scan_en``. The SRAMs' contents are not part of any chain.
 
 Floorplan
@@ -754,14 +754,30 @@ limits.
 
 The rows are filled with decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``)
 wherever four sites or more are free, and with plain fill in smaller gaps.
-Fill is placed before detailed routing. On the routed block of commit 170d853
-the rows hold 65,502 ``sg13g2_decap_8`` and 8,030 ``sg13g2_decap_4``, which
-is 2.47 nF between the rails at the typical corner (2.35 nF slow, 2.57 nF
-fast), from ``scripts/decap_capacitance.py``. A cycle of the 47 mW workload
-draws about 0.28 nC (39 mA at 1.2 V over 7.1 ns). Were the decap to supply
-a whole cycle's charge alone, the rails would move by 0.11 V; the grid and the
+Fill is placed before detailed routing. On the routed block of commit d8e1639
+the rows hold 64,296 ``sg13g2_decap_8`` and 8,489 ``sg13g2_decap_4``, which
+is 2.43 nF between the rails at the typical corner (2.32 nF slow, 2.53 nF
+fast), from ``scripts/decap_capacitance.py``. A cycle of the 35 mW workload
+draws about 0.21 nC (29 mA at 1.2 V over 7.1 ns). Were the decap to supply
+a whole cycle's charge alone, the rails would move by 0.09 V; the grid and the
 cells' own capacitance carry most of it in practice.
 The kit's DRC deck finds no marker on the decap (run record "Decap fill").
+
+Power
+-----
+
+The block must draw at most 45.0 mW on the workload at the typical corner,
+as sign-off measures it from a simulation of the workload run on the routed
+netlist. Release 1.1 draws 35.0 mW (run record "Power recovery").
+
+- Every register that would load a value nothing uses sits behind a clock
+  gate (Clock gating). Of 7,594 flops, 724 remain on the free-running
+  clocks, 4.2 mW in all.
+- The clock trees use the smallest buffers that hold the clock-path
+  transition (Clock transition), 5.2 mW.
+- The SRAMs take 8.9 mW, most of it at each clock edge of a macro whether it
+  is enabled or not. Their clocks are not gated, so that their pins keep the
+  hold that the timing plan gives them.
 
 Levels
 ------
