@@ -152,3 +152,69 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 43,331
      - 839,470
      - Release 1.0
+   * - wrapper and twiddle gating, release 1.0 trees, sign-off groups
+     - c83a6d8
+     - routed, GDS, sign-off timing, logic and power groups
+     - +0.673
+     - 0
+     - +0.200 (fast +0.081)
+     - not judged
+     - not judged
+     - not read
+     - not read
+     - Power recovery
+   * - FFT register files in a generate block
+     - c83a6d8 with stages 3 to 5 changed
+     - routed, GDS, sign-off groups
+     - +0.655
+     - 0
+     - fast +0.061
+     - not judged
+     - 0
+     - not read
+     - 864,040
+     - Power recovery
+   * - FFT register files as a packed vector, mended trees
+     - 991c7ca
+     - routed, GDS, sign-off groups, power
+     - +0.810
+     - 0
+     - +0.213 (fast +0.049)
+     - not judged
+     - 0
+     - 45,537
+     - 848,569
+     - Power recovery
+   * - power changes, sign-off recorded
+     - bb4b31d
+     - whole sign-off, recorded
+     - +0.810
+     - 0
+     - +0.213 (fast +0.049)
+     - not judged
+     - 0 (kit deck clean)
+     - 45,537
+     - 848,569
+     - Power recovery
+   * - clean sign-off from a fresh clone
+     - d8e1639
+     - rebuilt from synthesis, whole sign-off, own checks
+     - +0.810
+     - 0
+     - +0.213 (fast +0.049)
+     - not judged
+     - 0 (kit deck clean)
+     - 45,537
+     - 848,569
+     - Release 1.1
+   * - release bars on the clean build
+     - d8e1639
+     - ``signoff run --release``
+     - +0.810
+     - 0
+     - +0.213 (fast +0.049)
+     - not judged
+     - 0 (kit deck clean, extra rules left out)
+     - 45,537
+     - 848,569
+     - Release 1.1
