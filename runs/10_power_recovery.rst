@@ -185,7 +185,7 @@ multiplexer.
      - 0.49 to 0.69
      - 0.23 to 0.30
      - 0.07
-   * - worst setup, ns, after repair
+   * - worst setup in the stand-alone layout, ns (register files after repair)
      - +0.41 to +0.05
      - +0.48 to +0.04
      - +0.43 to -0.03
