@@ -52,7 +52,8 @@ Ports
      - 48
      - ``clk_core``
      - east
-     - ``{bin[7:0], fs[7:0], q[15:0], i[15:0]}``
+     - ``{bin[7:0], fs[7:0], q[15:0], i[15:0]}``, ``fs`` with the band's
+       offset
    * - ``hclk``
      - in
      - 1
@@ -183,6 +184,12 @@ accepted.
      - r
      - 0
      - 15:0 snapshots completed in this session
+   * - 0x0020
+     - ``FS_OFFSET``
+     - rw
+     - 0
+     - 7:0 ``FM_OFFSET``; 15:8 ``AM_OFFSET``; each two's complement, in
+       0.5 dB steps of ``fs``
    * - 0x1000 to 0x1BFC
      - ``COEF[i]``
      - rw
@@ -206,8 +213,11 @@ last record has left since the core reset, modulo 65,536.
 ``SNAP_COUNT`` returns to 0 when a session starts capturing; the newest snapshot is in slot
 ``(SNAP_COUNT - 1) mod 8``.
 
-A snapshot holds ``fs`` in 15:8, the multipath indicator in 7:4 and the noise
-indicator in 3:0.
+A record and a snapshot carry the field strength with the offset of the
+frame's band added and clamped to 0 to 255. A snapshot holds it in 15:8, the
+multipath indicator in 7:4 and the noise indicator in 3:0. ``FS_OFFSET`` came
+with release 1.2. In release 1.1 the address 0x0020 answers ERROR and the
+field strength has no offset.
 
 AHB-Lite
 --------
@@ -248,8 +258,9 @@ Where requests meet
      - the frame finishes with all its records; no later hop starts a frame
    * - ``RUN`` set again before the last frame has left
      - the new session starts after that frame, as described in Sessions
-   * - ``MODE`` or shifts changed mid-frame
-     - a frame uses the values in force at its frame start (cycle 2)
+   * - ``MODE``, shifts or ``FS_OFFSET`` changed mid-frame
+     - a frame uses the values in force at its frame start (cycle 2); a
+       write that completes after it takes effect from the next frame start
    * - ``SNAP_PERIOD`` changed within a session
      - the frames up to and including the next snapshot frame keep the old
        spacing, and the new period counts from that frame

@@ -171,6 +171,27 @@ An 8-bit value in 0.5 dB steps of the magnitude ``M``:
 ``40 log10(2) 1024`` rounded, the steps of one octave. The magnitude stays
 below 2^17, so ``fs`` is at most 194 and the clamp never acts.
 
+Field-strength offset
+~~~~~~~~~~~~~~~~~~~~~
+
+Antenna and tuner gain differ between car models, separately on the FM and
+the LW/MW paths, so the host can offset the field strength of each band.
+``FS_OFFSET`` holds two offsets in two's complement, in the same 0.5 dB steps
+as ``fs`` (-128 to +127 steps): ``FM_OFFSET`` for frames with ``MODE`` 0 and
+``AM_OFFSET`` for frames with ``MODE`` 1. Every bin of a frame gets
+
+.. code-block:: text
+
+   fs' = min(255, max(0, fs + offset))
+
+with the offset of the frame's band in force at its frame start, as for
+``MODE`` and the shifts. ``fs'`` replaces ``fs`` in the record and in the
+snapshot. With both offsets at 0 (their reset value) ``fs' = fs``, and the
+block gives the outputs of release 1.1 cycle by cycle. Both ends of the clamp
+are reached: ``fs`` of 0 to 194 with an offset of -128 to +127 gives -128 to
+321. The offset was added in release 1.2, as an ECO on the release 1.1
+layout.
+
 Detector state and averages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -199,12 +220,13 @@ multipath raises.
 Record and snapshot
 ~~~~~~~~~~~~~~~~~~~
 
-The record of bin ``b`` is ``{b[7:0], fs[7:0], Q[15:0], I[15:0]}`` with the
-corrected ``I`` and ``Q``. On a snapshot frame the quality writer stores
+The record of bin ``b`` is ``{b[7:0], fs'[7:0], Q[15:0], I[15:0]}`` with the
+corrected ``I`` and ``Q`` and the offset field strength. On a snapshot frame
+the quality writer stores
 
 .. code-block:: text
 
-   snapshot = {fs[7:0], min(15, avg_dev' >> 8)[3:0], min(15, avg_noise' >> 8)[3:0]}
+   snapshot = {fs'[7:0], min(15, avg_dev' >> 8)[3:0], min(15, avg_noise' >> 8)[3:0]}
 
 for each bin, in slot ``n mod 8``, where ``n`` counts the snapshots of the
 session from 0. A countdown decides which frames are snapshot frames. It is 0
@@ -386,8 +408,9 @@ Sequencer (``u_sequencer``)
   the frame start that this hop would give, ``frame_start`` pulses in the next
   cycle (cycle 2) with ``frame_slot`` = ``S mod 1536``; otherwise
   ``overrun_event`` pulses. ``frame_odd``, ``frame_shift`` (``{s_noise,
-  s_dev, s_env}``) and ``frame_snapshot`` are updated at ``frame_start`` and
-  held until the next one. The detector takes them with its first input of
+  s_dev, s_env}``), ``frame_offset`` (the band's 8-bit offset) and
+  ``frame_snapshot`` are updated at ``frame_start`` and held until the next
+  one. The detector takes them with its first input of
   the frame, which comes less than 704 cycles after the frame start.
   ``clear_start`` (one cycle) starts the state clear, and ``clear_busy`` is 1
   until it ends. ``detector_busy`` is 1 while any bin is in the detector.
@@ -410,7 +433,9 @@ FFT (``u_fft``)
 Detector (``u_detector``)
   Takes the FFT stream and sends one record per bin on ``record_*``,
   registered at the output. ``record_last`` pulses with a frame's last
-  record. On snapshot frames it sends ``snapshot_*`` for each bin, with
+  record. The offset is added and clamped in the cycle that loads the
+  record register, so the record leaves in the same cycle as without it. On
+  snapshot frames it sends ``snapshot_*`` for each bin, with
   ``snapshot_last`` on the last one. It holds the state memory and clears it
   (all words to zero) on ``clear_start``.
 
