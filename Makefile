@@ -7,7 +7,8 @@ SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.shift.sdc co
 LOGS := $(BUILD_DIR)/logs
 
 .PHONY: check signoff all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
-  cts repair global_route route eco gds picture extracted view_files views handoff handoff_files records clean FORCE
+  cts repair global_route route eco gds picture extracted view_files views handoff handoff_files records clean FORCE \
+  eco_sources
 .DELETE_ON_ERROR:
 
 all: place_stitched check_floorplan
@@ -172,6 +173,25 @@ records:
 	python3 scripts/clone_table.py --clones $(BUILD_DIR)/reports/clones.txt \
 	  --routed $(BUILD_DIR)/reports/clones_routed.txt --def $(BUILD_DIR)/final/$(DESIGN).def \
 	  --signoff-run $(SIGNOFF_RUN) --work $(BUILD_DIR)/checks/clones --out $(RECORD_DIR)/clones.rst
+
+# FIELD-STRENGTH OFFSET ECO
+# Release 1.2 is an ECO on the release 1.1 layout. The RTL and testbench of release 1.1
+# stay as they are, and the patches in eco/ are applied to copies in the ECO's build folder.
+ECO_DIR := build/$(DESIGN)_eco
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files'] + json.load(open('eco/design.json'))['bench']['files']))")
+
+$(ECO_DIR)/sources.sha256: FORCE
+	$(call fingerprint,patch,$(ECO_PATCHES) rtl/*.sv tb/nyanza_pfb_tb.sv)
+
+$(ECO_SOURCES) &: $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)/tb
+	cp -r rtl $(ECO_DIR)/
+	cp tb/nyanza_pfb_tb.sv $(ECO_DIR)/tb/
+	for file in $(ECO_PATCHES); do patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $$file || exit 1; done
+
+eco_sources: $(ECO_SOURCES)
 
 clean:
 	rm -rf $(BUILD_DIR)
