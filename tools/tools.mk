@@ -6,6 +6,9 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2)
 # $(call layout,STAGE_SCRIPT) runs one OpenROAD stage script in laypnr, through tools/stage.tcl.
 layout = STAGE_SCRIPT=$(1) laypnr --no-guess -exit -no_init -no_splash tools/stage.tcl
 
+# $(call eco_layout_stage,STAGE_SCRIPT) runs a stage of the offset ECO through tools/eco_stage.tcl.
+eco_layout_stage = STAGE_SCRIPT=$(1) laypnr --no-guess -exit -no_init -no_splash tools/eco_stage.tcl
+
 # SIMULATION
 simulate = poppy sim $(1)
 
