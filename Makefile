@@ -8,7 +8,8 @@ LOGS := $(BUILD_DIR)/logs
 
 .PHONY: check signoff all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
   cts repair global_route route eco gds picture extracted view_files views handoff handoff_files records clean FORCE \
-  eco_sources
+  eco_sources eco_synth eco_patch eco eco_gds eco_frozen eco_picture eco_view_files eco_handoff \
+  eco_handoff_files eco_own_checks
 .DELETE_ON_ERROR:
 
 all: place_stitched check_floorplan
@@ -134,9 +135,13 @@ views: view_files
 
 # The views of the routed block are copied into views/, which is committed. The sign-off
 # run holds them equal to the ones just built, and make signoff then checks them against it.
+# views/ holds the current release, which is the ECO's, and views/release_1_1/ the frozen
+# release 1.1 that the ECO starts from.
+HANDOFF_DIR ?= views/release_1_1
+
 handoff: view_files
-	mkdir -p views
-	cp $(VIEW_FILES) views/
+	mkdir -p $(HANDOFF_DIR)
+	cp $(VIEW_FILES) $(HANDOFF_DIR)/
 
 # CHECKS
 check_floorplan: place_stitched
@@ -150,11 +155,18 @@ check:
 
 SIGNOFF_RUN := build/signoff/$(DESIGN)
 
-signoff: gds picture view_files
+# Release 1.1 is rebuilt and signed off as it was, and its netlist is held to the sums of
+# its release record. The offset ECO is then made on that database and signed off with its
+# own configuration.
+signoff: gds view_files eco_picture eco_view_files eco_frozen eco_sources
+	python3 scripts/handoff_files.py --root $(BUILD_DIR) --check runs/11_release_1_1.rst final/$(DESIGN).v
 	signoff run signoff/nyanza_pfb.toml -j 8 --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
 	$(MAKE) views VIEWS_SIGNOFF=$(SIGNOFF_RUN)
 	$(MAKE) own_checks CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def \
 	  CLOCK_SLEW_PARASITICS=$(SIGNOFF_RUN)/parasitics
+	signoff run signoff/nyanza_pfb_eco.toml -j 8 --out $(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS)
+	$(eco_make) views VIEWS_SIGNOFF=$(ECO_SIGNOFF_RUN)
+	$(MAKE) eco_own_checks
 
 # RUN RECORD TABLES
 # The stage slack and register clone tables of the run record, from the sign-off run.
@@ -178,20 +190,132 @@ records:
 # Release 1.2 is an ECO on the release 1.1 layout. The RTL and testbench of release 1.1
 # stay as they are, and the patches in eco/ are applied to copies in the ECO's build folder.
 ECO_DIR := build/$(DESIGN)_eco
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files'] + json.load(open('eco/design.json'))['bench']['files']))")
+ECO_DESIGN := python3 -c "import json, sys; design = json.load(open('eco/design.json')); print(' '.join(eval(sys.argv[1])))"
+ECO_RTL := $(shell $(ECO_DESIGN) "design['files']")
+ECO_BENCH := $(shell $(ECO_DESIGN) "design['bench']['files']")
 
-$(ECO_DIR)/sources.sha256: FORCE
-	$(call fingerprint,patch,$(ECO_PATCHES) rtl/*.sv tb/nyanza_pfb_tb.sv)
+$(ECO_DIR)/rtl.sha256: FORCE
+	$(call fingerprint,patch rtl,eco/rtl.patch rtl/*.sv)
 
-$(ECO_SOURCES) &: $(ECO_DIR)/sources.sha256
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-	mkdir -p $(ECO_DIR)/tb
+$(ECO_RTL) &: $(ECO_DIR)/rtl.sha256
+	rm -rf $(ECO_DIR)/rtl
 	cp -r rtl $(ECO_DIR)/
-	cp tb/nyanza_pfb_tb.sv $(ECO_DIR)/tb/
-	for file in $(ECO_PATCHES); do patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch < $$file || exit 1; done
+	patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch < eco/rtl.patch
 
-eco_sources: $(ECO_SOURCES)
+$(ECO_DIR)/tb.sha256: FORCE
+	$(call fingerprint,patch tb,eco/tb.patch tb/nyanza_pfb_tb.sv)
+
+$(ECO_BENCH) &: $(ECO_DIR)/tb.sha256
+	rm -rf $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)/tb
+	cp tb/nyanza_pfb_tb.sv $(ECO_DIR)/tb/
+	patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch < eco/tb.patch
+
+eco_sources: $(ECO_RTL) $(ECO_BENCH)
+
+# ECO SYNTHESIS
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+$(ECO_DIR)/synth.sha256: FORCE
+	$(call fingerprint,$(call synthesize,OUT,RTL),eco/rtl.patch $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/config.tcl)
+
+$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/synth.sha256 $(ECO_RTL)
+	$(call run,$(call synthesize,$(ECO_DIR)/synth,$(ECO_RTL)),eco_synth)
+endif
+
+eco_synth: $(ECO_DIR)/synth/$(DESIGN).v
+
+# ECO PATCH
+# The registers whose next state differs between the release 1.1 layout and the patched
+# netlist get that netlist's cones. The host slave's registers behind the address decode
+# are copied whole, because a changed decode of 16 address bits is too rare for the
+# pattern comparison and too wide to enumerate.
+ECO_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+ECO_PATCH_ARGS := $(addprefix --lib ,$(ECO_LIBS)) --hold scan_en \
+  $(foreach chain,0 1 2 3 4 5 6 7,--inserted scan_out[$(chain)]) \
+  --exact u_host --exact u_sequencer --exact u_detector \
+  --copy u_host.u_ahb.state --copy u_host.u_ahb.ahb_hresp --copy u_host.u_ahb.ahb_hreadyout --copy u_host.u_ahb.request \
+  --prefix offset_eco
+ECO_BASE := $(BUILD_DIR)/final/$(DESIGN)
+
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+$(ECO_DIR)/patch.sha256: FORCE $(ECO_DIR)/synth/$(DESIGN).v $(ECO_BASE).v
+	$(call fingerprint,python3 scripts/eco_patch.py $(ECO_PATCH_ARGS),scripts/eco_patch.py $(ECO_DIR)/synth/$(DESIGN).v $(ECO_BASE).v)
+
+$(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch.sha256
+	@mkdir -p $(@D)
+	$(call run,python3 scripts/eco_patch.py $(ECO_PATCH_ARGS) --layout $(ECO_BASE).v \
+	  --synth $(ECO_DIR)/synth/$(DESIGN).v --out $@ --report $(@D)/patch.txt,eco_patch_netlist)
+
+eco_layout = BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/eco.odb $(call eco_layout_stage,$(1))
+
+$(ECO_DIR)/eco_patch.sha256: FORCE $(ECO_DIR)/patch/patch.tcl $(ECO_BASE).def
+	$(call fingerprint,$(call eco_layout,flow/eco_patch.tcl),$(ECO_DIR)/patch/patch.tcl $(ECO_BASE).def \
+	  flow/eco_patch.tcl flow/eco_common.tcl flow/loads.tcl flow/config.tcl $(SDC_FILES) tools/stage.tcl \
+	  tools/eco_stage.tcl)
+
+$(ECO_DIR)/eco_patch.odb: $(ECO_DIR)/eco_patch.sha256
+	$(call run,$(call eco_layout,flow/eco_patch.tcl),eco_patch)
+
+$(ECO_DIR)/eco_route.sha256: FORCE $(ECO_DIR)/eco_patch.odb
+	$(call fingerprint,$(call eco_layout,flow/eco_route.tcl),$(ECO_DIR)/eco_patch.def flow/eco_route.tcl \
+	  flow/eco_common.tcl flow/open_corners.tcl flow/report_timing.tcl flow/extract.tcl flow/config.tcl $(SDC_FILES) \
+	  tools/stage.tcl tools/eco_stage.tcl)
+
+$(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_route.sha256
+	$(call run,$(call eco_layout,flow/eco_route.tcl),eco_route)
+
+$(ECO_DIR)/eco.sha256: FORCE $(ECO_DIR)/eco_route.odb
+	$(call fingerprint,$(call eco_layout,flow/eco_close.tcl),$(ECO_DIR)/eco_route.def flow/eco_close.tcl \
+	  flow/eco_config.tcl flow/eco_common.tcl flow/open_corners.tcl flow/report_timing.tcl flow/extract.tcl \
+	  flow/config.tcl $(SDC_FILES) tools/stage.tcl tools/eco_stage.tcl)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sha256
+	$(call run,$(call eco_layout,flow/eco_close.tcl),eco_close)
+endif
+
+eco_patch: $(ECO_DIR)/eco_patch.odb
+
+# The frozen table of the ECO's sign-off lists what the patch removed and added. The
+# committed copy is held equal to this one by sign-off's rebuilt check.
+ECO_FROZEN := $(ECO_DIR)/nyanza_pfb_eco.frozen.toml
+
+$(ECO_FROZEN): $(ECO_DIR)/eco_patch.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --report $(ECO_DIR)/reports/eco_patch.txt --start $(ECO_BASE).def --out $@
+
+eco_frozen: $(ECO_FROZEN)
+
+eco: $(ECO_DIR)/eco.odb
+
+# The base flow's stream, extraction and view rules run on the ECO's folder, with its
+# routed database taken as made.
+eco_make = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) -o $(ECO_DIR)/eco.sha256
+
+eco_gds: $(ECO_DIR)/eco.odb
+	@mkdir -p $(ECO_DIR)/logs
+	$(eco_make) gds
+
+eco_picture: eco_gds
+	$(eco_make) picture
+
+eco_view_files: eco_gds
+	$(eco_make) view_files
+
+eco_handoff: eco_view_files
+	$(eco_make) handoff HANDOFF_DIR=views
+
+eco_handoff_files: eco_gds
+	@$(eco_make) handoff_files
+
+# The project's own checks on the ECO's layout, against the patched RTL.
+ECO_SIGNOFF_RUN := build/signoff/$(DESIGN)_eco
+ECO_CHECKS := CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DEF=$(ECO_DIR)/final/$(DESIGN).def \
+  SCAN_REPORT=$(ECO_DIR)/reports/scan_chains.txt CLONE_REPORT=$(BUILD_DIR)/reports/clones.txt \
+  RTL_FILES="$(ECO_RTL)"
+
+eco_own_checks: eco_gds $(ECO_RTL)
+	$(eco_make) own_checks $(ECO_CHECKS) CLOCK_SLEW_PARASITICS=$(ECO_SIGNOFF_RUN)/parasitics
 
 clean:
 	rm -rf $(BUILD_DIR)
