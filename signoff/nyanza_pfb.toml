@@ -112,21 +112,21 @@ figure = "power_mw"
 max = 45.0
 
 # HAND-OFF VIEWS
-# make handoff copies the checked views of the routed block into views/.
+# make handoff copies the checked views of the release 1.1 block into views/release_1_1/.
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/release_1_1/*.lef"
 built = "build/nyanza_pfb/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/release_1_1/*.lib"
 built = "build/nyanza_pfb/views/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "views/release_1_1/*.sdc"
 built = "build/nyanza_pfb/views/*.sdc"
 
 [[rebuilt]]
-committed = "views/pin_order.txt"
+committed = "views/release_1_1/pin_order.txt"
 built = "build/nyanza_pfb/views/pin_order.txt"
 
 # STRUCTURE

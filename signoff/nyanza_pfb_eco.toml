@@ -1,4 +1,4 @@
-include = "signoff/nyanza_pfb_eco.limits.toml"
+include = ["signoff/nyanza_pfb_eco.limits.toml", "signoff/nyanza_pfb_eco.frozen.toml"]
 design = "eco/design.json"
 patience = 3
 
@@ -121,8 +121,15 @@ max = 704
 figure = "power_mw"
 max = 45.0
 
+# The patch copies 659 cells of the patched netlist's cones and adds 36 registers, so the
+# layout may gain at most twice those 695 cells, repair buffers included.
+[[goal]]
+figure = "cells_added"
+max = 1390
+
 # HAND-OFF VIEWS
-# make handoff copies the checked views of the routed block into views/.
+# make eco_handoff copies the checked views of the ECO's block into views/, and make
+# eco_frozen writes the frozen table from the patch report.
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/nyanza_pfb_eco/views/*.lef"
@@ -154,3 +161,7 @@ reason = "write data above the widest register field (the 16-bit FS_OFFSET); unu
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are handled alike, and IDLE and BUSY alike"
+
+[[rebuilt]]
+committed = "signoff/nyanza_pfb_eco.frozen.toml"
+built = "build/nyanza_pfb_eco/nyanza_pfb_eco.frozen.toml"
