@@ -202,3 +202,61 @@ the same way.
      - Cells keep 2.4 um from those faces and stay out of the gaps between
        SRAMs, which no longer abut.
      - Sign-off DRC.
+
+Review of the field-strength offset
+-----------------------------------
+
+``FS_OFFSET`` (release 1.2) was reviewed against the requirements, the
+specification and the interface by a reviewer who had no part in the change,
+with the RTL patch of the ECO. The reviewer ran release 1.1 and the patched
+RTL in lockstep, swept offset writes across the hop, compared every address
+of the register window at every size with release 1.1, and tried every pair
+of field strength and offset against the clamp.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - An offset write whose AHB transfer completes in cycles 3 to 6 of a
+       hop applies to that hop's frame, where the interface said a write that
+       completes after the frame start (cycle 2) applies from the next frame.
+       The sequencer takes the settings at the end of cycle 1, and the core
+       register is written about five ``clk_core`` cycles before the transfer
+       completes.
+     - medium
+     - The interface gives the window: a write that completes by cycle 2
+       applies to this frame, one that completes after cycle 9 to the next,
+       and either in between. The same holds for ``MODE`` and the shifts.
+     - ``offset_fm`` and ``offset_am``: each frame's offset written in the
+       middle of the previous frame.
+   * - F2
+     - The reference model had no offset, so no record with a nonzero offset
+       could be checked bit-exact.
+     - medium
+     - The model takes the ``FS_OFFSET`` in force at each frame start, and
+       the offset cases come from it.
+     - ``make check`` (model cases regenerate byte-identical);
+       ``offset_fm``, ``offset_am``.
+   * - F3
+     - The ECO's sign-off configuration had no ``[frozen]`` table, so a
+       layout placed anew would also have passed.
+     - medium
+     - The configuration holds ``[frozen]`` against the rebuilt release 1.1
+       database, with ports, pins, pin order, outline, placement and clock
+       tree kept.
+     - Sign-off ``frozen`` check of the ECO configuration.
+   * - F4
+     - The specification said the block gives the outputs of release 1.1
+       cycle by cycle with both offsets at 0, but a transfer to 0x0020 gets
+       OKAY instead of ERROR.
+     - low
+     - The statement excepts transfers to 0x0020.
+     - ``offset_host``: read and write of 0x0020; the other unused addresses
+       still answer ERROR.
+

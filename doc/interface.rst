@@ -258,9 +258,12 @@ Where requests meet
      - the frame finishes with all its records; no later hop starts a frame
    * - ``RUN`` set again before the last frame has left
      - the new session starts after that frame, as described in Sessions
-   * - ``MODE``, shifts or ``FS_OFFSET`` changed mid-frame
-     - a frame uses the values in force at its frame start (cycle 2); a
-       write that completes after it takes effect from the next frame start
+   * - ``MODE``, shifts or ``FS_OFFSET`` written near a hop
+     - the sequencer takes the settings at the end of cycle 1, and the
+       write reaches the core register about four ``hclk`` cycles before the
+       AHB transfer completes; a write that completes by cycle 2 applies to
+       the frame of this hop, one that completes after cycle 9 applies from
+       the next frame, and in between either frame may take it
    * - ``SNAP_PERIOD`` changed within a session
      - the frames up to and including the next snapshot frame keep the old
        spacing, and the new period counts from that frame

@@ -184,10 +184,11 @@ as ``fs`` (-128 to +127 steps): ``FM_OFFSET`` for frames with ``MODE`` 0 and
 
    fs' = min(255, max(0, fs + offset))
 
-with the offset of the frame's band in force at its frame start, as for
-``MODE`` and the shifts. ``fs'`` replaces ``fs`` in the record and in the
-snapshot. With both offsets at 0 (their reset value) ``fs' = fs``, and the
-block gives the outputs of release 1.1 cycle by cycle. Both ends of the clamp
+with the offset of the frame's band that the sequencer takes at the hop (the
+end of cycle 1), as it takes ``MODE`` and the shifts. ``fs'`` replaces ``fs``
+in the record and in the snapshot. With both offsets at 0 (their reset value)
+``fs' = fs``, and the block gives the outputs of release 1.1 cycle by cycle,
+except for transfers to 0x0020, which release 1.1 answers with ERROR. Both ends of the clamp
 are reached: ``fs`` of 0 to 194 with an offset of -128 to +127 gives -128 to
 321. The offset was added in release 1.2, as an ECO on the release 1.1
 layout.
