@@ -311,7 +311,7 @@ eco_handoff_files: eco_gds
 # The project's own checks on the ECO's layout, against the patched RTL.
 ECO_SIGNOFF_RUN := build/signoff/$(DESIGN)_eco
 ECO_CHECKS := CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DEF=$(ECO_DIR)/final/$(DESIGN).def \
-  SCAN_REPORT=$(ECO_DIR)/reports/scan_chains.txt CLONE_REPORT=$(BUILD_DIR)/reports/clones.txt \
+  SCAN_REPORT=$(ECO_DIR)/reports/scan_chains.txt CLONE_REPORT=$(ECO_DIR)/reports/clones.txt \
   RTL_FILES="$(ECO_RTL)"
 
 eco_own_checks: eco_gds $(ECO_RTL)

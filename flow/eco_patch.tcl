@@ -234,43 +234,9 @@ foreach name $new_cell_names {
   if {[dict get $places $name] eq ""} { error "no place found for $name" }
 }
 
-# CONNECTIONS
-proc resolve {source place} {
-  global block new_cells
-  switch [lindex $source 0] {
-    layout { return [nearest_net [lrange $source 1 end] $place] }
-    new { return [new_net [lindex $source 1]] }
-    register {
-      set iterm [[dict get $new_cells [lindex $source 1]] findITerm [lindex $source 2]]
-      if {[$iterm getNet] eq "NULL"} { $iterm connect [new_net [[$iterm getInst] getName].[lindex $source 2]] }
-      return [$iterm getNet]
-    }
-    const { error "constant source $source is not copied as a tie cell" }
-  }
-}
-
-dict for {name pins} $cell_pins {
-  set inst [dict get $new_cells $name]
-  foreach {pin source} $pins {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getIoType] eq "OUTPUT"} { continue }
-    $iterm connect [resolve $source [dict get $places $name]]
-  }
-}
-
-set rewired 0
-foreach rewire $eco_rewires {
-  lassign $rewire kind inst_name pin source
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin]
-  $iterm disconnect
-  $iterm connect [resolve $source [center $inst]]
-  incr rewired
-}
-
-# CLOCKS
+# CLOCK LEAVES
 # A new register takes the nearest leaf of its clock's tree that has room for another
-# pin, below the port or below the clock gate that the patched netlist names.
+# pin, below the port or the clock gate that drives the tree.
 proc tree_leaves {net} {
   set leaves {}
   set nets [list $net]
@@ -294,24 +260,27 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-set clocked {}
-foreach register $eco_registers {
-  lassign $register name master clock
-  set inst [dict get $new_cells $name]
-  if {[lindex $clock 0] eq "port"} {
-    set root [[$block findBTerm [lindex $clock 1]] getNet]
-  } else {
-    set root [[[$block findInst [lindex $clock 1]] findITerm GCLK] getNet]
+# The port net or clock gate output at the top of a register's clock tree.
+proc tree_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    set cell [$driver getInst]
+    if {[$cell findITerm GCLK] ne "NULL"} { return $net }
+    set net [[$cell findITerm A] getNet]
   }
-  set leaf [nearest_net [lmap net [tree_leaves $root] { $net getName }] [dict get $places $name]]
-  [$inst findITerm CLK] connect $leaf
-  lappend clocked [list [string map {\\ ""} $name] [$leaf getName] [load_count $leaf]]
+  return $net
 }
 
-# SCAN
-# A new register joins the chain ahead of the nearest register of its clock, so the
-# chains keep their ports and order. Synchronizer second stages are passed over, since
-# their first stage must feed them alone.
+set clocked {}
+proc clock_register {inst root place} {
+  set leaf [nearest_net [lmap net [tree_leaves $root] { $net getName }] $place]
+  [$inst findITerm CLK] connect $leaf
+  lappend ::clocked [list [string map {\\ ""} [$inst getName]] [$leaf getName] [load_count $leaf]]
+}
+
+# The port at the top of a register's clock, through clock gates and buffers.
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {true} {
@@ -326,24 +295,22 @@ proc clock_port {inst} {
   }
 }
 
+# SCAN
+# A new register joins the chain ahead of the nearest register of its clock, so the
+# chains keep their ports and order. Synchronizer second stages are passed over, since
+# their first stage must feed them alone.
 set scan_twins [dict values $scan_flops]
 set chain_flops [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_twins} { continue }
-  if {[lsearch -exact $new_cell_names [$inst getName]] >= 0} { continue }
-  if {[string match *second_stage* [$inst getName]]} { continue }
+  if {[string match *second_stage* [$inst getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} { continue }
   dict lappend chain_flops [clock_port $inst] $inst
 }
 
 set stitched {}
-foreach register $eco_registers {
-  lassign $register name master clock
-  set inst [dict get $new_cells $name]
-  lassign [dict get $places $name] x y
-  set domain [expr {[lindex $clock 0] eq "port" ? [lindex $clock 1] : [clock_port [$block findInst [lindex $clock 1]]]}]
-  if {$domain eq ""} {
-    set domain [clock_port $inst]
-  }
+proc stitch_register {inst domain place} {
+  global chain_flops
+  lassign $place x y
   set next ""
   set distance 1e18
   foreach flop [dict get $chain_flops $domain] {
@@ -359,11 +326,182 @@ foreach register $eco_registers {
   $scan_in disconnect
   [$inst findITerm SCD] connect $previous
   set output [$inst findITerm Q]
-  if {[$output getNet] eq "NULL"} { $output connect [new_net [string map {\\ ""} $name].Q] }
+  if {[$output getNet] eq "NULL"} { $output connect [new_net [string map {\\ ""} [$inst getName]].Q] }
   $scan_in connect [$output getNet]
-  [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
-  lappend stitched [list [string map {\\ ""} $name] $domain [string map {\\ ""} [$next getName]]]
+  if {[[$inst findITerm SCE] getNet] eq "NULL"} { [$inst findITerm SCE] connect [[$next findITerm SCE] getNet] }
+  lappend ::stitched [list [string map {\\ ""} [$inst getName]] $domain [string map {\\ ""} [$next getName]]]
 }
+
+# REGISTER COPIES
+# Registers may drive 24 loads at most, counted through buffers and inverters. Where the
+# patch would take a register over that, the nearest copy with room serves, and where no
+# copy has room, a new copy of the register is placed beside the load.
+proc root_register {net} {
+  set inverted 0
+  while {true} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_[0-9]+$} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_inv_[0-9]+$} $master]} {
+      set net [[$inst findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } elseif {[$inst findITerm CLK] ne "NULL" && [[$driver getMTerm] getName] eq "Q"} {
+      return [list $inst $inverted]
+    } else {
+      return ""
+    }
+  }
+}
+
+proc total_loads {register} {
+  llength [lindex [register_loads [[$register findITerm Q] getNet]] 0]
+}
+
+# Each register with its copies, by the name of the register.
+set register_sets [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+    dict lappend register_sets [regsub {_clone[0-9]+$} [$inst getName] ""] $inst
+  }
+}
+
+set copies [dict create]
+set copy_count 0
+set copy_cells {}
+set copy_nets [dict create]
+proc register_copy {register inverted place} {
+  global block copies copy_count register_sets db
+  set base [regsub {_clone[0-9]+$} [$register getName] ""]
+  set last 0
+  foreach member [dict get $register_sets $base] {
+    if {[regexp {_clone([0-9]+)$} [$member getName] -> number]} { set last [expr {max($last, $number)}] }
+  }
+  set copy [odb::dbInst_create $block [$register getMaster] ${base}_clone[expr {$last + 1}]]
+  foreach pin {D RESET_B SCE} {
+    [$copy findITerm $pin] connect [[$register findITerm $pin] getNet]
+  }
+  set output [odb::dbNet_create $block [$copy getName].Q]
+  [$copy findITerm Q] connect $output
+  lassign $place x y
+  $copy setLocation [expr {int($x)}] [expr {int($y)}]
+  $copy setPlacementStatus PLACED
+  clock_register $copy [tree_root $register] $place
+  dict lappend register_sets $base $copy
+  dict lappend copies [string map {\\ ""} $base] [string map {\\ ""} [$copy getName]]
+  stitch_register $copy [clock_port $register] $place
+  lappend ::copy_cells $copy
+  incr copy_count
+  if {$inverted} {
+    set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] [$copy getName]_inverter]
+    [$inverter findITerm A] connect $output
+    set output [odb::dbNet_create $block [$inverter getName].Y]
+    [$inverter findITerm Y] connect $output
+    $inverter setLocation [expr {int($x)}] [expr {int($y)}]
+    $inverter setPlacementStatus PLACED
+    lappend ::copy_cells $inverter
+  }
+  dict lappend ::copy_nets [list $base $inverted] [$output getName]
+  return $output
+}
+
+proc budgeted_net {names place} {
+  global block clone_load_limit register_sets
+  set offered [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { continue }
+    set root [root_register $net]
+    if {$root eq ""} { return [nearest_net $names $place] }
+    dict set offered $name $root
+  }
+  dict for {name root} $offered {
+    lassign $root register inverted
+    set key [list [regsub {_clone[0-9]+$} [$register getName] ""] $inverted]
+    if {![dict exists $::copy_nets $key]} { continue }
+    foreach copy_net [dict get $::copy_nets $key] {
+      dict set offered $copy_net [root_register [$block findNet $copy_net]]
+    }
+  }
+  set room [lmap name [dict keys $offered] {
+    if {[total_loads [lindex [dict get $offered $name] 0]] < $clone_load_limit} { set name } else { continue }
+  }]
+  if {[llength $room] > 0} { return [nearest_net $room $place] }
+  set nearest [nearest_net [dict keys $offered] $place]
+  return [register_copy {*}[dict get $offered [$nearest getName]] $place]
+}
+
+# CONNECTIONS
+proc resolve {source place} {
+  global block new_cells
+  switch [lindex $source 0] {
+    layout { return [budgeted_net [lrange $source 1 end] $place] }
+    new { return [new_net [lindex $source 1]] }
+    register {
+      set iterm [[dict get $new_cells [lindex $source 1]] findITerm [lindex $source 2]]
+      if {[$iterm getNet] eq "NULL"} { $iterm connect [new_net [[$iterm getInst] getName].[lindex $source 2]] }
+      return [$iterm getNet]
+    }
+    const { error "constant source $source is not copied as a tie cell" }
+  }
+}
+
+# New registers, with the port of their clock and their place.
+set new_registers {}
+foreach register $eco_registers {
+  lassign $register name master clock
+  set inst [dict get $new_cells $name]
+  if {[lindex $clock 0] eq "port"} {
+    set root [[$block findBTerm [lindex $clock 1]] getNet]
+    set port [lindex $clock 1]
+  } else {
+    set gate [$block findInst [lindex $clock 1]]
+    set root [[$gate findITerm GCLK] getNet]
+    set port [clock_port $gate]
+  }
+  clock_register $inst $root [dict get $places $name]
+  lappend new_registers [list $inst $port [dict get $places $name]]
+}
+
+dict for {name pins} $cell_pins {
+  set inst [dict get $new_cells $name]
+  foreach {pin source} $pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getIoType] eq "OUTPUT"} { continue }
+    $iterm connect [resolve $source [dict get $places $name]]
+  }
+}
+
+set rewired 0
+foreach rewire $eco_rewires {
+  lassign $rewire kind inst_name pin source
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  $iterm connect [resolve $source [center $inst]]
+  incr rewired
+}
+
+foreach item $new_registers { stitch_register {*}$item }
+
+# CLONE RECORDS
+# The release 1.1 records with the copies that the patch added.
+set records [open [file dirname $start_db]/reports/clones.txt]
+set lines [split [string trimright [read $records] "\n"] "\n"]
+close $records
+set clone_report [open $report_dir/clones.txt w]
+foreach line $lines {
+  if {[regexp {^(\S+):\s+(.+)$} $line -> register members] && [dict exists $copies $register]} {
+    set line "$register: [join [concat $members [dict get $copies $register]] { }]"
+    dict unset copies $register
+  }
+  puts $clone_report $line
+}
+dict for {register members} $copies { puts $clone_report "$register: [join $members { }]" }
+close $clone_report
 
 # DEAD LOGIC
 # Cells whose outputs reach nothing are removed until none is left, and with them the
@@ -428,7 +566,8 @@ set changed [unroute_changed $block $before]
 set moved 0
 set report [open $report_dir/eco_patch.txt w]
 puts $report "cells_copied [llength $eco_cells]"
-puts $report "registers_added [llength $eco_registers]"
+puts $report "registers_added [llength $new_registers]"
+puts $report "copies_added $copy_count"
 puts $report "sinks_rewired $rewired"
 puts $report "cells_removed [llength $removed]"
 puts $report "nets_changed $changed"

@@ -64,11 +64,11 @@ def bus_width(text, body):
 def compile_function(expression):
     """A Liberty function as a Python function of a pin dictionary, on pattern integers."""
     if expression in ("0", "1"):
-        value = 0 if expression == "0" else MASK
+        value = 0 if expression == "0" else -1
         return lambda pins: value
     code = re.sub(r'\b([A-Za-z_]\w*)\b', lambda m: f'pins["{m.group(1)}"]', expression)
     code = code.replace("!", "~").replace("*", "&").replace("+", "|")
-    return eval(f"lambda pins: ({code}) & MASK", {"MASK": MASK})
+    return eval(f"lambda pins: ({code})", {})
 
 
 # NETLIST
@@ -256,7 +256,7 @@ class Netlist:
             if missing:
                 stack.extend(missing)
                 continue
-            self.values[top] = self.functions[(master, pin)]({p: self.values[n] for p, n in inputs.items()})
+            self.values[top] = self.functions[(master, pin)]({p: self.values[n] for p, n in inputs.items()}) & MASK
             stack.pop()
         return self.values[net]
 

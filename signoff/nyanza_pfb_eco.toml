@@ -121,11 +121,11 @@ max = 704
 figure = "power_mw"
 max = 45.0
 
-# The patch copies 659 cells of the patched netlist's cones and adds 36 registers, so the
-# layout may gain at most twice those 695 cells, repair buffers included.
+# The patch copies 662 cells of the patched netlist's cones and adds 36 registers, so the
+# layout may gain at most twice those 698 cells, repair buffers included.
 [[goal]]
 figure = "cells_added"
-max = 1390
+max = 1396
 
 # HAND-OFF VIEWS
 # make eco_handoff copies the checked views of the ECO's block into views/, and make
