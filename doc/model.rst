@@ -36,20 +36,29 @@ time.
    * - ``field_strength(M)``
      - a magnitude
      - the 8-bit field strength
+   * - ``offset_strength(fs, offset)``
+     - a field strength and the band's signed offset
+     - ``fs'``, clamped to 0 to 255
    * - ``detect_frame(...)``
-     - the FFT output, the 256 state rows, frame parity and shifts
+     - the FFT output, the 256 state rows, frame parity, shifts and the
+       band's offset
      - 256 records and 256 snapshots in position order, state updated
-   * - ``run_session(samples, coef, settings)``
-     - the samples of one session from ``c = 0``, the taps, ``CTRL`` and
-       shifts
+   * - ``run_session(samples, coef, settings, fs_offsets)``
+     - the samples of one session from ``c = 0``, the taps, ``CTRL``, shifts
+       and ``FS_OFFSET``, and optionally the ``FS_OFFSET`` in force at each
+       frame start
      - the records of every frame, the quality image, ``SNAP_COUNT``, the
        final history and detector state
 
 Every function that saturates takes an optional ``counters`` dictionary and
 counts the values it clamped, per path (``fir``, ``butterfly``, ``minus_j``,
-``twiddle``, ``odd_negate``). ``run_session`` assumes that every hop starts a
+``twiddle``, ``odd_negate``, and ``fs_floor`` and ``fs_ceiling`` for the two
+ends of the offset clamp). ``run_session`` assumes that every hop starts a
 frame, as it does when hops are at least 704 cycles apart. It models neither
-overruns, nor a change of settings within a session, nor a second session.
+overruns, nor a second session, nor a change of settings within a session
+other than ``FS_OFFSET``. Without ``fs_offsets`` every frame takes the
+``FS_OFFSET`` of the settings, which is 0 unless given, and the results are
+those of release 1.1.
 
 Test prototype
 --------------
@@ -190,6 +199,12 @@ Checks
      - 34.2 at ``|z|`` = 1,000 and 6.4 at 46,000 (limit ``11 + 76,007 / |z|``)
    * - field strength against ``40 log10(M) - 0.876``
      - within 0.876 steps for every M from 1 to 76,316
+   * - offset clamp, ``fs`` of 0 to 194 with offsets at and beyond both
+       ends, and the two signed halves of ``FS_OFFSET``
+     - equal to the rule of the specification
+   * - ``tone`` (FM) and ``am`` (AM) with an offset in the other band, then
+       in their own
+     - unchanged, then changed
    * - odd-frame correction, bin-centred tones at bins 10 and 11
      - phase steps between frames below 0.0001 rad; without the correction,
        bin 11 steps by pi
@@ -209,7 +224,10 @@ Checks
 We made the checks fail once on a broken model, to see that they can. A
 twiddle index of ``c (2a + b)`` failed the FFT, tone and case-file checks, a
 disabled odd-frame correction failed the phase and case-file checks, and a
-reversed CORDIC angle step failed the CORDIC and case-file checks.
+reversed CORDIC angle step failed the CORDIC and case-file checks. A sum
+that wrapped to 8 bits instead of clamping at 0, or at 255, failed the clamp
+check, an offset taken from the other band or not applied at all failed the
+band check, and halves read as unsigned failed the clamp check.
 
 Negations that never saturate
 -----------------------------

@@ -258,6 +258,37 @@ def zero_frames():
     return zero == [13, 14, 15], f"fullscale frames with every fs, I and Q zero {zero}"
 
 
+# FIELD-STRENGTH OFFSET
+@check
+def offset_clamp():
+    # fs, offset, expected fs'
+    table = ((60, 0, 60), (100, 27, 127), (100, -28, 72), (0, -1, 0), (0, -128, 0), (128, -128, 0),
+             (129, -128, 1), (128, 126, 254), (128, 127, 255), (129, 127, 255), (194, 127, 255))
+    wrong = [(fs, offset, model.offset_strength(fs, offset)) for fs, offset, expected in table
+             if model.offset_strength(fs, offset) != expected]
+    splits = {value: model.split_offsets(value) for value in (0x0000, 0x807F, 0x7F80, 0xFF01, 0x01FF, 0xABCD_80FF)}
+    expected_splits = {0x0000: (0, 0), 0x807F: (127, -128), 0x7F80: (-128, 127), 0xFF01: (1, -1),
+                       0x01FF: (-1, 1), 0xABCD_80FF: (-1, -128)}
+    ok = not wrong and splits == expected_splits
+    halves = ", ".join(f"{value:04x} {split}" for value, split in splits.items())
+    return ok, f"{len(table)} sums at and beyond 0 and 255, wrong {wrong}; (FM, AM) of FS_OFFSET {halves}"
+
+
+@check
+def offset_band():
+    outcome = []
+    for name in ("tone", "am"):
+        case, session, _ = case_session(name)
+        own, other = (0xEC00, 0x0064) if case.settings.mode else (0x00EC, 0x6400)
+        moved = model.run_session(case.samples, case.coef, dataclasses.replace(case.settings, fs_offset=own))
+        kept = model.run_session(case.samples, case.coef, dataclasses.replace(case.settings, fs_offset=other))
+        outcome.append((kept.frames == session.frames and kept.quality == session.quality,
+                        moved.frames != session.frames and moved.quality != session.quality))
+    ok = all(same and changed for same, changed in outcome)
+    return ok, (f"tone (FM) and am (AM) with the other band's offset unchanged {[same for same, _ in outcome]}, "
+                f"with their own offset of -20 changed {[changed for _, changed in outcome]}")
+
+
 # CASE COVERAGE
 @check
 def phases():

@@ -194,8 +194,26 @@ def _to_signed16(value):
     return ((value + 32768) & 0xFFFF) - 32768
 
 
+def _to_signed8(value):
+    return ((value + 128) & 0xFF) - 128
+
+
 def _average(average, value, shift):
     return average + ((value - average) >> shift)
+
+
+def split_offsets(offset_register):
+    """(FM_OFFSET, AM_OFFSET) of an FS_OFFSET value, each signed."""
+    return _to_signed8(offset_register & 0xFF), _to_signed8((offset_register >> 8) & 0xFF)
+
+
+def offset_strength(fs, offset, counters=None):
+    """Field strength with the band's offset added, clamped to 0 to 255."""
+    total = fs + offset
+    if counters is not None and not 0 <= total <= 255:
+        path = "fs_floor" if total < 0 else "fs_ceiling"
+        counters[path] = counters.get(path, 0) + 1
+    return min(255, max(0, total))
 
 
 def split_shifts(shift_register):
@@ -213,12 +231,13 @@ def split_record(record):
             _to_signed16(record & 0xFFFF), _to_signed16((record >> 16) & 0xFFFF))
 
 
-def detect_frame(position_i, position_q, state, odd, shift_register, counters=None):
+def detect_frame(position_i, position_q, state, odd, shift_register, counters=None, offset=0):
     """Records and snapshots of one frame from the FFT output in position order.
 
     state is a list of 256 [prev_phase, avg_env, avg_dev, avg_noise] rows,
-    indexed by bin and updated in place. Returns the 256 records and the
-    256 (bin, snapshot) pairs, both in position order.
+    indexed by bin and updated in place. offset is the signed field-strength
+    offset of the frame's band. Returns the 256 records and the 256
+    (bin, snapshot) pairs, both in position order.
     """
     s_env, s_dev, s_noise = split_shifts(shift_register)
     records = []
@@ -238,7 +257,7 @@ def detect_frame(position_i, position_q, state, odd, shift_register, counters=No
             i, q = negated_i, negated_q
 
         magnitude, phase = cordic(i, q)
-        fs = field_strength(magnitude)
+        fs = offset_strength(field_strength(magnitude), offset, counters)
 
         # state update
         prev_phase, avg_env, avg_dev, avg_noise = state[bin_index]
@@ -263,6 +282,7 @@ class Settings:
     ctrl: int
     shift_fm: int
     shift_am: int
+    fs_offset: int = 0
 
     @property
     def mode(self):
@@ -275,6 +295,11 @@ class Settings:
     @property
     def shift(self):
         return self.shift_am if self.mode else self.shift_fm
+
+    def band_offset(self, fs_offset=None):
+        """Signed offset of the frame's band, from fs_offset or the one in the settings."""
+        fm_offset, am_offset = split_offsets(self.fs_offset if fs_offset is None else fs_offset)
+        return am_offset if self.mode else fm_offset
 
 
 @dataclass
@@ -296,11 +321,13 @@ class Session:
         return words
 
 
-def run_session(samples, coef, settings, counters=None):
+def run_session(samples, coef, settings, counters=None, fs_offsets=None):
     """All frames of one session, from its first captured sample on.
 
     samples is a sequence of (i, q) pairs, sample c = 0 first. Every hop is
-    taken to complete without overrun.
+    taken to complete without overrun. fs_offsets holds the FS_OFFSET value in
+    force at each frame start, frame 0 first; without it every frame takes
+    settings.fs_offset.
     """
     session = Session()
     session.history = np.zeros((SLOTS, 2), dtype=np.int64)
@@ -314,8 +341,9 @@ def run_session(samples, coef, settings, counters=None):
         hop = (c + 1) // HOP
         u_i, u_q = fir_frame(session.history, coef, c, counters)
         position_i, position_q = fft256(u_i[::-1], u_q[::-1], counters)
-        records, snapshots = detect_frame(position_i, position_q, session.state,
-                                          hop & 1, settings.shift, counters)
+        fs_offset = None if fs_offsets is None else fs_offsets[frame]
+        records, snapshots = detect_frame(position_i, position_q, session.state, hop & 1, settings.shift,
+                                          counters, settings.band_offset(fs_offset))
         session.frames.append(records)
         session.hop_samples.append(c)
 
