@@ -112,6 +112,10 @@ numbers are hexadecimal without a prefix.
    * - ``expect_bin.hex``
      - 1
      - tone case only, the bin that must be largest
+   * - ``offset.hex``
+     - F
+     - offset cases only, the ``FS_OFFSET`` in force at each frame start,
+       frame 0 first (32 bits each)
 
 N is a multiple of 128 and every case has F = N / 128 - 11 frames. The
 quality memory is never cleared, so the testbench compares only the slots
@@ -171,6 +175,20 @@ All cases use the test prototype.
      - Independent random I and Q within +-700. Every history block ``B``
        from 0 to 5 and both frame parities occur, and a wrong tap order
        changes every bin.
+   * - ``offset_fm``
+     - 0x01, 0xF5A, 0x222
+     - 2,048
+     - 5
+     - The first 2,048 samples of ``workload``, with ``FS_OFFSET`` 0x807F,
+       0x7F80, 0x01FF, 0xA664 and 0x409C in frames 0 to 4 (FM offsets +127,
+       -128, -1, +100 and -100).
+   * - ``offset_am``
+     - 0x03, 0x000, 0x543
+     - 1,920
+     - 4
+     - Tones at bins 20, 50.5 and -70 (amplitudes 1,100, 700 and 60), with
+       ``FS_OFFSET`` 0x7F80, 0x807F, 0xFF01 and 0x64B3 (AM offsets +127,
+       -128, -1 and +100).
 
 Checks
 ------
@@ -216,6 +234,12 @@ Checks
      - every ``B`` from 0 to 5, odd and even ``h``
    * - ``am`` with another ``SHIFT_FM`` and another ``SHIFT_AM``
      - unchanged and changed
+   * - offset cases against the same input with no offset
+     - only ``fs`` differs in records and snapshots, by the band's offset and
+       the clamp, and the other band's offset would change every record
+   * - offset cases, what they reach
+     - FM and AM offsets of both signs, both halves nonzero in every frame,
+       and 493 and 391 bins clamped at 0 and 6 and 6 at 255
    * - snapshot slots per case
      - slots ``n mod 8`` for every counted snapshot
    * - case files
@@ -227,7 +251,11 @@ disabled odd-frame correction failed the phase and case-file checks, and a
 reversed CORDIC angle step failed the CORDIC and case-file checks. A sum
 that wrapped to 8 bits instead of clamping at 0, or at 255, failed the clamp
 check, an offset taken from the other band or not applied at all failed the
-band check, and halves read as unsigned failed the clamp check.
+band check, and halves read as unsigned failed the clamp check. Each of
+these also failed the check of the offset cases against the plain run and
+the case-file check, as did an offset taken from the previous frame and a
+snapshot that kept the plain ``fs``. Halves read as unsigned failed the
+coverage check of the offset cases too.
 
 Negations that never saturate
 -----------------------------
@@ -247,5 +275,6 @@ Not covered
 -----------
 
 - The coefficient -8192 and coefficients other than the test prototype.
-- Overruns, a second session and settings changed within a session. The
-  testbench derives those results from the specification.
+- Overruns, a second session and settings other than ``FS_OFFSET`` changed
+  within a session. The testbench derives those results from the
+  specification.

@@ -27,7 +27,7 @@ def case_session(name):
     if name not in _sessions:
         case = gen_cases.CASES[name]()
         counters = {}
-        _sessions[name] = (case, model.run_session(case.samples, case.coef, case.settings, counters),
+        _sessions[name] = (case, gen_cases.run_case(case, counters),
                            counters)
     return _sessions[name]
 
@@ -259,6 +259,9 @@ def zero_frames():
 
 
 # FIELD-STRENGTH OFFSET
+OFFSET_CASES = ("offset_fm", "offset_am")
+
+
 @check
 def offset_clamp():
     # fs, offset, expected fs'
@@ -287,6 +290,68 @@ def offset_band():
     ok = all(same and changed for same, changed in outcome)
     return ok, (f"tone (FM) and am (AM) with the other band's offset unchanged {[same for same, _ in outcome]}, "
                 f"with their own offset of -20 changed {[changed for _, changed in outcome]}")
+
+
+def band_offsets(case, frame):
+    fm_offset, am_offset = model.split_offsets(case.fs_offsets[frame])
+    return (am_offset, fm_offset) if case.settings.mode else (fm_offset, am_offset)
+
+
+@check
+def offset_against_plain():
+    # Against the same case with no offset, only fs may move, by the band's offset and the clamp.
+    summary = []
+    ok = True
+    for name in OFFSET_CASES:
+        case, session, _ = case_session(name)
+        plain = model.run_session(case.samples, case.coef, case.settings)
+        other_band = 0
+        for frame, (records, plain_records) in enumerate(zip(session.frames, plain.frames)):
+            offset, other = band_offsets(case, frame)
+            for record, plain_record in zip(records, plain_records):
+                fs = (plain_record >> 32) & 0xFF
+                expected = plain_record & ~(0xFF << 32) | (min(255, max(0, fs + offset)) << 32)
+                ok &= record == expected
+                other_band += record != (plain_record & ~(0xFF << 32) | (min(255, max(0, fs + other)) << 32))
+        plain_fs = {}
+        for frame, records in enumerate(plain.frames):
+            for record in records:
+                plain_fs[(frame, record >> 40)] = (record >> 32) & 0xFF
+        snapshot_frames = list(range(0, len(session.frames), case.settings.snap_period + 1))
+        for index, value in enumerate(session.quality):
+            plain_value = plain.quality[index]
+            if value is None or plain_value is None:
+                ok &= value is None and plain_value is None
+                continue
+            bin_index, slot = divmod(index, model.QUALITY_SLOTS)
+            frame = max(f for n, f in enumerate(snapshot_frames) if n % model.QUALITY_SLOTS == slot)
+            fs = min(255, max(0, plain_fs[(frame, bin_index)] + band_offsets(case, frame)[0]))
+            ok &= value == (plain_value & 0xFF) | (fs << 8)
+        ok &= other_band == len(session.frames) * model.BINS
+        summary.append(f"{name} {len(session.frames)} frames, {other_band} records that the other band's "
+                       f"offset would change")
+    return ok, "records and snapshots equal the plain run but for fs; " + ", ".join(summary)
+
+
+@check
+def offset_coverage():
+    summary = []
+    signs = {0: set(), 1: set()}
+    ok = True
+    for name in OFFSET_CASES:
+        case, session, counters = case_session(name)
+        mode = case.settings.mode
+        for frame in range(len(session.frames)):
+            offset, other = band_offsets(case, frame)
+            signs[mode].add((offset > 0) - (offset < 0))
+            ok &= offset != 0 and other != 0
+        floor = counters.get("fs_floor", 0)
+        ceiling = counters.get("fs_ceiling", 0)
+        ok &= floor > 0 and ceiling > 0 and len(case.fs_offsets) == len(session.frames)
+        summary.append(f"{name} {floor} bins clamped at 0 and {ceiling} at 255")
+    ok &= signs[0] == {-1, 1} and signs[1] == {-1, 1}
+    return ok, (", ".join(summary) + f"; FM offsets of signs {sorted(signs[0])}, AM offsets of signs "
+                f"{sorted(signs[1])}, both halves nonzero in every frame")
 
 
 # CASE COVERAGE

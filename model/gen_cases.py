@@ -78,6 +78,15 @@ class Case:
     samples: list
     coef: list = field(default_factory=model.prototype)
     expect_bin: int = None
+    fs_offsets: list = None     # FS_OFFSET in force at each frame start
+
+
+def run_case(case, counters=None):
+    return model.run_session(case.samples, case.coef, case.settings, counters, case.fs_offsets)
+
+
+def fs_offset(fm_offset, am_offset):
+    return (fm_offset & 0xFF) | ((am_offset & 0xFF) << 8)
 
 
 def case_fm():
@@ -146,7 +155,7 @@ def case_tone():
     return Case("tone", settings, samples, expect_bin=10)
 
 
-def case_workload():
+def workload_samples():
     lcg = Lcg(0x4E59_0005)
     fm_carriers = (
         (-6.0, 700, 0.6, 1700),
@@ -170,8 +179,12 @@ def case_workload():
         # impulsive interference in short bursts
         spread = 60 if (c // 97) % 23 == 5 else 4
         samples.append(quantise(value, lcg, spread))
+    return samples
+
+
+def case_workload():
     settings = model.Settings(ctrl(0, 2), shifts(10, 5, 15), shifts(2, 2, 2))
-    return Case("workload", settings, samples)
+    return Case("workload", settings, workload_samples())
 
 
 def case_phases():
@@ -181,6 +194,31 @@ def case_phases():
     return Case("phases", settings, samples)
 
 
+# FIELD-STRENGTH OFFSET
+# Every frame has both offsets nonzero, so a frame that took the other band's
+# offset would differ. +127 lifts the carriers past 255 and -128 takes the
+# noise floor below 0.
+def case_offset_fm():
+    offsets = [fs_offset(127, -128), fs_offset(-128, 127), fs_offset(-1, 1), fs_offset(100, -90),
+               fs_offset(-100, 64)]
+    samples = workload_samples()[:samples_for(len(offsets))]
+    settings = model.Settings(ctrl(), shifts(10, 5, 15), shifts(2, 2, 2))
+    return Case("offset_fm", settings, samples, fs_offsets=offsets)
+
+
+def case_offset_am():
+    offsets = [fs_offset(-128, 127), fs_offset(127, -128), fs_offset(1, -1), fs_offset(-77, 100)]
+    samples = []
+    for c in range(samples_for(len(offsets))):
+        value = 0
+        for centre, amplitude in ((20.0, 1100), (50.5, 700), (-70.0, 60)):
+            phase = 2 * math.pi * centre * c / model.BINS
+            value += amplitude * complex(math.cos(phase), math.sin(phase))
+        samples.append(quantise(value))
+    settings = model.Settings(ctrl(MODE_AM), shifts(0, 0, 0), shifts(3, 4, 5))
+    return Case("offset_am", settings, samples, fs_offsets=offsets)
+
+
 CASES = {
     "fm": case_fm,
     "am": case_am,
@@ -188,6 +226,8 @@ CASES = {
     "tone": case_tone,
     "workload": case_workload,
     "phases": case_phases,
+    "offset_fm": case_offset_fm,
+    "offset_am": case_offset_am,
 }
 
 
@@ -195,7 +235,7 @@ CASES = {
 def case_files(case, session=None):
     """File name to text of every file of the case."""
     if session is None:
-        session = model.run_session(case.samples, case.coef, case.settings)
+        session = run_case(case)
     frames = len(session.frames)
     files = {}
     files["coef.hex"] = [f"{tap & 0xFFFF:04x}" for tap in case.coef]
@@ -207,13 +247,15 @@ def case_files(case, session=None):
     files["quality.hex"] = ["00000" if value is None else f"1{value:04x}" for value in session.quality]
     if case.expect_bin is not None:
         files["expect_bin.hex"] = [f"{case.expect_bin:02x}"]
+    if case.fs_offsets is not None:
+        files["offset.hex"] = [f"{value:08x}" for value in case.fs_offsets]
     return {name: "\n".join([HEADER] + lines) + "\n" for name, lines in files.items()}
 
 
 def main():
     for make_case in CASES.values():
         case = make_case()
-        session = model.run_session(case.samples, case.coef, case.settings)
+        session = run_case(case)
         if len(case.samples) % model.HOP or len(session.frames) != len(case.samples) // model.HOP - 11:
             sys.exit(f"{case.name}: sample count does not give whole frames")
         directory = CASE_DIR / case.name
