@@ -37,15 +37,16 @@
    // Updates the state of one bin for one frame and returns its snapshot word.
    function automatic logic [15:0] detector_step(inout detector_state_t state, input int magnitude, input int phase,
                                                  input int strength, input logic [11:0] shifts);
-@@ -334,6 +350,7 @@
+@@ -334,6 +350,8 @@
    logic [31:0] case_shift_am [CASE_SLOTS];
    int          case_samples  [CASE_SLOTS];
    int          case_frames   [CASE_SLOTS];
 +  logic [31:0] case_offset   [CASE_SLOTS][MAX_RECORDS / BINS];
++  bit          case_offset_listed [CASE_SLOTS];   // records.hex holds fs with the offset added
    int          tone_bin;
  
    // A set top bit marks a line that the file did not fill.
-@@ -343,6 +360,7 @@
+@@ -343,6 +361,7 @@
    logic [20:0] quality_file  [QUALITY_ENTRIES];
    logic [32:0] settings_file [5];
    logic [8:0]  tone_file     [2];
@@ -53,7 +54,7 @@
  
    function automatic bit load_case(input int slot, input string name);
      string folder;
-@@ -448,10 +466,28 @@
+@@ -448,10 +467,29 @@
      return 1'b1;
    endfunction
  
@@ -71,6 +72,7 @@
 +        case_offset[slot][line] = offset_file[line][31:0];
 +      end
 +    end
++    case_offset_listed[slot] = 1'b1;
 +    return 1'b1;
 +  endfunction
 +
@@ -82,7 +84,7 @@
    logic [31:0] setting_irq_enable;
    longint      irq_quiet_from;     // hclk cycle from which irq must be low while IRQ_ENABLE is 0
    bit          overrun_sticky;
-@@ -462,6 +498,7 @@
+@@ -462,6 +500,7 @@
        ADDRESS_CTRL:       setting_ctrl     = data & 32'h0000_00F3;
        ADDRESS_SHIFT_FM:   setting_shift_fm = data & 32'h0000_0FFF;
        ADDRESS_SHIFT_AM:   setting_shift_am = data & 32'h0000_0FFF;
@@ -90,16 +92,30 @@
        ADDRESS_IRQ_ENABLE: begin
          setting_irq_enable = data & 32'h0000_0003;
          irq_quiet_from     = host_cycle + 16;
-@@ -892,7 +929,7 @@
+@@ -873,6 +912,7 @@
+     int              bin;
+     int              index;
+     int              slot_number;
++    int              listed;
+ 
+     shifts         = setting_ctrl[1] ? setting_shift_am[11:0] : setting_shift_fm[11:0];
+     // A new SNAP_PERIOD is loaded only at a snapshot frame
+@@ -892,8 +932,12 @@
        record = case_records[frame.slot][frame.case_frame * BINS + position];
        bin    = int'(record[47:40]);
        cordic(signed_16(record[15:0]), signed_16(record[31:16]), magnitude, phase);
 -      strength = field_strength(magnitude);
+-      if (reference_check && strength != int'(record[39:32])) begin
 +      strength = offset_strength(field_strength(magnitude), frame.fs_offset);
-       if (reference_check && strength != int'(record[39:32])) begin
++      listed   = int'(record[39:32]);
++      if (!case_offset_listed[frame.slot]) begin
++        listed = offset_strength(listed, frame.fs_offset);
++      end
++      if (reference_check && strength != listed) begin
          fail($sformatf("case %s frame %0d bin %0d: field strength %0d in records.hex, %0d by the arithmetic",
                         case_name[frame.slot], frame.case_frame, bin, record[39:32], strength));
-@@ -950,6 +987,7 @@
+       end
+@@ -950,6 +994,7 @@
      frame.session_frame = session_frames;
      frame.hop_cycle     = core_cycle;
      frame.check_values  = frame.case_frame < case_frames[session_slot];
@@ -107,7 +123,17 @@
      model_frame(frame);
      expected_frames.push_back(frame);
      if (session_frames == 0) begin
-@@ -1198,6 +1236,7 @@
+@@ -1147,6 +1192,9 @@
+     end
+     if (frame.check_values) begin
+       expected = case_records[frame.slot][frame.case_frame * BINS + record_index];
++      if (!case_offset_listed[frame.slot]) begin
++        expected[39:32] = 8'(offset_strength(int'(expected[39:32]), frame.fs_offset));
++      end
+       if (record != expected) begin
+         fail($sformatf("case %s frame %0d bin %0d: record %012h, expected %012h", case_name[frame.slot],
+                        frame.case_frame, record[47:40], record, expected));
+@@ -1198,6 +1246,7 @@
      setting_ctrl            = 32'd0;
      setting_shift_fm        = 32'd0;
      setting_shift_am        = 32'd0;
@@ -115,7 +141,7 @@
      setting_irq_enable      = 32'd0;
      overrun_sticky          = 1'b0;
      frames_since_core_reset = 0;
-@@ -1339,6 +1378,7 @@
+@@ -1339,6 +1388,7 @@
      host_check(ADDRESS_IRQ_STATUS, 32'd0, "IRQ_STATUS after reset");
      host_check(ADDRESS_LATENCY, latency_register, "LATENCY after reset");
      host_check(ADDRESS_SNAP_COUNT, 32'd0, "SNAP_COUNT after reset");
@@ -123,7 +149,7 @@
    endtask
  
    // SEQUENCES
-@@ -2175,7 +2215,7 @@
+@@ -2175,7 +2225,7 @@
      host_expect_error(1'b1, ADDRESS_SHIFT_FM + 16'd2, SIZE_HALFWORD);
      host_expect_error(1'b0, ADDRESS_COEF + 16'd2, SIZE_WORD);
      host_expect_error(1'b1, ADDRESS_SHIFT_AM + 16'd1, SIZE_WORD);
@@ -132,7 +158,7 @@
      foreach (error_reads[number]) begin
        host_expect_error(1'b0, error_reads[number], SIZE_WORD);
        host_expect_error(1'b1, error_reads[number], SIZE_WORD);
-@@ -2384,6 +2424,179 @@
+@@ -2384,6 +2434,201 @@
      end
    endtask
  
@@ -213,6 +239,7 @@
 +    logic [31:0]    patterns[$] = '{32'hFFFF_FFFF, 32'h5A5A_A5A5, 32'hA5A5_5A5A, 32'h0001_0080, 32'hFFFF_7F00, 32'd0};
 +    logic [15:0]    unused[$]   = '{16'h0024, 16'h0028, 16'h002C, 16'h0030, 16'h0040, 16'h0060, 16'h00A0, 16'h0120,
 +                                    16'h0820, 16'h0FFC, 16'h8020, 16'hF020};
++    int             mode_points[$] = '{600, 150, 450};
 +    host_request_t  after[$];
 +    logic [15:0]    addresses[$];
 +    logic [31:0]    expected[$];
@@ -307,12 +334,33 @@
 +    end
 +    check_counts();
 +    check_quality(0, 1'b0, 1'b0, 1);
++
++    // the band follows MODE at each frame start, with MODE written inside the frame before
++    host_write(ADDRESS_CTRL, case_ctrl[0] & ~CTRL_RUN);
++    session_capturing = 1'b0;
++    host_write(ADDRESS_FS_OFFSET, 32'h0000_CE1E);
++    start_session(0, case_ctrl[0], 1'b1);
++    plan_fm_pace(case_samples[0], HISTORY_SAMPLES / HOP_SAMPLES);
++    fork
++      feed(0, 0, case_samples[0] - 1);
++    join_none
++    for (int frame = 1; frame < case_frames[0]; frame++) begin
++      wait_frame_start(frame - 1);
++      wait_cycles_after(session_frame_hop[frame - 1], mode_points[frame - 1]);
++      host_write(ADDRESS_CTRL, case_ctrl[0] ^ ((frame % 2) ? CTRL_MODE : 32'd0));
++    end
++    wait_quiet();
++    if (frames_done != 2 * case_frames[0]) begin
++      fail($sformatf("%0d frames after the MODE changes, expected %0d", frames_done, 2 * case_frames[0]));
++    end
++    check_counts();
++    check_quality(0, 1'b1, 1'b0, 1);
 +  endtask
 +
    // MAIN
    string test_name;
    real   watchdog_ns;
-@@ -2414,6 +2627,7 @@
+@@ -2414,6 +2659,7 @@
      setting_ctrl            = 32'd0;
      setting_shift_fm        = 32'd0;
      setting_shift_am        = 32'd0;
@@ -320,7 +368,17 @@
      setting_irq_enable      = 32'd0;
      irq_quiet_from          = 0;
      overrun_sticky          = 1'b0;
-@@ -2520,6 +2734,9 @@
+@@ -2444,6 +2690,9 @@
+     frames_done             = 0;
+     tone_check              = 1'b0;
+     tone_bin                = -1;
++    foreach (case_offset_listed[slot]) begin
++      case_offset_listed[slot] = 1'b0;
++    end
+     reset_from              = 0.0;
+     reset_until             = 0.0;
+     traffic_stop            = 1'b0;
+@@ -2520,6 +2769,9 @@
        "resets":    test_resets();
        "restart":   test_restart();
        "host":      test_host();
