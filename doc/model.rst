@@ -36,20 +36,29 @@ time.
    * - ``field_strength(M)``
      - a magnitude
      - the 8-bit field strength
+   * - ``offset_strength(fs, offset)``
+     - a field strength and the band's signed offset
+     - ``fs'``, clamped to 0 to 255
    * - ``detect_frame(...)``
-     - the FFT output, the 256 state rows, frame parity and shifts
+     - the FFT output, the 256 state rows, frame parity, shifts and the
+       band's offset
      - 256 records and 256 snapshots in position order, state updated
-   * - ``run_session(samples, coef, settings)``
-     - the samples of one session from ``c = 0``, the taps, ``CTRL`` and
-       shifts
+   * - ``run_session(samples, coef, settings, fs_offsets)``
+     - the samples of one session from ``c = 0``, the taps, ``CTRL``, shifts
+       and ``FS_OFFSET``, and optionally the ``FS_OFFSET`` in force at each
+       frame start
      - the records of every frame, the quality image, ``SNAP_COUNT``, the
        final history and detector state
 
 Every function that saturates takes an optional ``counters`` dictionary and
 counts the values it clamped, per path (``fir``, ``butterfly``, ``minus_j``,
-``twiddle``, ``odd_negate``). ``run_session`` assumes that every hop starts a
+``twiddle``, ``odd_negate``, and ``fs_floor`` and ``fs_ceiling`` for the two
+ends of the offset clamp). ``run_session`` assumes that every hop starts a
 frame, as it does when hops are at least 704 cycles apart. It models neither
-overruns, nor a change of settings within a session, nor a second session.
+overruns, nor a second session, nor a change of settings within a session
+other than ``FS_OFFSET``. Without ``fs_offsets`` every frame takes the
+``FS_OFFSET`` of the settings, which is 0 unless given, and the results are
+those of release 1.1.
 
 Test prototype
 --------------
@@ -103,6 +112,10 @@ numbers are hexadecimal without a prefix.
    * - ``expect_bin.hex``
      - 1
      - tone case only, the bin that must be largest
+   * - ``offset.hex``
+     - F
+     - offset cases only, the ``FS_OFFSET`` in force at each frame start,
+       frame 0 first (32 bits each)
 
 N is a multiple of 128 and every case has F = N / 128 - 11 frames. The
 quality memory is never cleared, so the testbench compares only the slots
@@ -162,6 +175,20 @@ All cases use the test prototype.
      - Independent random I and Q within +-700. Every history block ``B``
        from 0 to 5 and both frame parities occur, and a wrong tap order
        changes every bin.
+   * - ``offset_fm``
+     - 0x01, 0xF5A, 0x222
+     - 2,048
+     - 5
+     - The first 2,048 samples of ``workload``, with ``FS_OFFSET`` 0x807F,
+       0x7F80, 0x01FF, 0xA664 and 0x409C in frames 0 to 4 (FM offsets +127,
+       -128, -1, +100 and -100).
+   * - ``offset_am``
+     - 0x03, 0x000, 0x543
+     - 1,920
+     - 4
+     - Tones at bins 20, 50.5 and -70 (amplitudes 1,100, 700 and 60), with
+       ``FS_OFFSET`` 0x7F80, 0x807F, 0xFF01 and 0x64B3 (AM offsets +127,
+       -128, -1 and +100).
 
 Checks
 ------
@@ -190,6 +217,12 @@ Checks
      - 34.2 at ``|z|`` = 1,000 and 6.4 at 46,000 (limit ``11 + 76,007 / |z|``)
    * - field strength against ``40 log10(M) - 0.876``
      - within 0.876 steps for every M from 1 to 76,316
+   * - offset clamp, ``fs`` of 0 to 194 with offsets at and beyond both
+       ends, and the two signed halves of ``FS_OFFSET``
+     - equal to the rule of the specification
+   * - ``tone`` (FM) and ``am`` (AM) with an offset in the other band, then
+       in their own
+     - unchanged, then changed
    * - odd-frame correction, bin-centred tones at bins 10 and 11
      - phase steps between frames below 0.0001 rad; without the correction,
        bin 11 steps by pi
@@ -201,6 +234,12 @@ Checks
      - every ``B`` from 0 to 5, odd and even ``h``
    * - ``am`` with another ``SHIFT_FM`` and another ``SHIFT_AM``
      - unchanged and changed
+   * - offset cases against the same input with no offset
+     - only ``fs`` differs in records and snapshots, by the band's offset and
+       the clamp, and the other band's offset would change every record
+   * - offset cases, what they reach
+     - FM and AM offsets of both signs, both halves nonzero in every frame,
+       and 493 and 391 bins clamped at 0 and 6 and 6 at 255
    * - snapshot slots per case
      - slots ``n mod 8`` for every counted snapshot
    * - case files
@@ -209,7 +248,14 @@ Checks
 We made the checks fail once on a broken model, to see that they can. A
 twiddle index of ``c (2a + b)`` failed the FFT, tone and case-file checks, a
 disabled odd-frame correction failed the phase and case-file checks, and a
-reversed CORDIC angle step failed the CORDIC and case-file checks.
+reversed CORDIC angle step failed the CORDIC and case-file checks. A sum
+that wrapped to 8 bits instead of clamping at 0, or at 255, failed the clamp
+check, an offset taken from the other band or not applied at all failed the
+band check, and halves read as unsigned failed the clamp check. Each of
+these also failed the check of the offset cases against the plain run and
+the case-file check, as did an offset taken from the previous frame and a
+snapshot that kept the plain ``fs``. Halves read as unsigned failed the
+coverage check of the offset cases too.
 
 Negations that never saturate
 -----------------------------
@@ -229,5 +275,6 @@ Not covered
 -----------
 
 - The coefficient -8192 and coefficients other than the test prototype.
-- Overruns, a second session and settings changed within a session. The
-  testbench derives those results from the specification.
+- Overruns, a second session and settings other than ``FS_OFFSET`` changed
+  within a session. The testbench derives those results from the
+  specification.
