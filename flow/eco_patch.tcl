@@ -20,6 +20,7 @@ set_routing_layers -signal $signal_layers
 
 source $build_dir/patch/patch.tcl
 set prefix offset_eco
+set eco_prefix_input ${prefix}_input
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -434,11 +435,38 @@ proc budgeted_net {names place} {
   return [register_copy {*}[dict get $offered [$nearest getName]] $place]
 }
 
+# INPUT BUFFERS
+# Every input port reaches logic through a buffer at its pin. A port that release 1.1 left
+# unread gets one when the patch first reads it.
+set port_buffers [dict create]
+proc port_buffer {net} {
+  global block db port_buffers
+  set bterm [lindex [$net getBTerms] 0]
+  set port [$bterm getName]
+  if {[dict exists $port_buffers $port]} { return [dict get $port_buffers $port] }
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] $::eco_prefix_input[dict size $port_buffers]]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block [$buffer getName].X]
+  [$buffer findITerm X] connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend ::copy_cells $buffer
+  dict set port_buffers $port $output
+  return $output
+}
+
 # CONNECTIONS
 proc resolve {source place} {
   global block new_cells
   switch [lindex $source 0] {
-    layout { return [budgeted_net [lrange $source 1 end] $place] }
+    layout {
+      set net [budgeted_net [lrange $source 1 end] $place]
+      if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+        set net [port_buffer $net]
+      }
+      return $net
+    }
     new { return [new_net [lindex $source 1]] }
     register {
       set iterm [[dict get $new_cells [lindex $source 1]] findITerm [lindex $source 2]]
@@ -568,6 +596,7 @@ set report [open $report_dir/eco_patch.txt w]
 puts $report "cells_copied [llength $eco_cells]"
 puts $report "registers_added [llength $new_registers]"
 puts $report "copies_added $copy_count"
+puts $report "input_buffers_added [dict size $port_buffers]"
 puts $report "sinks_rewired $rewired"
 puts $report "cells_removed [llength $removed]"
 puts $report "nets_changed $changed"

@@ -31,7 +31,7 @@ def main():
             removed.append(words[1])
         elif words[0] == "clock" and len(words) == 4:
             registers.append(words[1])
-        elif words[0] not in ("cells_copied", "registers_added", "copies_added", "sinks_rewired",
+        elif words[0] not in ("cells_copied", "registers_added", "copies_added", "input_buffers_added", "sinks_rewired",
                               "cells_removed", "nets_changed", "scan", "placed"):
             sys.exit(f"unread line {number} of {arguments.report}: {line.strip()}")
     counts = dict(re.findall(r"^(cells_removed|registers_added|copies_added) (\d+)$", open(arguments.report).read(), re.M))
