@@ -236,8 +236,8 @@ foreach name $new_cell_names {
 }
 
 # CLOCK LEAVES
-# A new register takes the nearest leaf of its clock's tree that has room for another
-# pin, below the port or the clock gate that drives the tree.
+# A new register takes the nearest leaf of its clock's tree that has room, below the
+# port or the clock gate that drives the tree.
 proc tree_leaves {net} {
   set leaves {}
   set nets [list $net]
@@ -274,11 +274,38 @@ proc tree_root {inst} {
   return $net
 }
 
+# A new register takes the nearest leaf that keeps one of its eight pins free. Where
+# every leaf of the tree has seven pins or more (the hclk tree), it takes the nearest
+# leaf with room and moves beside that leaf's sinks, because a full leaf with a new
+# register at the far end of its wire came out over the 0.20 ns clock-path limit at the
+# slow corner.
 set clocked {}
 proc clock_register {inst root place} {
-  set leaf [nearest_net [lmap net [tree_leaves $root] { $net getName }] $place]
+  set leaves [tree_leaves $root]
+  set roomy [lmap net $leaves { if {[load_count $net] < 7} { $net getName } else continue }]
+  set moved 0
+  if {[llength $roomy] == 0} {
+    set roomy [lmap net $leaves { if {[load_count $net] < 8} { $net getName } else continue }]
+    set moved 1
+  }
+  if {[llength $roomy] == 0} { error "no leaf of [$root getName] has room for [$inst getName]" }
+  set leaf [nearest_net $roomy $place]
+  if {$moved} {
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      lassign [center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+    set place [list [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
+  }
   [$inst findITerm CLK] connect $leaf
   lappend ::clocked [list [string map {\\ ""} [$inst getName]] [$leaf getName] [load_count $leaf]]
+  return $place
 }
 
 # The port at the top of a register's clock, through clock gates and buffers.
@@ -387,10 +414,9 @@ proc register_copy {register inverted place} {
   }
   set output [odb::dbNet_create $block [$copy getName].Q]
   [$copy findITerm Q] connect $output
-  lassign $place x y
+  lassign [clock_register $copy [tree_root $register] $place] x y
   $copy setLocation [expr {int($x)}] [expr {int($y)}]
   $copy setPlacementStatus PLACED
-  clock_register $copy [tree_root $register] $place
   dict lappend register_sets $base $copy
   dict lappend copies [string map {\\ ""} $base] [string map {\\ ""} [$copy getName]]
   stitch_register $copy [clock_port $register] $place
@@ -490,7 +516,7 @@ foreach register $eco_registers {
     set root [[$gate findITerm GCLK] getNet]
     set port [clock_port $gate]
   }
-  clock_register $inst $root [dict get $places $name]
+  dict set places $name [clock_register $inst $root [dict get $places $name]]
   lappend new_registers [list $inst $port [dict get $places $name]]
 }
 
