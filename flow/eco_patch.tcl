@@ -238,25 +238,35 @@ foreach name $new_cell_names {
 # CLOCK LEAVES
 # A new register takes the nearest leaf of its clock's tree that has room, below the
 # port or the clock gate that drives the tree.
+# Leaves are the nets that drive only flop clock pins. Nets ahead of a clock gate, an
+# SRAM or a delay cell of the skew trim arrive early and are passed over.
 proc tree_leaves {net} {
   set leaves {}
   set nets [list $net]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    set sinks 0
+    set flops 0
+    set others 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-        set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+      if {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_[0-9]+$} $master]} {
+        set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} { lappend nets $output }
+        incr others
+      } elseif {[regexp {^sg13g2_inv_[0-9]+$} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+        incr others
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+        incr flops
       } else {
-        incr sinks
+        incr others
       }
     }
-    if {$sinks > 0} { lappend leaves $net }
+    if {$flops > 0 && $others == 0} { lappend leaves $net }
   }
   return $leaves
 }
