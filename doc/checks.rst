@@ -317,6 +317,50 @@ netlist at 2,484 s and named the 171 copies among the registers without a
 partner. Jobs of the synthesized netlist against the placed one, under the
 modes replace, reset and settled, ended the same way after 2 to 9 minutes.
 
+The ECO's layout
+----------------
+
+``make eco_own_checks`` runs the same seven checks on the final layout of the
+offset ECO (``build/nyanza_pfb_eco/final/``), with the patched RTL in place of
+the RTL, the ECO's clone records (release 1.1's with the five copies that the
+ECO added) and the ECO's scan report. The ECO's last stage writes that report
+by tracing each chain from its ``scan_in`` port through ``SCD`` pins, and
+through buffers, delay cells and inverters between them, to its ``scan_out``
+port, so the scan check compares the netlist with a trace of the layout and
+not with the stitch stage's plan. ``make signoff`` runs it after the ECO's
+sign-off. Its results are in the run record "Release 1.2".
+
+Release sums
+------------
+
+``scripts/handoff_files.py --check RECORD`` holds build files to the SHA-256
+sums in a release record's table. ``make signoff`` holds the rebuilt release
+1.1 netlist to the record "Release 1.1" this way before it signs anything off.
+The check was seen to fail on the rebuilt release 1.1 GDS, whose sum differs
+from the record's, on a file the record does not list and on a missing
+record. The GDS differs only in the creation dates that the stream writes
+into its library and cell headers. With those 24 bytes a header zeroed, two
+streams of the same DEF gave the same sum, and so the GDS is not held to the
+record.
+
+ECO tables
+----------
+
+``scripts/eco_frozen.py`` turns the patch stage's report into the ECO
+configuration's frozen table, and the ECO's sign-off holds the committed table
+equal to the one just written. The script stops on a line of the report that
+it does not read and on removed cells or registers that disagree with the
+counts the report gives. It was seen to fail on a report with an extra line
+and on one with a wrong count.
+
+``scripts/eco_patch.py`` compares the release 1.1 layout with the patched
+netlist on random patterns and, where a cone has 22 inputs or fewer, on every
+input combination. The enumeration was seen to fail: with truth tables cut to
+8,192 rows it passed a layout decode of the hop that ignores the history-full
+flag, and sign-off's equivalence check then found the sequencer's new
+registers different from the patched netlist. With full tables the same pair
+is refused.
+
 Not checked
 -----------
 

@@ -218,3 +218,48 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 45,537
      - 848,569
      - Release 1.1
+   * - offset ECO, first layout
+     - 4ee4a20
+     - ECO on release 1.1, routed, GDS
+     - +0.307 (stage's extraction)
+     - 0
+     - +0.244 (fast +0.086)
+     - not judged
+     - 0
+     - 45,996
+     - 854,593
+     - Field-strength offset ECO
+   * - offset ECO, logic checks
+     - 6a4b871
+     - sign-off equiv, rtl, frozen
+     - not run
+     - not run
+     - not run
+     - not judged
+     - not run
+     - 46,014
+     - 855,178
+     - Field-strength offset ECO
+   * - offset ECO, first release build from a fresh clone
+     - 7150173
+     - both configurations signed off, own clock-slew check failed
+     - +0.718
+     - 0
+     - +0.209 (fast +0.046)
+     - not judged
+     - 0 (kit deck clean)
+     - 45,993
+     - 854,889
+     - Field-strength offset ECO
+   * - offset ECO, clock leaves that drive flops alone
+     - badb7fc
+     - sign-off slack, clocks, electrical, frozen on the working build
+     - +0.709
+     - 0
+     - fast +0.048
+     - not judged
+     - not run
+     - 45,998
+     - 854,936
+     - Field-strength offset ECO
+
