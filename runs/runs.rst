@@ -262,4 +262,26 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 45,998
      - 854,936
      - Field-strength offset ECO
+   * - release 1.2 from a fresh clone
+     - 4fcd729
+     - release 1.1 rebuilt and signed off, ECO, whole sign-off of both, own checks
+     - +0.709
+     - 0
+     - +0.219 (fast +0.048)
+     - not judged
+     - 0 (kit deck clean)
+     - 45,998
+     - 854,936
+     - Release 1.2
+   * - release bars on the release 1.2 build
+     - 4fcd729
+     - ``signoff run signoff/nyanza_pfb_eco.toml --release``
+     - +0.709
+     - 0
+     - +0.219 (fast +0.048)
+     - not judged
+     - 0 (kit deck clean, extra rules left out)
+     - 45,998
+     - 854,936
+     - Release 1.2
 
