@@ -233,8 +233,9 @@ of field strength and offset against the clamp.
      - The interface gives the window: a write that completes by cycle 2
        applies to this frame, one that completes after cycle 9 to the next,
        and either in between. The same holds for ``MODE`` and the shifts.
-     - ``offset_fm`` and ``offset_am``: each frame's offset written in the
-       middle of the previous frame.
+     - The review's lockstep sweep of writes across a hop. ``offset_fm`` and
+       ``offset_am`` write each frame's offset inside the previous frame and
+       do not test the window's edges.
    * - F2
      - The reference model had no offset, so no record with a nonzero offset
        could be checked bit-exact.
