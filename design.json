@@ -74,7 +74,10 @@
       "+test=tone",
       "+test=resets +verilator+rand+reset+2",
       "+test=restart +verilator+rand+reset+2",
-      "+test=host +verilator+rand+reset+2"
+      "+test=host +verilator+rand+reset+2",
+      "+test=offset_fm",
+      "+test=offset_am",
+      "+test=offset_host +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,6 +10,7 @@ module nyanza_detector (
   input  logic [15:0] in_q,
   input  logic        frame_odd,
   input  logic [11:0] frame_shift,      // {s_noise, s_dev, s_env}
+  input  logic [7:0]  frame_offset,     // field-strength offset, two's complement
   input  logic        frame_snapshot,
   input  logic        clear_start,
   output logic        clear_busy,
@@ -41,6 +42,7 @@ module nyanza_detector (
   // frame settings
   logic        odd_frame;
   logic [11:0] shift;
+  logic [7:0]  offset;
   logic        snapshot_frame;
 
   // correction and CORDIC start
@@ -73,6 +75,8 @@ module nyanza_detector (
   logic [16:0] magnitude;
   logic [15:0] phase;
   logic [7:0]  field_strength;
+  logic signed [9:0] strength_sum;
+  logic [7:0]  strength_offset;
   logic [7:0]  record_position;
   logic [7:0]  record_strength;
   logic [15:0] record_i;
@@ -141,6 +145,7 @@ module nyanza_detector (
     if (in_valid & in_first) begin
       odd_frame      <= frame_odd;
       shift          <= frame_shift;
+      offset         <= frame_offset;
       snapshot_frame <= frame_snapshot;
     end
   end
@@ -284,6 +289,19 @@ module nyanza_detector (
     end
   end
 
+  // FIELD-STRENGTH OFFSET
+  assign strength_sum = $signed({2'b00, field_strength}) + $signed({{2{offset[7]}}, offset});
+
+  always_comb begin
+    if (strength_sum < 0) begin
+      strength_offset = 8'd0;
+    end else if (strength_sum > 10'sd255) begin
+      strength_offset = 8'd255;
+    end else begin
+      strength_offset = strength_sum[7:0];
+    end
+  end
+
   // RECORD
   // The record register loads in the first cycle of a slot, one cycle ahead
   // of the slot clock, which saves a cycle of latency.
@@ -291,7 +309,7 @@ module nyanza_detector (
 
   always_ff @(posedge record_clk) begin
     record_position <= line_position[AVERAGE_STAGE];
-    record_strength <= field_strength;
+    record_strength <= strength_offset;
     record_i        <= line_i[AVERAGE_STAGE];
     record_q        <= line_q[AVERAGE_STAGE];
   end

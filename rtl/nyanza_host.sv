@@ -26,6 +26,7 @@ module nyanza_host (
   output logic [3:0]  snap_period,
   output logic [11:0] shift_fm,
   output logic [11:0] shift_am,
+  output logic [15:0] fs_offset,
   input  logic        overrun_event,
   input  logic        frame_event,
   input  logic [15:0] snap_count,
@@ -52,7 +53,7 @@ module nyanza_host (
   logic [1:0]  request_target;
   logic [10:0] request_index;
   logic        request_write;
-  logic [13:0] request_wdata;
+  logic [15:0] request_wdata;
   logic        acknowledge;
   logic [31:0] response_rdata;
   logic        core_ready;
@@ -60,8 +61,8 @@ module nyanza_host (
 
   // register file
   logic        register_write;
-  logic [2:0]  register_index;
-  logic [11:0] register_wdata;
+  logic [3:0]  register_index;
+  logic [15:0] register_wdata;
   logic [31:0] register_rdata;
 
   nyanza_host_ahb u_ahb (
@@ -135,6 +136,7 @@ module nyanza_host (
     .snap_period   (snap_period),
     .shift_fm      (shift_fm),
     .shift_am      (shift_am),
+    .fs_offset     (fs_offset),
     .overrun_event (overrun_event),
     .frame_event   (frame_event),
     .snap_count    (snap_count),

@@ -22,7 +22,7 @@ module nyanza_host_ahb (
   output logic [1:0]  request_target,
   output logic [10:0] request_index,
   output logic        request_write,
-  output logic [13:0] request_wdata,
+  output logic [15:0] request_wdata,
   input  logic        acknowledge,
   input  logic [31:0] response_rdata,
   input  logic        core_ready,
@@ -51,7 +51,7 @@ module nyanza_host_ahb (
   logic        unused_inputs;
 
   // Not used by this slave
-  assign unused_inputs = ^{ahb_htrans[0], ahb_hburst, ahb_hprot, ahb_hmastlock, ahb_hwdata[31:14]};
+  assign unused_inputs = ^{ahb_htrans[0], ahb_hburst, ahb_hprot, ahb_hmastlock, ahb_hwdata[31:16]};
 
   // SYNCHRONIZERS
   // The acknowledge and ready synchronizers have no reset, so they keep
@@ -100,7 +100,8 @@ module nyanza_host_ahb (
   logic [1:0]  target;
   logic [10:0] index;
 
-  assign in_registers = address[15:5] == 11'd0;
+  // FS_OFFSET at 0x0020 follows the eight registers below it
+  assign in_registers = address[15:6] == 10'd0 && (!address[5] || address[4:2] == 3'd0);
   assign in_coef      = address[15:12] == 4'h1 && address[11:10] != 2'b11;
   assign in_history   = address[15:13] == 3'b001 && address[12:11] != 2'b11;
   assign in_quality   = address[15:13] == 3'b010;
@@ -137,7 +138,7 @@ module nyanza_host_ahb (
       request_target <= target;
       request_index  <= index;
       request_write  <= write;
-      request_wdata  <= ahb_hwdata[13:0];
+      request_wdata  <= ahb_hwdata[15:0];
     end
   end
 

@@ -8,15 +8,15 @@ module nyanza_host_core (
   input  logic [1:0]  request_target,
   input  logic [10:0] request_index,
   input  logic        request_write,
-  input  logic [13:0] request_wdata,
+  input  logic [15:0] request_wdata,
   output logic        acknowledge,
   output logic [31:0] response_rdata,
   output logic        core_ready,
 
   // register file
   output logic        register_write,
-  output logic [2:0]  register_index,
-  output logic [11:0] register_wdata,
+  output logic [3:0]  register_index,
+  output logic [15:0] register_wdata,
   input  logic [31:0] register_rdata,
 
   // memory ports
@@ -55,7 +55,7 @@ module nyanza_host_core (
   logic [1:0]  target;
   logic [10:0] index;
   logic        write;
-  logic [13:0] wdata;
+  logic [15:0] wdata;
 
   // REQUEST SYNCHRONIZER
   // No reset, so that a request still up when rst_n ends is seen as up and
@@ -93,13 +93,13 @@ module nyanza_host_core (
   end
 
   assign register_write = state == ACCESS & target == TARGET_REGISTER & write;
-  assign register_index = index[2:0];
-  assign register_wdata = wdata[11:0];
+  assign register_index = index[3:0];
+  assign register_wdata = wdata;
 
   assign history_address = index;
   assign coef_address    = index[9:0];
   assign coef_write      = write;
-  assign coef_wdata      = wdata;
+  assign coef_wdata      = wdata[13:0];
   assign quality_address = index;
 
   // RESPONSE

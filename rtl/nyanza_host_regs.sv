@@ -3,8 +3,8 @@ module nyanza_host_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        write,
-  input  logic [2:0]  index,
-  input  logic [11:0] wdata,
+  input  logic [3:0]  index,
+  input  logic [15:0] wdata,
   output logic [31:0] rdata,
 
   output logic        run,
@@ -12,19 +12,21 @@ module nyanza_host_regs (
   output logic [3:0]  snap_period,
   output logic [11:0] shift_fm,
   output logic [11:0] shift_am,
+  output logic [15:0] fs_offset,
   input  logic        overrun_event,
   input  logic        frame_event,
   input  logic [15:0] snap_count,
   output logic        irq_level
 );
 
-  localparam logic [2:0] CTRL       = 3'd0;
-  localparam logic [2:0] SHIFT_FM   = 3'd1;
-  localparam logic [2:0] SHIFT_AM   = 3'd2;
-  localparam logic [2:0] STATUS     = 3'd3;
-  localparam logic [2:0] IRQ_ENABLE = 3'd4;
-  localparam logic [2:0] IRQ_STATUS = 3'd5;
-  localparam logic [2:0] LATENCY    = 3'd6;
+  localparam logic [3:0] CTRL       = 4'd0;
+  localparam logic [3:0] SHIFT_FM   = 4'd1;
+  localparam logic [3:0] SHIFT_AM   = 4'd2;
+  localparam logic [3:0] STATUS     = 4'd3;
+  localparam logic [3:0] IRQ_ENABLE = 4'd4;
+  localparam logic [3:0] IRQ_STATUS = 4'd5;
+  localparam logic [3:0] LATENCY    = 4'd6;
+  localparam logic [3:0] FS_OFFSET  = 4'd8;
 
   localparam logic [15:0] LATENCY_VALUE = 16'(nyanza_pfb_pkg::LATENCY);
 
@@ -48,6 +50,7 @@ module nyanza_host_regs (
       shift_fm    <= 12'd0;
       shift_am    <= 12'd0;
       irq_enable  <= 2'b00;
+      fs_offset   <= 16'd0;
     end else if (write) begin
       case (index)
         CTRL: begin
@@ -58,6 +61,7 @@ module nyanza_host_regs (
         SHIFT_FM:   shift_fm   <= wdata[11:0];
         SHIFT_AM:   shift_am   <= wdata[11:0];
         IRQ_ENABLE: irq_enable <= wdata[1:0];
+        FS_OFFSET:  fs_offset  <= wdata;
         default: ;
       endcase
     end
@@ -90,6 +94,7 @@ module nyanza_host_regs (
       IRQ_ENABLE: rdata = {30'd0, irq_enable};
       IRQ_STATUS: rdata = {30'd0, irq_status};
       LATENCY:    rdata = {16'd0, LATENCY_VALUE};
+      FS_OFFSET:  rdata = {16'd0, fs_offset};
       default:    rdata = {16'd0, snap_count};
     endcase
   end

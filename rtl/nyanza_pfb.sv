@@ -44,6 +44,7 @@ module nyanza_pfb #(
   logic [3:0]  snap_period;
   logic [11:0] shift_fm;
   logic [11:0] shift_am;
+  logic [15:0] fs_offset;
 
   // capture
   logic        capture_enable;
@@ -57,6 +58,7 @@ module nyanza_pfb #(
   logic [10:0] frame_slot;
   logic        frame_odd;
   logic [11:0] frame_shift;
+  logic [7:0]  frame_offset;
   logic        frame_snapshot;
   logic        clear_start;
   logic        clear_busy;
@@ -141,6 +143,7 @@ module nyanza_pfb #(
     .snap_period     (snap_period),
     .shift_fm        (shift_fm),
     .shift_am        (shift_am),
+    .fs_offset       (fs_offset),
     .sample_valid    (sample_valid),
     .sample_slot     (sample_slot),
     .history_full    (history_full),
@@ -150,6 +153,7 @@ module nyanza_pfb #(
     .frame_slot      (frame_slot),
     .frame_odd       (frame_odd),
     .frame_shift     (frame_shift),
+    .frame_offset    (frame_offset),
     .frame_snapshot  (frame_snapshot),
     .clear_start     (clear_start),
     .clear_busy      (clear_busy),
@@ -207,6 +211,7 @@ module nyanza_pfb #(
     .in_q           (fft_q),
     .frame_odd      (frame_odd),
     .frame_shift    (frame_shift),
+    .frame_offset   (frame_offset),
     .frame_snapshot (frame_snapshot),
     .clear_start    (clear_start),
     .clear_busy     (clear_busy),
@@ -260,6 +265,7 @@ module nyanza_pfb #(
     .snap_period     (snap_period),
     .shift_fm        (shift_fm),
     .shift_am        (shift_am),
+    .fs_offset       (fs_offset),
     .overrun_event   (overrun_event),
     .frame_event     (record_last),
     .snap_count      (snap_count),

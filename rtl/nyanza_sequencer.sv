@@ -9,6 +9,7 @@ module nyanza_sequencer
   input  logic [3:0]  snap_period,
   input  logic [11:0] shift_fm,
   input  logic [11:0] shift_am,
+  input  logic [15:0] fs_offset,        // {am, fm}
   input  logic        sample_valid,
   input  logic [10:0] sample_slot,
   input  logic        history_full,
@@ -18,6 +19,7 @@ module nyanza_sequencer
   output logic [10:0] frame_slot,
   output logic        frame_odd,
   output logic [11:0] frame_shift,
+  output logic [7:0]  frame_offset,
   output logic        frame_snapshot,
   output logic        clear_start,
   input  logic        clear_busy,
@@ -106,6 +108,7 @@ module nyanza_sequencer
       frame_slot     <= 11'd0;
       frame_odd      <= 1'b0;
       frame_shift    <= 12'd0;
+      frame_offset   <= 8'd0;
       frame_snapshot <= 1'b0;
       snap_countdown <= 4'd0;
     end else begin
@@ -126,6 +129,7 @@ module nyanza_sequencer
         frame_slot     <= sample_slot;
         frame_odd      <= slot_next[7];
         frame_shift    <= mode ? shift_am : shift_fm;
+        frame_offset   <= mode ? fs_offset[15:8] : fs_offset[7:0];
         frame_snapshot <= (snap_countdown == 4'd0);
         if (snap_countdown == 4'd0) begin
           snap_countdown <= snap_period;
