@@ -11,7 +11,11 @@ set_dont_use $synth_dont_use
 set_thread_count $thread_count
 
 # DESIGN
-read_rtl -top $design {*}$rtl_files
+# A value that the RTL leaves open is chosen freely unless SYNTH_UNDEFINED says otherwise.
+# The open-value check synthesizes again with it fixed at reading, and the two netlists
+# must be equal.
+set undefined [expr {[info exists ::env(SYNTH_UNDEFINED)] ? $::env(SYNTH_UNDEFINED) : "free"}]
+read_rtl -top $design -undefined $undefined {*}$rtl_files
 set_reset_inputs {rst_core_n hresetn}
 set_design_rules -same_polarity
 # Every register of the RTL is kept under its own name, so that equivalence and the
