@@ -195,9 +195,11 @@ module nyanza_fir #(
     .gated_clk   (tap_clk)
   );
 
+  // Blocks 6 and 7 do not exist. They are reached only from a read slot that was never
+  // loaded, and read as zero so that synthesis has no value left to choose.
   always_ff @(posedge tap_clk) begin
     for (int m = 0; m < 6; m++) begin
-      broadcast_tap[m] <= history_block[tap_block[m]];
+      broadcast_tap[m] <= (tap_block[m] < 3'd6) ? history_block[tap_block[m]] : 24'd0;
     end
   end
 

@@ -20,8 +20,26 @@ SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-.PHONY: own_checks scan_sim xcheck equivalence fanout_check tm2_check clock_slew_check sram_pins_check \
+.PHONY: open_values own_checks scan_sim xcheck equivalence fanout_check tm2_check clock_slew_check sram_pins_check \
   power_breakdown_check power_estimate
+
+# OPEN VALUES
+# The RTL may leave no value for synthesis to choose. Synthesis with every such value fixed
+# as the design is read must give a netlist equal to the flow's, and the elaborated RTL must
+# be equal with its x bits all at 0 and all at 1.
+OPEN_VALUES_DIR := $(CHECKS_DIR)/open_values
+SLOW_LIBS = $(shell echo 'source flow/config.tcl; puts $$slow_libs' | tclsh)
+
+$(BUILD_DIR)/synth_fixed/$(DESIGN).v: $(BUILD_DIR)/synth.sha256
+	$(call run,$(call synthesize_fixed,$(BUILD_DIR)/synth_fixed,$(RTL_FILES)),synth_fixed)
+
+open_values: $(BUILD_DIR)/synth/$(DESIGN).v $(BUILD_DIR)/synth_fixed/$(DESIGN).v
+	@mkdir -p $(OPEN_VALUES_DIR)
+	$(call compare_netlists,$(BUILD_DIR)/synth/$(DESIGN).v,$(BUILD_DIR)/synth_fixed/$(DESIGN).v,$(OPEN_VALUES_DIR)/netlists)
+	yosys -q -l $(OPEN_VALUES_DIR)/rtl.log -p "read_liberty -lib $(SLOW_LIBS); read_slang $(RTL_FILES) --top $(DESIGN); \
+	  hierarchy -top $(DESIGN); script scripts/open_values.ys" > /dev/null || \
+	  { grep -m 20 "Unproven" $(OPEN_VALUES_DIR)/rtl.log; echo "open values left in the RTL"; exit 1; }
+	@echo "CHECK OPEN_VALUES: PASS"
 
 # Every check runs, and the summary counts the failures.
 own_checks:
