@@ -135,9 +135,7 @@ views: view_files
 
 # The views of the routed block are copied into views/, which is committed. The sign-off
 # run holds them equal to the ones just built, and make signoff then checks them against it.
-# views/ holds the current release, which is the ECO's, and views/release_1_1/ the frozen
-# release 1.1 that the ECO starts from.
-HANDOFF_DIR ?= views/release_1_1
+HANDOFF_DIR ?= views
 
 handoff: view_files
 	mkdir -p $(HANDOFF_DIR)
@@ -155,18 +153,18 @@ check:
 
 SIGNOFF_RUN := build/signoff/$(DESIGN)
 
-# Release 1.1 is rebuilt and signed off as it was, and its netlist is held to the sums of
-# its release record. The offset ECO is then made on that database and signed off with its
-# own configuration.
-signoff: gds view_files eco_picture eco_view_files eco_frozen eco_sources
-	python3 scripts/handoff_files.py --root $(BUILD_DIR) --check runs/11_release_1_1.rst final/$(DESIGN).v
+# A change made as an ECO (eco/design.json present) is built on this database and signed
+# off with its own configuration after it.
+signoff: gds view_files picture $(if $(ECO_ACTIVE),eco_picture eco_view_files eco_frozen eco_sources)
 	signoff run signoff/nyanza_pfb.toml -j 8 --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
 	$(MAKE) views VIEWS_SIGNOFF=$(SIGNOFF_RUN)
 	$(MAKE) own_checks CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def \
 	  CLOCK_SLEW_PARASITICS=$(SIGNOFF_RUN)/parasitics
+ifneq ($(ECO_ACTIVE),)
 	signoff run signoff/nyanza_pfb_eco.toml -j 8 --out $(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS)
 	$(eco_make) views VIEWS_SIGNOFF=$(ECO_SIGNOFF_RUN)
 	$(MAKE) eco_own_checks
+endif
 
 # RUN RECORD TABLES
 # The stage slack and register clone tables of the run record, from the sign-off run.
@@ -186,10 +184,15 @@ records:
 	  --routed $(BUILD_DIR)/reports/clones_routed.txt --def $(BUILD_DIR)/final/$(DESIGN).def \
 	  --signoff-run $(SIGNOFF_RUN) --work $(BUILD_DIR)/checks/clones --out $(RECORD_DIR)/clones.rst
 
-# FIELD-STRENGTH OFFSET ECO
-# Release 1.2 is an ECO on the release 1.1 layout. The RTL and testbench of release 1.1
-# stay as they are, and the patches in eco/ are applied to copies in the ECO's build folder.
+# FUNCTIONAL ECO
+# A change after tape-out is an ECO on this layout. The RTL and testbench stay as they are,
+# and the patches in eco/ (rtl.patch, tb.patch, design.json naming the patched copies, and
+# eco.mk with the change's own patch arguments) are applied to copies in the ECO's build
+# folder. Release 1.2 was made so (runs/12_offset_eco.rst), and builds from its own commit.
+ECO_ACTIVE := $(wildcard eco/design.json)
 ECO_DIR := build/$(DESIGN)_eco
+ifneq ($(ECO_ACTIVE),)
+-include eco/eco.mk
 ECO_DESIGN := python3 -c "import json, sys; design = json.load(open('eco/design.json')); print(' '.join(eval(sys.argv[1])))"
 ECO_RTL := $(shell $(ECO_DESIGN) "design['files']")
 ECO_BENCH := $(shell $(ECO_DESIGN) "design['bench']['files']")
@@ -225,18 +228,14 @@ endif
 eco_synth: $(ECO_DIR)/synth/$(DESIGN).v
 
 # ECO PATCH
-# The registers whose next state differs between the release 1.1 layout and the patched
-# netlist get that netlist's cones. The host slave's registers behind the address decode
-# are copied whole, because a changed decode of 16 address bits is too rare for the
-# pattern comparison and too wide to enumerate.
+# The registers whose next state differs between the layout and the patched netlist get
+# that netlist's cones. ECO_CHANGE_ARGS names the units to enumerate and the registers to
+# copy whole, where a changed decode is too rare for the pattern comparison.
 ECO_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 ECO_PATCH_ARGS := $(addprefix --lib ,$(ECO_LIBS)) --hold scan_en \
-  $(foreach chain,0 1 2 3 4 5 6 7,--inserted scan_out[$(chain)]) \
-  --exact u_host --exact u_sequencer --exact u_detector \
-  --copy u_host.u_ahb.state --copy u_host.u_ahb.ahb_hresp --copy u_host.u_ahb.ahb_hreadyout --copy u_host.u_ahb.request \
-  --prefix offset_eco
+  $(foreach chain,0 1 2 3 4 5 6 7,--inserted scan_out[$(chain)]) $(ECO_CHANGE_ARGS)
 ECO_BASE := $(BUILD_DIR)/final/$(DESIGN)
 
 ifneq ($(BUILD_DIR),$(ECO_DIR))
@@ -316,6 +315,8 @@ ECO_CHECKS := CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DEF=$(ECO_DIR)/fi
 
 eco_own_checks: eco_gds $(ECO_RTL)
 	$(eco_make) own_checks $(ECO_CHECKS) CLOCK_SLEW_PARASITICS=$(ECO_SIGNOFF_RUN)/parasitics
+
+endif
 
 clean:
 	rm -rf $(BUILD_DIR)

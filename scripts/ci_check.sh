@@ -29,14 +29,8 @@ signoff_step() {
   signoff run signoff/nyanza_pfb.toml -j 8 "$@" --out "$out"
 }
 
-eco_signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/nyanza_pfb_eco.toml -j 8 "$@" --out "$out"
-}
-
 # TOOLS
-for tool in signoff verilator yosys python3 klayout openroad patch; do
+for tool in signoff verilator yosys python3 klayout openroad; do
   if ! command -v "$tool" >/dev/null; then
     echo "missing tool: $tool"
     failed=$((failed + 1))
@@ -49,10 +43,7 @@ step model python3 model/check_model.py
 step power_breakdown make power_breakdown_check
 step signoff_function signoff_step build/signoff_ci --only lock,design,bench,coverage,mutants
 
-# OFFSET ECO
-# The patched RTL and testbench are copies in the ECO's build folder.
-step eco_sources make eco_sources
-step eco_function eco_signoff_step build/signoff_ci_eco --only lock,design,bench
+step open_values make open_values
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make all

@@ -105,28 +105,38 @@ from = ["u_host.u_core.response_rdata"]
 reason = "read data loaded before the acknowledge rises and held until the request falls, taken by the slave when the synchronized acknowledge rises"
 
 # GOALS BEYOND THE SPECIFICATION'S
-# Release 1.1 brings the workload power at the typical corner from 49.9 mW
-# (release 1.0) to 45.0 mW or less, with every release 1.0 figure held.
+# Every release keeps the latency and frame period of release 1.0 exactly, and
+# the workload power at the typical corner of release 1.1 (at most 45.0 mW).
+[[goal]]
+figure = "bench_latency_cycles"
+min = 1067
+max = 1067
+
+[[goal]]
+figure = "bench_cycles_per_frame"
+min = 704
+max = 704
+
 [[goal]]
 figure = "power_mw"
 max = 45.0
 
 # HAND-OFF VIEWS
-# make handoff copies the checked views of the release 1.1 block into views/release_1_1/.
+# make handoff copies the checked views of the block into views/.
 [[rebuilt]]
-committed = "views/release_1_1/*.lef"
+committed = "views/*.lef"
 built = "build/nyanza_pfb/views/*.lef"
 
 [[rebuilt]]
-committed = "views/release_1_1/*.lib"
+committed = "views/*.lib"
 built = "build/nyanza_pfb/views/*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_1/*.sdc"
+committed = "views/*.sdc"
 built = "build/nyanza_pfb/views/*.sdc"
 
 [[rebuilt]]
-committed = "views/release_1_1/pin_order.txt"
+committed = "views/pin_order.txt"
 built = "build/nyanza_pfb/views/pin_order.txt"
 
 # STRUCTURE
@@ -137,8 +147,8 @@ reason = "AHB-Lite signals that a slave with one transfer at a time and no prote
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "write data above the widest register field (the 14-bit coefficient); unused bits ignore writes"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "write data above the widest register field (the 16-bit FS_OFFSET); unused bits ignore writes"
 
 [[allow]]
 what = "unread_input"
