@@ -21,7 +21,7 @@ SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 .PHONY: open_values own_checks scan_sim xcheck equivalence fanout_check tm2_check clock_slew_check sram_pins_check \
-  power_breakdown_check power_estimate
+  power_breakdown_check power_estimate fir_unit
 
 # OPEN VALUES
 # The RTL may leave no value for synthesis to choose. Synthesis with every such value fixed
@@ -40,6 +40,16 @@ open_values: $(BUILD_DIR)/synth/$(DESIGN).v $(BUILD_DIR)/synth_fixed/$(DESIGN).v
 	  hierarchy -top $(DESIGN); script scripts/open_values.ys" > /dev/null || \
 	  { grep -m 20 "Unproven" $(OPEN_VALUES_DIR)/rtl.log; echo "open values left in the RTL"; exit 1; }
 	@echo "CHECK OPEN_VALUES: PASS"
+
+# FIR UNIT
+# The capture and FIR units against their reference at three to six lanes. Its coefficient
+# agent fails on a second acknowledge of one request. At the block's ports that fault shows
+# only in a coefficient read right after one that hresetn cut, which the top-level
+# testbench does not run.
+fir_unit:
+	@scripts/run_check.sh FIR_UNIT 600 $(CHECKS_DIR)/fir_unit.log \
+	  sh -c '$(MAKE) --no-print-directory -C tests/unit/fir test BUILD=$(abspath $(CHECKS_DIR)/fir_unit) && \
+	    echo "CHECK FIR_UNIT: PASS"'
 
 # Every check runs, and the summary counts the failures.
 own_checks:

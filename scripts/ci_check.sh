@@ -42,6 +42,7 @@ done
 step model python3 model/check_model.py
 step power_breakdown make power_breakdown_check
 step signoff_function signoff_step build/signoff_ci --only lock,design,bench,coverage,mutants
+step fir_unit make fir_unit
 
 step open_values make open_values
 
