@@ -1,8 +1,8 @@
 Runs
 ====
 
-One row per run that decided something. The mutant runs are in the record
-Mutant bar. Setup and hold slacks are at the
+One row per run that decided something. The mutant runs are in the records
+Mutant bar and Mutant survivors of release 1.3. Setup and hold slacks are at the
 slow corner unless marked, in ns. Placement rows use estimated parasitics and
 ideal clocks; routed rows use extracted parasitics and the built trees.
 
