@@ -61,8 +61,8 @@ Survivors
        ``read_pipe[3]`` and ``read_pipe[4]``, and the extra loads reach only
        lane products that no pair register takes
 
-The five survivors of the all-module draw are the five of release 1.0 and
-1.1 (then 7, 11, 13, 27 and 28). For 27 we followed the parity through the
+The five survivors of the all-module draw are the five of the earlier
+releases (7, 11, 13, 27 and 28 since the power changes). For 27 we followed the parity through the
 first frame after a core reset, where the original writes half 1 and the
 mutant half 0, and through a restart and a hop. Neither touches
 ``fill_parity``, and every FIR pass that starts has its 256 bins, because
@@ -78,8 +78,8 @@ The hresetn case
 Without ``host_busy`` the FIR grants a held coefficient request in every
 cycle until the core drops it. A read is granted five times and answered
 five times, the last four after the core has dropped ``coef_req``. In normal
-traffic the next coefficient request comes at least seven cycles after the
-acknowledge, when the stale ones have ended. After ``hresetn`` the interface
+traffic the next coefficient request comes at least eight cycles after the
+FIR's acknowledge, when the stale ones have ended. After ``hresetn`` the interface
 lets the first transfer wait for the access that the reset cut. When that
 transfer is a coefficient read, the core raises ``coef_req`` three cycles
 after the cut read's acknowledge, and a stale acknowledge answers it with
@@ -87,8 +87,9 @@ the old word.
 
 A copy of the testbench under ``build/`` with the coefficient read moved
 ahead of the two register transfers in the hresetn trials confirmed it on
-the mutated design of the sign-off run. The unmutated design passed, and
-mutant 90 failed twice::
+the mutated design of the sign-off run. The copy is not committed. The
+unmutated design passed its ``resets`` run, and mutant 90 failed in two of
+the trials::
 
    BENCH FAIL COEF[719] after hresetn reads 00001dad (RESULT_OKAY), expected 00001dc5
    BENCH FAIL COEF[572] after hresetn reads 00000723 (RESULT_OKAY), expected 0000074a
@@ -119,6 +120,10 @@ passes on 100. It ran outside CI until now, so ``make fir_unit`` runs it at
 three to six lanes and CI runs that target. The sign-off count does not see
 the unit test, so 90 stays a survivor of the control draw, which passes its
 bar all the same.
+
+Lock, design, bench and mutants run again on b5e7d98 with the new pending row
+gave the same draw and the same eight survivors, and the mutant item stands
+open with the reasons above.
 
 Not run
 -------
