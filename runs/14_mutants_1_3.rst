@@ -121,7 +121,7 @@ three to six lanes and CI runs that target. The sign-off count does not see
 the unit test, so 90 stays a survivor of the control draw, which passes its
 bar all the same.
 
-Lock, design, bench and mutants run again on b5e7d98 with the new pending row
+Lock, design, bench and mutants run again on f4bd343 with the new pending row
 gave the same draw and the same eight survivors, and the mutant item stands
 open with the reasons above.
 
