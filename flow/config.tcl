@@ -95,6 +95,12 @@ set clock_net_slew 0.15
 set clock_net_rounds 6
 # Branches that arrive this much before the latest register of their clock are delayed.
 set clock_trim_skew 0.14
+# After routing the tree is trimmed on the extracted wires, towards a register spread of
+# skew_trim_aim. A branch is delayed by a smallest buffer (0.11 to 0.16 ns at the slow
+# corner) only if its latest register arrives skew_trim_delay before the latest of its clock.
+set skew_trim_aim 0.16
+set skew_trim_delay 0.17
+set skew_trim_steps 60
 
 # TIMING REPAIR
 # SRAM data and mask pins ask up to 1.05 ns of hold at the slow corner, so hold repair

@@ -36,6 +36,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# CLOCK TRIM
+# Buffers raised on the latest branches and smallest buffers ahead of the earliest ones, as
+# planned on the extracted route.
+source $build_dir/skew_plan/plan.tcl
+
 # As in the repair stages, scan enable is left free so that shift paths are repaired too,
 # and no logic is copied or rebuilt. Each repair runs only where slack is short, since hold
 # repair pads narrow ends even when none misses, and a clean database is to pass unchanged.
