@@ -7,7 +7,7 @@ SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.shift.sdc co
 LOGS := $(BUILD_DIR)/logs
 
 .PHONY: check signoff all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
-  cts repair global_route route skew_plan eco gds picture extracted view_files views handoff handoff_files records clean FORCE \
+  cts repair global_route route mend_plan clock_mend trim_plan eco gds picture extracted view_files views handoff handoff_files records clean FORCE \
   eco_sources eco_synth eco_patch eco eco_gds eco_frozen eco_picture eco_view_files eco_handoff \
   eco_handoff_files eco_own_checks
 .DELETE_ON_ERROR:
@@ -65,19 +65,26 @@ $(eval $(call stage,repair,$(BUILD_DIR)/cts.odb,flow/open_corners.tcl flow/repor
 $(eval $(call stage,global_route,$(BUILD_DIR)/repair.odb,flow/open_corners.tcl flow/report_timing.tcl))
 $(eval $(call stage,route,$(BUILD_DIR)/global_route.odb,flow/open_corners.tcl flow/report_timing.tcl flow/extract.tcl))
 
-# CLOCK TRIM PLAN
-# The routed tree is timed on OpenROAD's extraction, which sign-off runs, and the trim that
-# it plans is made by the timing ECO.
-$(BUILD_DIR)/skew_plan.sha256: FORCE $(BUILD_DIR)/route.odb
-	$(call fingerprint,skew_plan,$(BUILD_DIR)/route.def flow/skew_plan.tcl flow/config.tcl $(SDC_FILES))
+# CLOCK PLANS
+# The routed tree is timed on OpenROAD's extraction, which sign-off runs. Slow tree nets get
+# repeaters in their own stage, and the trim planned on that layout is made by the timing
+# ECO.
+define clock_plan
+$(BUILD_DIR)/$(1)_plan.sha256: FORCE $(BUILD_DIR)/$(2).odb
+	$$(call fingerprint,clock_plan $(1),$(BUILD_DIR)/$(2).def flow/skew_plan.tcl flow/config.tcl $(SDC_FILES))
 
-$(BUILD_DIR)/skew_plan/plan.tcl: $(BUILD_DIR)/skew_plan.sha256
-	$(call run,openroad -exit -no_init -no_splash -threads 4 flow/skew_plan.tcl,skew_plan)
+$(BUILD_DIR)/$(1)_plan/plan.tcl: $(BUILD_DIR)/$(1)_plan.sha256
+	$$(call run,CLOCK_PLAN=$(1) openroad -exit -no_init -no_splash -threads 4 flow/skew_plan.tcl,$(1)_plan)
 
-skew_plan: $(BUILD_DIR)/skew_plan/plan.tcl
+$(1)_plan: $(BUILD_DIR)/$(1)_plan/plan.tcl
+endef
+
+$(eval $(call clock_plan,mend,route))
+$(eval $(call stage,clock_mend,$(BUILD_DIR)/route.odb $(BUILD_DIR)/mend_plan/plan.tcl,flow/open_corners.tcl flow/report_timing.tcl flow/extract.tcl flow/eco_common.tcl))
+$(eval $(call clock_plan,trim,clock_mend))
 
 # TIMING ECO
-$(eval $(call stage,eco,$(BUILD_DIR)/route.odb $(BUILD_DIR)/skew_plan/plan.tcl,flow/open_corners.tcl flow/report_timing.tcl flow/extract.tcl flow/loads.tcl))
+$(eval $(call stage,eco,$(BUILD_DIR)/clock_mend.odb $(BUILD_DIR)/trim_plan/plan.tcl,flow/open_corners.tcl flow/report_timing.tcl flow/extract.tcl flow/loads.tcl))
 
 # FINAL VIEWS
 $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco.odb flow/stream.py

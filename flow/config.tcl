@@ -98,9 +98,12 @@ set clock_trim_skew 0.14
 # After routing the tree is trimmed on the extracted wires, towards a register spread of
 # skew_trim_aim. A branch is delayed by a smallest buffer (0.11 to 0.16 ns at the slow
 # corner) only if its latest register arrives skew_trim_delay before the latest of its clock.
+# Routed tree nets whose loads see more than clock_mend_slew get a repeater first.
+set clock_mend_slew 0.18
+set clock_mend_buffer sg13g2_buf_8
 set skew_trim_aim 0.16
 set skew_trim_delay 0.17
-set skew_trim_steps 60
+set skew_trim_steps 150
 
 # TIMING REPAIR
 # SRAM data and mask pins ask up to 1.05 ns of hold at the slow corner, so hold repair

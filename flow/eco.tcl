@@ -1,4 +1,4 @@
-set previous_stage route
+set previous_stage clock_mend
 set clock_tree_built 1
 source flow/open_corners.tcl
 source flow/report_timing.tcl
@@ -21,7 +21,7 @@ proc net_pins {block} {
 
 # ROUTED PARASITICS
 dict for {corner scale} $corner_capacitance {
-  read_spef -corner $corner $build_dir/route_$corner.spef
+  read_spef -corner $corner $build_dir/clock_mend_$corner.spef
 }
 
 # REPAIR
@@ -39,7 +39,7 @@ global_route -start_incremental
 # CLOCK TRIM
 # Buffers raised on the latest branches and smallest buffers ahead of the earliest ones, as
 # planned on the extracted route.
-source $build_dir/skew_plan/plan.tcl
+source $build_dir/trim_plan/plan.tcl
 
 # As in the repair stages, scan enable is left free so that shift paths are repaired too,
 # and no logic is copied or rebuilt. Each repair runs only where slack is short, since hold

@@ -1,6 +1,8 @@
 source flow/config.tcl
 set build_dir $::env(BUILD_DIR)
-set plan_dir $build_dir/skew_plan
+set plan $::env(CLOCK_PLAN)
+set layout [dict get {mend route trim clock_mend} $plan]
+set plan_dir $build_dir/${plan}_plan
 file mkdir $plan_dir
 set_thread_count 4
 
@@ -9,26 +11,27 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
-read_def $build_dir/route.def
+read_def $build_dir/$layout.def
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # EXTRACTION
 # The tree is judged on OpenROAD's extraction, which sign-off runs. The layout tool's own
-# extraction of the routed block put its clock arrivals up to 0.07 ns off sign-off's, group
-# by group, which is as much as the trim is to win.
+# extraction of the routed block put clock arrivals up to 0.07 ns off sign-off's, group by
+# group, and one long tree net's far pin at 0.168 ns where sign-off found 0.240.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rc_rules
-write_spef $plan_dir/route.spef
-set file [open $plan_dir/route.spef]
+write_spef $plan_dir/$layout.spef
+set file [open $plan_dir/$layout.spef]
 set text [read $file]
 close $file
 if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $corner_capacitance slow] PF" scaled]} {
-  error "route.spef has no capacitance unit of 1 PF"
+  error "$layout.spef has no capacitance unit of 1 PF"
 }
-set file [open $plan_dir/route_slow.spef w]
+set file [open $plan_dir/${layout}_slow.spef w]
 puts -nonewline $file $scaled
 close $file
-read_spef $plan_dir/route_slow.spef
+read_spef $plan_dir/${layout}_slow.spef
 set clock_tree_built 1
 read_sdc $func_sdc
 suppress_message STA 1010
@@ -135,6 +138,53 @@ proc remove_delay {load} {
   odb::dbNet_destroy $net
 }
 
+# SLOW TREE NETS
+# A tree net whose far loads see more than clock_mend_slew at the slow corner gets a
+# repeater halfway between its driver and those loads. Such a net crossed a macro row and
+# routed round it, where the placement estimate had not seen the detour.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set output [open $plan_dir/plan.tcl w]
+set report [open $plan_dir/plan.txt w]
+fconfigure $report -buffering line
+if {$plan eq "mend"} {
+  set mended 0
+  foreach name [lsort [dict keys $clock_nets]] {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if {$driver eq ""} { continue }
+    set far {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $pin] slew_max]
+      if {$slew > $clock_mend_slew} {
+        lappend far [list $pin {*}[[$iterm getInst] getLocation]]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {![llength $far]} { continue }
+    lassign [$driver getLocation] driver_x driver_y
+    set x [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far] + $driver_x) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far] + $driver_y) / 2.0 / $dbu}]
+    set pins [lmap load $far { lindex $load 0 }]
+    puts $output "insert_buffer -buffer_cell $clock_mend_buffer -load_pins \[get_pins {$pins}\] \\"
+    puts $output [format "  -location {%.2f %.2f} -buffer_name clock_mend -net_name clock_mend" $x $y]
+    puts $report [format "%s: %d loads at up to %.3f ns, repeater at %.1f %.1f" $name [llength $far] $worst $x $y]
+    incr mended
+  }
+  puts $report "nets mended: $mended"
+}
+
 # TRIM
 # Each step speeds the latest register by raising one buffer on its path by one size, or,
 # where no raise narrows the spread, delays the highest branch above the earliest register
@@ -142,11 +192,8 @@ proc remove_delay {load} {
 # their gain is timed exactly here. A new buffer's wire is short and left out. A raise
 # must narrow the spread and a delay must not move the latest register, and the plan stops
 # at the aim or when no step is left.
-set plan [open $plan_dir/plan.tcl w]
-set report [open $plan_dir/plan.txt w]
-fconfigure $report -buffering line
 set largest [lindex $clock_buffers end]
-foreach clock {clk_core hclk} {
+foreach clock [expr {$plan eq "trim" ? {clk_core hclk} : {}}] {
   lassign [spread $clock] width low high latest earliest
   puts $report [format "%s before: %.3f ns (%.3f to %.3f)" $clock $width $low $high]
   set refused {}
@@ -160,8 +207,9 @@ foreach clock {clk_core hclk} {
       set raised [lindex $clock_buffers [expr {$size + 1}]]
       replace_cell [get_cells [$inst getName]] $raised
       set trial [lindex [spread $clock] 0]
+      set slew [worst_load_slew [[clock_input $inst] getNet]]
       replace_cell [get_cells [$inst getName]] $master
-      if {$trial < $best_width - 0.002} {
+      if {$trial < $best_width - 0.002 && $slew <= $clock_mend_slew} {
         set best_width $trial
         set best [list raise $inst $raised]
       }
@@ -169,7 +217,7 @@ foreach clock {clk_core hclk} {
     if {$best ne ""} {
       lassign $best action inst raised
       replace_cell [get_cells [$inst getName]] $raised
-      puts $plan "replace_cell \[get_cells {[$inst getName]}\] $raised"
+      puts $output "replace_cell \[get_cells {[$inst getName]}\] $raised"
     } else {
       foreach inst [lreverse [path_up $earliest]] {
         if {[string match clock_trim* [$inst getName]] || [$inst getName] in $refused} { continue }
@@ -181,8 +229,8 @@ foreach clock {clk_core hclk} {
           continue
         }
         set pin "[$inst getName]/[[$load getMTerm] getName]"
-        puts $plan "insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins \[get_pins {$pin}\] \\"
-        puts $plan "  -location {$location} -buffer_name clock_trim -net_name clock_trim"
+        puts $output "insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins \[get_pins {$pin}\] \\"
+        puts $output "  -location {$location} -buffer_name clock_trim -net_name clock_trim"
         set best [list delay $inst]
         break
       }
@@ -194,5 +242,5 @@ foreach clock {clk_core hclk} {
   }
   puts $report [format "%s after: %.3f ns (%.3f to %.3f)" $clock $width $low $high]
 }
-close $plan
+close $output
 close $report
