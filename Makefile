@@ -7,12 +7,13 @@ SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.shift.sdc co
 LOGS := $(BUILD_DIR)/logs
 
 .PHONY: check signoff all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
-  cts repair global_route route eco gds picture extracted view_files views handoff handoff_files records clean FORCE \
+  check_floorplan_without_group spares spares_picture cts repair global_route route eco gds picture extracted view_files \
+  views handoff handoff_files records clean FORCE \
   eco_sources eco_synth eco_patch eco eco_gds eco_frozen eco_picture eco_view_files eco_handoff \
   eco_handoff_files eco_own_checks
 .DELETE_ON_ERROR:
 
-all: place_stitched check_floorplan
+all: spares check_floorplan
 
 # FINGERPRINTS
 # A stage runs again only when the content of its inputs or its command changes: the
@@ -58,9 +59,10 @@ $(eval $(call stage,place,$(BUILD_DIR)/scan_swap.odb,flow/open.tcl flow/report_t
 $(eval $(call stage,clone,$(BUILD_DIR)/place.odb,flow/open.tcl flow/loads.tcl))
 $(eval $(call stage,scan_stitch,$(BUILD_DIR)/clone.odb,flow/open.tcl))
 $(eval $(call stage,place_stitched,$(BUILD_DIR)/scan_stitch.odb,flow/open.tcl flow/report_timing.tcl))
+$(eval $(call stage,spares,$(BUILD_DIR)/place_stitched.odb,flow/open.tcl))
 
 # CLOCK TREE TO ROUTING
-$(eval $(call stage,cts,$(BUILD_DIR)/place_stitched.odb,flow/open_corners.tcl flow/report_timing.tcl flow/loads.tcl))
+$(eval $(call stage,cts,$(BUILD_DIR)/spares.odb,flow/open_corners.tcl flow/report_timing.tcl flow/loads.tcl))
 $(eval $(call stage,repair,$(BUILD_DIR)/cts.odb,flow/open_corners.tcl flow/report_timing.tcl))
 $(eval $(call stage,global_route,$(BUILD_DIR)/repair.odb,flow/open_corners.tcl flow/report_timing.tcl))
 $(eval $(call stage,route,$(BUILD_DIR)/global_route.odb,flow/open_corners.tcl flow/report_timing.tcl flow/extract.tcl))
@@ -78,6 +80,11 @@ doc/layout.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/picture.tcl
 	$(call run,QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl,picture)
 
 picture: doc/layout.png
+
+doc/spares.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/spares_picture.py
+	python3 flow/spares_picture.py --def $(BUILD_DIR)/final/$(DESIGN).def --out $@
+
+spares_picture: doc/spares.png
 
 # FINAL EXTRACTION
 # The views and the hand-off parasitics are extracted again from the routed DEF in OpenROAD.
@@ -144,8 +151,19 @@ handoff: view_files
 	cp $(VIEW_FILES) $(HANDOFF_DIR)/
 
 # CHECKS
-check_floorplan: place_stitched
+check_floorplan: spares
 	python3 scripts/check_floorplan.py --build $(BUILD_DIR)
+
+# The floorplan check must fail on a copy of the placed layout without one spare group.
+SPARE_GROUP ?= 40
+
+check_floorplan_without_group: spares
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/remove_spare_group.py --def $(BUILD_DIR)/spares.def --group $(SPARE_GROUP) \
+	  --prefix $(SPARE_PREFIX) --out $(CHECKS_DIR)/spares_without_group.def
+	@python3 scripts/check_floorplan.py --build $(BUILD_DIR) --placed $(CHECKS_DIR)/spares_without_group.def \
+	  > $(CHECKS_DIR)/floorplan_without_group.log; status=$$?; grep -v '^PASS' $(CHECKS_DIR)/floorplan_without_group.log; \
+	  test $$status -ne 0 && grep -q '^FAIL spare_reach' $(CHECKS_DIR)/floorplan_without_group.log
 
 # LANDING CHECK AND SIGN-OFF
 # check is the test command of every landing. signoff builds to GDS, runs the whole

@@ -14,7 +14,7 @@ set slow_libs [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 set fast_libs [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   [lmap name $sram_names { string cat $sram_dir/lib/${name}_fast_1p32V_m55C.lib }]]
 set func_sdc constraints/nyanza_pfb.func.sdc
-set thread_count 8
+set thread_count 4
 
 # SYNTHESIS
 # Clock gates come only from the wrappers, and sighold and the wide reset flop are barred as
@@ -78,6 +78,28 @@ set place_density 0.60
 
 # CLONING
 set clone_load_limit 24
+
+# SPARE CELLS
+# Each group holds the types that the release 1.2 patch used most, at the smallest drive,
+# with the scan flop of the design's registers and the mux that the patch lacked.
+set spare_prefix spare_
+set spare_mix {
+  sg13g2_inv_1 2
+  sg13g2_a22oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_nand2_1 1
+  sg13g2_nor2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_mux2_1 1
+  sg13g2_sdfrbpq_1 1
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_loads 8          ;# the kit's default max_fanout
+set spare_rows 2
+set spare_pitch 145.0
+set spare_edge 70.0
+set spare_reach 150.0          ;# from any logic cell to the nearest group
 
 # CLOCK TREE
 # The kit's Liberty allows a fanout of 8, clock nets included. The SDC holds every pin of the

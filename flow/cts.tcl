@@ -1,4 +1,4 @@
-set previous_stage place_stitched
+set previous_stage spares
 source flow/open_corners.tcl
 source flow/report_timing.tcl
 source flow/loads.tcl
@@ -23,6 +23,17 @@ check_placement
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -max_slew $clock_max_slew \
   -max_skew $clock_max_skew
+
+# SPARE FLOPS
+# The tree builder stops on a register under dont_touch, so the spare flops are held
+# only once the trees stand.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [[$inst getMaster] getName] in [dict values $scan_flops]} {
+    lappend spare_flops [$inst getName]
+  }
+}
+set_dont_touch [get_cells $spare_flops]
 
 # Loads of a net as {iterm flag x y}, and the pins of such loads.
 proc net_loads {net} {

@@ -25,6 +25,13 @@ read_spef [expr {[dict exists $extractions $stage] ? [dict get $extractions $sta
 
 # ACTIVITY
 read_saif -scope nyanza_pfb_tb/dut $power_dir/pins.saif
+
+# The open outputs of the spare cells have no net, so the simulation gives them no
+# activity. Their inputs are tied, so they never switch.
+set spare_outputs [get_pins -quiet -of_objects [get_cells -quiet $spare_prefix*] -filter "direction == output"]
+if {[llength $spare_outputs]} {
+  set_power_activity -pins $spare_outputs -activity 0 -duty 0
+}
 report_activity_annotation -report_unannotated > $power_dir/annotation.txt
 report_power > $power_dir/report.txt
 

@@ -42,7 +42,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "block": False, "outputs": set()}
+                masters[name] = {"size": (0.0, 0.0), "block": False, "outputs": set(), "inputs": set()}
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[:2] == ["CLASS", "BLOCK"]:
@@ -51,6 +51,10 @@ def read_lef(paths):
                 pin = words[1]
             elif name and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
                 masters[name]["outputs"].add(pin)
+            elif name and pin and words[:2] == ["DIRECTION", "INPUT"]:
+                masters[name]["inputs"].add(pin)
+            elif name and pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                masters[name]["inputs"].discard(pin)
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
     return masters
@@ -70,11 +74,12 @@ def read_def(path):
     for statement in section.split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
         if match:
-            name, master, _, x, y, orient = match.groups()
-            design["components"][name] = {"master": master, "x": int(x) / scale, "y": int(y) / scale, "orient": orient}
+            name, master, status, x, y, orient = match.groups()
+            design["components"][name] = {"master": master, "x": int(x) / scale, "y": int(y) / scale, "orient": orient,
+                                          "status": status}
         elif re.search(r"-\s+(\S+)\s+(\S+)", statement):
             name, master = re.search(r"-\s+(\S+)\s+(\S+)", statement).groups()
-            design["components"][name] = {"master": master, "x": None, "y": None, "orient": None}
+            design["components"][name] = {"master": master, "x": None, "y": None, "orient": None, "status": None}
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
     for statement in section.split(";"):
         match = re.search(r"-\s+(\S+)", statement)
@@ -89,6 +94,9 @@ def read_def(path):
         design["blockages"].append([int(v) / scale for v in match.groups()])
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", section.group(1) if section else ""))
+    design["special_terminals"] = set()
+    for statement in (section.group(1) if section else "").split(";\n"):
+        design["special_terminals"].update(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0]))
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
     for statement in section.split(";\n"):
         match = re.search(r"-\s+(\S+)", statement)
@@ -223,7 +231,8 @@ def check_layers(report, settings, placed):
 def check_chains(report, settings, masters, placed):
     scan = settings["scan_flops"].split()
     twins = set(scan[1::2])
-    flops = {name for name, item in placed["components"].items() if item["master"] in twins}
+    flops = {name for name, item in placed["components"].items()
+             if item["master"] in twins and not name.startswith(settings["spare_prefix"])}
     pins_of = {}
     for net, terminals in placed["nets"].items():
         for inst, pin in terminals:
@@ -316,12 +325,166 @@ def check_bands(report, settings, masters, placed, rows):
         report.check("density", density < 0.60, "%s %.1f%% of %.0f um2 free" % (name, 100.0 * density, free))
 
 
+# SPARE CELLS
+def spare_groups(settings, placed):
+    prefix = settings["spare_prefix"]
+    groups, unnamed = {}, []
+    for name, item in placed["components"].items():
+        if not name.startswith(prefix):
+            continue
+        match = re.match(re.escape(prefix) + r"g(\d+)_[a-z0-9]+_\d+$", name)
+        if match:
+            groups.setdefault(int(match.group(1)), []).append(name)
+        else:
+            unnamed.append(name)
+    return groups, unnamed
+
+
+def read_spare_record(path):
+    cells = {}
+    lines = open(path).read().splitlines()
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split()
+        if len(words) != 5:
+            sys.exit("unread line %d of %s" % (number, path))
+        cells[words[0]] = (words[1], float(words[2]), float(words[3]), words[4])
+    return cells
+
+
+def check_spares(report, settings, masters, placed, record):
+    groups, unnamed = spare_groups(settings, placed)
+    components = placed["components"]
+    report.check("spare_names", not unnamed, "%d spare cells outside the group names %s" % (len(unnamed), " ".join(unnamed[:3])))
+    if not groups:
+        report.check("spare_groups", False, "no spare cells")
+        return
+
+    # Mix of each group, with as many tielo cells as its inputs need and one tiehi.
+    words = settings["spare_mix"].split()
+    mix = {master: int(count) for master, count in zip(words[0::2], words[1::2])}
+    tie_low, tie_high = settings["spare_tie_low"], settings["spare_tie_high"]
+    tie_loads = int(settings["spare_tie_loads"])
+    inputs = sum(len(masters[master]["inputs"]) * count for master, count in mix.items())
+    mix[tie_low] = -(-inputs // tie_loads)
+    mix[tie_high] = 1
+    odd = []
+    for group, names in sorted(groups.items()):
+        found = {}
+        for name in names:
+            found[components[name]["master"]] = found.get(components[name]["master"], 0) + 1
+        if found != mix:
+            odd.append("g%02d" % group)
+    total = sum(len(names) for names in groups.values())
+    inserted = {name.split("_")[1] for name in record}
+    report.check("spare_groups", len(groups) == len(inserted), "%d groups, %d cells, against %d groups inserted"
+                 % (len(groups), total, len(inserted)))
+    report.check("spare_mix", not odd, "%d groups without the mix %s %s" % (
+        len(odd), " ".join("%s %d" % (master, count) for master, count in mix.items()), " ".join(odd[:5])))
+    for master, count in mix.items():
+        cells = sum(1 for names in groups.values() for name in names if components[name]["master"] == master)
+        report.check("spare_type", cells == count * len(groups), "%-18s %4d" % (master, cells))
+    fillers = set(settings["filler_cells"].split())
+    placed_cells = sum(1 for item in components.values() if not masters[item["master"]]["block"] and item["master"] not in fillers)
+    share = 100.0 * total / placed_cells
+    report.check("spare_share", 1.5 <= share <= 2.5, "%.2f%% of %d placed cells, 1.5 to 2.5%%" % (share, placed_cells))
+
+    # Every spare cell stays where it was put.
+    loose = [name for names in groups.values() for name in names if components[name]["status"] != "FIXED"]
+    report.check("spare_fixed", not loose, "%d spare cells not fixed in place %s" % (len(loose), " ".join(loose[:3])))
+
+    # Distance from the middle of every other cell to the middle of the nearest group.
+    centers = []
+    for names in groups.values():
+        boxes = [(components[name]["x"], components[name]["y"], components[name]["x"] + masters[components[name]["master"]]["size"][0],
+                  components[name]["y"] + masters[components[name]["master"]]["size"][1]) for name in names]
+        centers.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2, (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    reach = float(settings["spare_reach"])
+    prefix = settings["spare_prefix"]
+    worst, worst_cell, far = 0.0, None, 0
+    for name, item in components.items():
+        master = masters[item["master"]]
+        if master["block"] or item["master"] in fillers or name.startswith(prefix) or item["x"] is None:
+            continue
+        x, y = item["x"] + master["size"][0] / 2, item["y"] + master["size"][1] / 2
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centers)
+        far += distance > reach
+        if distance > worst:
+            worst, worst_cell = distance, (name, x, y)
+    report.check("spare_reach", far == 0, "%d cells beyond %.0f um of a group, the farthest %.1f um (%s at %.1f %.1f)"
+                 % (far, reach, worst, *worst_cell))
+
+    # Each spare input on a tie of its own group, at most tie_loads on a tie, and no output used.
+    pins_of = {}
+    for net, terminals in placed["nets"].items():
+        for inst, pin in terminals:
+            pins_of[(inst, pin)] = net
+    tied, faults = 0, []
+    for group, names in groups.items():
+        for name in names:
+            master = masters[components[name]["master"]]
+            for pin in sorted(master["inputs"]):
+                net = pins_of.get((name, pin))
+                terminals = placed["nets"].get(net, [])
+                drivers = [inst for inst, other in terminals
+                           if inst != "PIN" and other in masters[components[inst]["master"]]["outputs"]]
+                ties = [inst for inst in drivers if components[inst]["master"] in (tie_low, tie_high)
+                        and inst.startswith("%sg%02d_" % (prefix, group))]
+                if (name, pin) in placed["special_terminals"]:
+                    faults.append("%s/%s on a supply net" % (name, pin))
+                elif net is None:
+                    faults.append("%s/%s open" % (name, pin))
+                elif len(drivers) != 1 or len(ties) != 1:
+                    faults.append("%s/%s on %s, not on a tie of its group" % (name, pin, net))
+                elif len(terminals) - 1 > tie_loads:
+                    faults.append("%s/%s on %s with %d loads" % (name, pin, net, len(terminals) - 1))
+                else:
+                    tied += 1
+            if components[name]["master"] in (tie_low, tie_high):
+                continue
+            for pin in master["outputs"]:
+                net = pins_of.get((name, pin))
+                if net and len(placed["nets"][net]) > 1:
+                    faults.append("%s/%s drives %s" % (name, pin, net))
+    report.check("spare_ties", not faults, "%d spare inputs tied in their groups, %d faults %s"
+                 % (tied, len(faults), "; ".join(faults[:3])))
+
+    # A spare flop takes its clock and scan input from a tie and drives nothing, so it is
+    # on no clock tree and in no chain.
+    twins = set(settings["scan_flops"].split()[1::2])
+    flops = [name for names in groups.values() for name in names if components[name]["master"] in twins]
+    used = []
+    for name in flops:
+        nets = [pins_of.get((name, pin)) for pin in ("CLK", "SCD", "Q")]
+        ties = [{inst for inst, _ in placed["nets"].get(net, [])} for net in nets[:2]]
+        if not all(any(components.get(inst, {}).get("master") == tie_low for inst in tie) for tie in ties) or \
+                (nets[2] and len(placed["nets"][nets[2]]) > 1):
+            used.append(name)
+    report.check("spare_flops", flops and not used, "%d spare flops, %d on a clock or chain net %s"
+                 % (len(flops), len(used), " ".join(used[:3])))
+
+
+# The spare cells of a layout against those of the insertion record: master, place and
+# orientation of each.
+def check_spare_record(report, settings, placed, record):
+    components = placed["components"]
+    prefix = settings["spare_prefix"]
+    missing = [name for name in record if name not in components]
+    changed = [name for name, cell in record.items() if name in components and
+               (components[name]["master"], components[name]["x"], components[name]["y"], components[name]["orient"]) != cell]
+    extra = [name for name in components if name.startswith(prefix) and name not in record]
+    groups = {name.split("_")[1] for name in record}
+    report.check("spare_record", not (missing or changed or extra),
+                 "%d cells in %d groups inserted, %d missing, %d changed, %d not inserted %s"
+                 % (len(record), len(groups), len(missing), len(changed), len(extra), " ".join((missing + changed + extra)[:3])))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/nyanza_pfb")
     parser.add_argument("--config", default="flow/config.tcl")
     parser.add_argument("--floorplan", help="DEF of the floorplan, default BUILD/floorplan.def")
-    parser.add_argument("--placed", help="DEF of the placed design, default BUILD/place_stitched.def")
+    parser.add_argument("--placed", help="DEF of the placed design, default BUILD/spares.def")
+    parser.add_argument("--spare-record", help="spare cells as inserted, default BUILD/reports/spares.txt")
     arguments = parser.parse_args()
     settings = flow_settings(arguments.config)
     lefs = [settings["tech_lef"], settings["cell_lef"]] + settings["macro_lefs"].split()
@@ -330,7 +493,8 @@ def main():
         sys.exit("missing LEF: %s" % " ".join(missing))
     masters = read_lef(lefs)
     floorplan = read_def(arguments.floorplan or os.path.join(arguments.build, "floorplan.def"))
-    placed = read_def(arguments.placed or os.path.join(arguments.build, "place_stitched.def"))
+    placed = read_def(arguments.placed or os.path.join(arguments.build, "spares.def"))
+    record = read_spare_record(arguments.spare_record or os.path.join(arguments.build, "reports", "spares.txt"))
 
     report = Report()
     check_outline(report, settings, placed)
@@ -341,6 +505,8 @@ def main():
     check_chains(report, settings, masters, placed)
     if rows:
         check_bands(report, settings, masters, placed, rows)
+    check_spares(report, settings, masters, placed, record)
+    check_spare_record(report, settings, placed, record)
     print("%s: %d failed" % ("FLOORPLAN CHECK FAILED" if report.failed else "FLOORPLAN CHECK PASSED", report.failed))
     return 1 if report.failed else 0
 

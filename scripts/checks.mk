@@ -1,10 +1,13 @@
 include tools/checks.mk
 
 # OWN CHECKS
-# The netlist and DEF are the placed ones by default. The routed ones are checked with
-# CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v and CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def.
-CHECK_NETLIST ?= $(BUILD_DIR)/place_stitched.v
-CHECK_DEF ?= $(BUILD_DIR)/place_stitched.def
+# The netlist and DEF are the placed ones with the spare cells by default. The routed ones
+# are checked with CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v and
+# CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def.
+CHECK_NETLIST ?= $(BUILD_DIR)/spares.v
+CHECK_DEF ?= $(BUILD_DIR)/spares.def
+SPARE_RECORD ?= $(BUILD_DIR)/reports/spares.txt
+SPARE_PREFIX := $(shell echo 'source flow/config.tcl; puts $$spare_prefix' | tclsh)
 CHECK_GDS ?= $(BUILD_DIR)/final/$(DESIGN).gds
 SCAN_REPORT ?= $(BUILD_DIR)/reports/scan_chains.txt
 CLONE_REPORT ?= $(BUILD_DIR)/reports/clones.txt
@@ -20,13 +23,13 @@ SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-.PHONY: own_checks scan_sim xcheck equivalence fanout_check tm2_check clock_slew_check sram_pins_check \
+.PHONY: own_checks scan_sim xcheck equivalence fanout_check tm2_check clock_slew_check sram_pins_check spares_check \
   power_breakdown_check power_estimate
 
 # Every check runs, and the summary counts the failures.
 own_checks:
 	@passed=0; failed=0; \
-	for check in scan_sim xcheck fanout_check tm2_check clock_slew_check sram_pins_check equivalence; do \
+	for check in scan_sim xcheck fanout_check tm2_check clock_slew_check sram_pins_check spares_check equivalence; do \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own_checks: $$passed passed, $$failed failed"; \
@@ -34,7 +37,8 @@ own_checks:
 
 # SCAN SHIFT
 scan_sim:
-	@lengths=$$(python3 tests/scan/chain_lengths.py --report $(SCAN_REPORT) --netlist $(CHECK_NETLIST)) || \
+	@lengths=$$(python3 tests/scan/chain_lengths.py --report $(SCAN_REPORT) --netlist $(CHECK_NETLIST) \
+	  --spare-prefix $(SPARE_PREFIX)) || \
 	  { echo "CHECK SCAN_SIM: FAIL ($$lengths)"; exit 1; }; \
 	scripts/run_check.sh SCAN_SIM 900 $(CHECKS_DIR)/scan_sim.log \
 	  $(call simulate_netlist,nyanza_pfb_scan_tb,$(CELL_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST) \
@@ -90,6 +94,12 @@ sram_pins_check:
 	@CHECK_DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash scripts/check_sram_pins.tcl > $(CHECKS_DIR)/sram_pins.log 2>&1; \
 	  status=$$?; tail -21 $(CHECKS_DIR)/sram_pins.log | grep -v '^\[INFO'; \
 	  test $$status -eq 0 && tail -1 $(CHECKS_DIR)/sram_pins.log | grep -q 'CHECK SRAM_PINS: PASS'
+
+# SPARE CELLS
+# Every spare cell of the layout as it was inserted, with its mix, ties and reach.
+spares_check:
+	@scripts/run_check.sh SPARES 300 $(CHECKS_DIR)/spares.log \
+	  python3 scripts/check_spares.py --def $(CHECK_DEF) --record $(SPARE_RECORD)
 
 # POWER BREAKDOWN
 # The breakdown script must read the small cases and stop on each bad copy of them with

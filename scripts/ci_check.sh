@@ -54,10 +54,10 @@ step signoff_function signoff_step build/signoff_ci --only lock,design,bench,cov
 step eco_sources make eco_sources
 step eco_function eco_signoff_step build/signoff_ci_eco --only lock,design,bench
 
-# FLOW THROUGH GLOBAL PLACEMENT
+# FLOW THROUGH GLOBAL PLACEMENT AND SPARE CELLS
 step flow make all
 step equivalence make equivalence
-step signoff_early signoff_step build/signoff_early --early build/nyanza_pfb/place_stitched.def
+step signoff_early signoff_step build/signoff_early --early build/nyanza_pfb/spares.def
 
 echo
 for name in "${failures[@]}"; do

@@ -5,8 +5,8 @@ import re
 import sys
 
 CHAINS = 8
-SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+\S+\s*\(", re.M)
-PLAIN_FLOP = re.compile(r"^\s*(sg13g2_df\w+)\s+\S+\s*\(", re.M)
+SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\S+)\s*\(", re.M)
+PLAIN_FLOP = re.compile(r"^\s*(sg13g2_df\w+)\s+(\S+)\s*\(", re.M)
 
 
 def fail(reason):
@@ -18,6 +18,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="the stitch report")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spare-prefix", required=True, help="spare flops are in no chain")
     args = parser.parse_args()
 
     for path in (args.report, args.netlist):
@@ -40,12 +41,13 @@ def main():
         fail("%s names chains %s, not 0 to %d" % (args.report, sorted(lengths), CHAINS - 1))
 
     # NETLIST
-    # Every flop of the netlist must sit on a chain, so the chains hold exactly the scan flops.
+    # Every flop of the netlist but the spares must sit on a chain, so the chains hold exactly
+    # the scan flops.
     text = open(args.netlist).read()
-    plain = PLAIN_FLOP.findall(text)
+    plain = [cell for cell, name in PLAIN_FLOP.findall(text) if not name.startswith(args.spare_prefix)]
     if plain:
         fail("%d flops without scan in %s, such as %s" % (len(plain), args.netlist, plain[0]))
-    flops = len(SCAN_FLOP.findall(text))
+    flops = len([name for cell, name in SCAN_FLOP.findall(text) if not name.startswith(args.spare_prefix)])
     if flops != sum(lengths.values()):
         fail("the chains hold %d flops and the netlist has %d scan flops" % (sum(lengths.values()), flops))
 
