@@ -6,7 +6,9 @@ simulate_rtl = poppy sim --top $(1) $(2)
 simulate_netlist = poppy sim --top $(1) -nospecify $(2)
 
 # $(call check_equivalence,NETLIST,WORK_DIR,BUDGET_S,RTL_FILES,CLONE_RECORDS)
-check_equivalence = python3 tools/equivalence.py --netlist $(1) --work $(2) --top $(DESIGN) --threads 4 --budget $(3) --clones $(5) $(4)
+# The spare cells named by SPARE_PREFIX are taken out of a copy of the netlist.
+check_equivalence = python3 tools/equivalence.py --netlist $(1) --work $(2) --top $(DESIGN) --threads 4 --budget $(3) --clones $(5) \
+  --spare-prefix $(SPARE_PREFIX) $(4)
 
 # The equivalence check under the tool's own name.
 .PHONY: eqcheck

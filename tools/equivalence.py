@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", default="scan_out")
     parser.add_argument("--clones", help="clone records of the layout")
+    parser.add_argument("--spare-prefix", help="spare cells, which the RTL does not hold")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="seconds of search")
     parser.add_argument("rtl", nargs="+")
@@ -104,15 +105,29 @@ def main():
         print("reference finding: %s" % line)
     golden_x = "dont_care" if loose else "free"
 
+    # SPARE CELLS
+    # The spare cells and their tie nets are taken out of a copy of the netlist, since no
+    # output of theirs is used.
+    netlist = args.netlist
+    if args.spare_prefix:
+        text = open(netlist).read()
+        prefix = re.escape(args.spare_prefix)
+        text, cells = re.subn(r"^\s*\w+\s+%s\S*\s*\(.*?\);\n" % prefix, "", text, flags=re.M | re.S)
+        text = re.sub(r"^\s*wire\s+%s\S*;\n" % prefix, "", text, flags=re.M)
+        if re.search(r"\b%s" % prefix, text):
+            fail("spare names left in the netlist after %d spare cells were taken out" % cells)
+        print("spare cells taken out: %d" % cells)
+        netlist = os.path.join(work, "without_spares.v")
+        with open(netlist, "w") as output:
+            output.write(text)
+
     # REGISTER COPIES
     # eqcheck finds no answer while the copies of the clone stage are in place, so each copy
     # is first shown to repeat its register and then merged back into it. The inputs held
     # at 0 are the constants of the job.
-    netlist = args.netlist
     if args.clones:
-        netlist = os.path.join(work, "merged.v")
-        command = ["python3", "scripts/merge_register_copies.py", "--netlist", args.netlist, "--clones", args.clones,
-                   "--hold-low", "scan_en", "--hold-low", "scan_mode", "--output", netlist]
+        command = ["python3", "scripts/merge_register_copies.py", "--netlist", netlist, "--clones", args.clones,
+                   "--hold-low", "scan_en", "--hold-low", "scan_mode", "--output", os.path.join(work, "merged.v")]
         for library in libraries:
             command += ["--liberty", library]
         log = os.path.join(work, "copies.log")
@@ -122,6 +137,7 @@ def main():
         print("\n".join(lines))
         if result.returncode != 0:
             fail("%s, see %s" % (lines[-1], log))
+        netlist = os.path.join(work, "merged.v")
 
     # NETLIST
     text = open(netlist).read()
