@@ -51,7 +51,7 @@ endef
 
 $(eval $(call stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v,flow/macro_rows.tcl))
 $(eval $(call stage,macros,$(BUILD_DIR)/floorplan.odb,flow/open.tcl flow/macro_rows.tcl))
-$(eval $(call stage,pins,$(BUILD_DIR)/macros.odb,flow/open.tcl flow/macro_rows.tcl))
+$(eval $(call stage,pins,$(BUILD_DIR)/macros.odb,flow/open.tcl flow/macro_rows.tcl views/pin_order.txt))
 $(eval $(call stage,taps,$(BUILD_DIR)/pins.odb,flow/open.tcl))
 $(eval $(call stage,grid,$(BUILD_DIR)/taps.odb,flow/open.tcl))
 $(eval $(call stage,scan_swap,$(BUILD_DIR)/grid.odb,flow/open.tcl))

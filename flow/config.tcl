@@ -61,6 +61,9 @@ set east_pins {out_valid out_record* scan_out*}
 set north_pins {hclk hresetn ahb_* irq}
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
+set pin_size {0.20 0.72}       ;# width and height on the vertical layer
+# The pins of release 1.1 are kept from release 1.3 on, whatever the netlist.
+set frozen_pin_order views/pin_order.txt
 
 # POWER GRID
 set ring_width 5.0
