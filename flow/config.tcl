@@ -118,6 +118,7 @@ set clock_max_skew 0.15
 # mended after the build. Routed clock slews came out up to a fifth above the estimate.
 set clock_net_slew 0.15
 set clock_net_rounds 6
+set clock_trunk_length 600.0   ;# longest wire from a tree buffer to its single load
 # Branches that arrive this much before the latest register of their clock are delayed.
 set clock_trim_skew 0.14
 

@@ -67,6 +67,27 @@ foreach net [$block getNets] {
 }
 puts "clock nets split with $split buffers"
 
+# LONG TRUNKS
+# The builder drives its first level from one buffer beside the port. On the layout with
+# spare cells that wire ran 1.4 mm to a single buffer, and sign-off's extraction gave its
+# end 0.204 ns at the slow corner where the flow's gave 0.135 ns. A tree net whose single
+# load lies farther than clock_trunk_length from its driver gets a buffer halfway.
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set loads [net_loads $net]
+  set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+  if {[llength $loads] != 1 || [llength $drivers] != 1} { continue }
+  lassign [center [[lindex $drivers 0] getInst]] driver_x driver_y
+  lassign [lindex $loads 0] iterm flag load_x load_y
+  if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= $clock_trunk_length * $dbu} { continue }
+  insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [load_pins $loads] \
+    -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
+    -buffer_name clock_trunk -net_name clock_trunk
+  incr trunks
+}
+puts "clock trunks split: $trunks"
+
 # TREE NETS
 # Every tree net whose loads see more than clock_net_slew at the slow corner gets the
 # smallest change that mends it. A buffer below the largest size is raised one size. A net
