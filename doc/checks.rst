@@ -5,9 +5,9 @@ The sign-off command judges timing, layout, function and the layout rules.
 It does not trace the scan chains, run the RTL in four states, hold register
 loads to the cloning target or look for TopMetal2, and the proof that the last
 netlist of the flow equals the RTL has to run in CI, ahead of any layout
-sign-off. We keep seven short checks of our own for these. Each is a make
-target, and ``make own_checks`` runs all seven, goes on past a failure and ends
-with a count.
+sign-off. Nor does it know the spare cells. We keep eight short checks of
+our own for these. Each is a make target, and ``make own_checks`` runs all
+eight, goes on past a failure and ends with a count.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +40,11 @@ with a count.
      - last DEF of the flow
      - every SRAM input comes from a flop whose reset is held inactive, or
        from a tie, through buffers and inverters only
+   * - ``spares_check``
+     - last DEF of the flow, spare insertion record
+     - every spare cell has the master, place and orientation of its
+       insertion, the groups keep their mix, ties and reach, and no spare
+       flop is on a clock or chain net
 
 Every check ends with one verdict line, ``CHECK NAME: PASS`` or
 ``CHECK NAME: FAIL (reason)``, and exits non-zero on a failure. A missing
@@ -67,8 +72,8 @@ length.
 
 Before the run, ``tests/scan/chain_lengths.py`` reads the stitch report,
 which must name chains 0 to 7 once each, and holds the sum of the lengths to
-the number of scan flops in the netlist. A flop without scan in the netlist
-fails the check.
+the number of scan flops in the netlist, less the spare flops, which are in
+no chain. A flop without scan in the netlist fails the check.
 
 - It does not: time the shift path (the sign-off timing does that in shift
   mode), test capture, or simulate the clock tree with delays.
@@ -108,6 +113,8 @@ edge of their clock and at every change.
 Equivalence
 -----------
 
+The spare cells and their tie nets are first taken out of a copy of the
+netlist, because the RTL holds none of them and nothing reads their outputs.
 Synthesis is run again with its inner stages written as hints, and the RTL is
 written as a reference with ``scan_out`` taken off. ``scan_out`` is also taken
 off a copy of the netlist, where it becomes a plain wire. The job lists both
@@ -246,6 +253,67 @@ found that layout's trunk at 0.30 ns.
   missing SPEF, with a typical SPEF cut after 20 MB (openroad stopped on a
   syntax error and exited 1), and with the fast corner's SPEF taken from
   another layout (9,002 clock pins unannotated).
+
+Spare cells
+-----------
+
+The spare groups (specification, "Spare cells") are checked twice. The
+floorplan check of CI (``scripts/check_floorplan.py``, run by ``make all``)
+reads the DEF of the spare stage, and ``spares_check``
+(``scripts/check_spares.py``) reads the routed DEF with the insertion record
+that the spare stage writes (``build/nyanza_pfb/reports/spares.txt``). Both
+run the same rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - passes when
+   * - ``spare_groups``, ``spare_mix``, ``spare_type``
+     - the layout has as many groups as were inserted, each with the mix of
+       ``flow/config.tcl`` and as many ``sg13g2_tielo`` as its inputs need,
+       and the count of each type is that mix times the groups
+   * - ``spare_share``
+     - the spare cells are 1.5 to 2.5% of the placed cells, fill and decap
+       not counted
+   * - ``spare_fixed``
+     - every spare cell is fixed in place
+   * - ``spare_reach``
+     - the centre of every other placed cell lies within 150 um (Manhattan)
+       of the centre of a group
+   * - ``spare_ties``
+     - every spare input is on a net driven by a tie cell of its own group,
+       with at most eight loads, and on no supply net, and no spare gate
+       output drives anything
+   * - ``spare_flops``
+     - the clock and scan inputs of every spare flop come from a tielo and
+       its ``Q`` drives nothing
+   * - ``spare_record``
+     - every spare cell of the record is in the layout with its master, place
+       and orientation, and the layout has no other spare cell
+
+The chain rows of the floorplan check leave the spare flops out.
+
+- It does not: judge how an ECO could reach a group through the routing, or
+  the timing of a spare cell once used.
+- Seen to fail: ``make check_floorplan_without_group`` removes group 40
+  (``SPARE_GROUP``), above the coefficient memory, from a copy of the spare
+  stage's DEF with ``scripts/remove_spare_group.py`` and runs the floorplan
+  check on it. The target passes only when the check fails with a
+  ``spare_reach`` line. It gave:
+
+  .. code-block:: text
+
+     FAIL spare_groups           76 groups, 988 cells, against 77 groups inserted
+     FAIL spare_reach            60 cells beyond 150 um of a group, the farthest 210.2 um (u_detector.line_position\[0\]\[5\]$_DFF_P_ at 1040.4 727.6)
+     FAIL spare_record           1001 cells in 77 groups inserted, 13 missing, 0 changed, 0 not inserted spare_g40_sdfrbpq_0 spare_g40_mux2_0 spare_g40_xor2_0
+     FLOORPLAN CHECK FAILED: 3 failed
+
+- ``spares_check`` failed on copies of the routed DEF without group 40 (the
+  same three rows, 68 cells beyond reach), with ``spare_g12_nand2_0`` turned
+  into ``sg13g2_nand2_2`` (``spare_mix``, ``spare_type`` and
+  ``spare_record``), and with pin ``A`` of ``spare_g05_nand2_0`` taken off its
+  tie (``spare_ties``, one input open).
 
 Results
 -------

@@ -789,6 +789,127 @@ a whole cycle's charge alone, the rails would move by 0.09 V; the grid and the
 cells' own capacitance carry most of it in practice.
 The kit's DRC deck finds no marker on the decap (run record "Decap fill").
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries groups of spare cells, so that a later
+functional fix can be made in the metal layers alone. The groups are inserted
+after the stitched placement and before the clock tree (``flow/spares.tcl``),
+so that they sit among the logic that they will serve. Every group holds the
+same 13 cells, taken from the types that the release 1.2 patch used most, at
+the smallest drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - cells of that type in the release 1.2 patch
+   * - ``sg13g2_inv_1``
+     - 2
+     - 107
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 142
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 58
+   * - ``sg13g2_nand2_1``
+     - 1
+     - 58
+   * - ``sg13g2_nor2_1``
+     - 1
+     - 24
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 6
+   * - ``sg13g2_mux2_1``
+     - 1
+     - none
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 36 (as ``sg13g2_dfrbpq_1`` before the scan swap)
+   * - ``sg13g2_tielo``
+     - 3
+     -
+   * - ``sg13g2_tiehi``
+     - 1
+     -
+
+A group stands on two rows, 23.04 x 7.56 um. Its cells are named
+``spare_gNN_TYPE_K`` (``spare_g07_nand2_0``), so that an ECO script finds all
+spares, one group or one type by a name pattern.
+
+Every spare input is tied low through the group's own ``sg13g2_tielo``
+cells. A tie drives at most eight inputs, the kit's default fanout limit, so
+the 23 inputs of a group take three. No input sits on a supply net, and the
+outputs are left open. The flop pins are tied as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - value
+     - reason
+   * - ``CLK``
+     - 0
+     - no clock edge ever reaches the flop, so it joins no clock tree
+   * - ``RESET_B``
+     - 0
+     - the flop is held in reset, so its open ``Q`` is a known 0 from
+       power-up in silicon and in simulation
+   * - ``SCE``
+     - 0
+     - the flop takes ``D`` and no scan path passes through it
+   * - ``D``, ``SCD``
+     - 0
+     - no value to load
+
+The ``sg13g2_tiehi`` of a group has no load. It is the constant 1 for an ECO
+that uses a spare gate for a function with fewer inputs.
+
+The spares are placed LOCKED, and detailed placement moves the logic around
+them. The gates, ties and tie nets are under dont_touch from insertion and
+the flops from the clock tree stage, after the trees are built, so that no
+repair or buffering step removes, resizes or moves a spare cell. The spare
+flops are in no scan chain and on no clock net.
+
+Grid
+~~~~
+
+No logic cell may be farther than 150 um (Manhattan) from the centre of a
+group. The groups stand in horizontal levels, each 145 um from point to
+point and shifted by half a pitch against the level below. Each logic band
+has two levels, 70 um inside its edges. In a band of 347.7 um a cell at the
+band edge is at most 70 + 72.5 = 142.5 um from a group of the nearer level,
+and a cell in the middle of the band at most (173.9 - 70) + 36.3 = 140.1 um
+from a group of one of the two levels. One more level runs along the middle
+of each SRAM strip, for the cells beside the macros at the ends of the
+history row, in the two openings, above the coefficient memory and in the
+host corner. A point that falls on an SRAM or its halo takes the nearest free
+place within half a pitch, or is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+   * - history row strip
+     - 3
+   * - band S, lower and upper
+     - 15 and 15
+   * - middle rows strip (openings, above the coefficient memory)
+     - 10
+   * - band N, lower and upper
+     - 15 and 15
+   * - quality row strip (host corner)
+     - 4
+
+That gives 77 groups and 1,001 spare cells, 2.1% of the 46,995 placed cells
+of the routed layout with spares. The floorplan check measures the
+distance of every placed cell to the nearest group centre (run record
+"Spare cells").
+
 Power
 -----
 

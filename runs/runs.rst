@@ -284,4 +284,47 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 45,998
      - 854,936
      - Release 1.2
-
+   * - spare cells, first build
+     - 31704c5
+     - routed, GDS, own checks, sign-off slack, electrical, placement, routing, clocks, power
+     - +0.715
+     - 0
+     - +0.240 (fast +0.067)
+     - 17 gcell edges
+     - 0
+     - 47,880
+     - 873,770
+     - Spare cells
+   * - spare cells, pins of the committed pin order
+     - e3c560a
+     - routed, GDS, own checks, sign-off slack, electrical, placement, routing, clocks, power
+     - +0.503
+     - 0
+     - +0.223 (fast +0.076)
+     - 17 gcell edges
+     - 0
+     - 47,404
+     - 872,679
+     - Spare cells
+   * - same flow without the spare stage, for comparison
+     - 4bfeee5 with e3c560a and bc1476f
+     - routed, ECO stage
+     - +0.668 (flow)
+     - 0
+     - +0.228 (fast +0.087, flow)
+     - 0
+     - 0
+     - 46,297
+     - 859,701
+     - Spare cells
+   * - spare cells, clock trunks split
+     - bc1476f
+     - routed, GDS, own checks, sign-off slack, electrical, placement, routing, clocks, power
+     - +0.808
+     - 0
+     - +0.225 (fast +0.062)
+     - 0
+     - 0
+     - 46,995
+     - 870,734
+     - Spare cells
