@@ -14,7 +14,7 @@ set slow_libs [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 set fast_libs [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   [lmap name $sram_names { string cat $sram_dir/lib/${name}_fast_1p32V_m55C.lib }]]
 set func_sdc constraints/nyanza_pfb.func.sdc
-set thread_count 8
+set thread_count 4
 
 # SYNTHESIS
 # Clock gates come only from the wrappers, and sighold and the wide reset flop are barred as
@@ -61,6 +61,9 @@ set east_pins {out_valid out_record* scan_out*}
 set north_pins {hclk hresetn ahb_* irq}
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
+set pin_size {0.20 0.72}       ;# width and height on the vertical layer
+# The pins of release 1.1 are kept from release 1.3 on, whatever the netlist.
+set frozen_pin_order views/pin_order.txt
 
 # POWER GRID
 set ring_width 5.0
@@ -79,6 +82,28 @@ set place_density 0.60
 # CLONING
 set clone_load_limit 24
 
+# SPARE CELLS
+# Each group holds the types that the release 1.2 patch used most, at the smallest drive,
+# with the scan flop of the design's registers and the mux that the patch lacked.
+set spare_prefix spare_
+set spare_mix {
+  sg13g2_inv_1 2
+  sg13g2_a22oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_nand2_1 1
+  sg13g2_nor2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_mux2_1 1
+  sg13g2_sdfrbpq_1 1
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_loads 8          ;# the kit's default max_fanout
+set spare_rows 2
+set spare_pitch 145.0
+set spare_edge 70.0
+set spare_reach 150.0          ;# from any logic cell to the nearest group
+
 # CLOCK TREE
 # The kit's Liberty allows a fanout of 8, clock nets included. The SDC holds every pin of the
 # trees to 0.20 ns at each corner, and the builder aims at the same at the register pins.
@@ -93,6 +118,7 @@ set clock_max_skew 0.15
 # mended after the build. Routed clock slews came out up to a fifth above the estimate.
 set clock_net_slew 0.15
 set clock_net_rounds 6
+set clock_trunk_length 600.0   ;# longest wire from a tree buffer to its single load
 # Branches that arrive this much before the latest register of their clock are delayed.
 set clock_trim_skew 0.14
 # After routing the tree is trimmed on the extracted wires, towards a register spread of

@@ -1,4 +1,4 @@
-set previous_stage place_stitched
+set previous_stage spares
 source flow/open_corners.tcl
 source flow/report_timing.tcl
 source flow/loads.tcl
@@ -23,6 +23,17 @@ check_placement
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -max_slew $clock_max_slew \
   -max_skew $clock_max_skew
+
+# SPARE FLOPS
+# The tree builder stops on a register under dont_touch, so the spare flops are held
+# only once the trees stand.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [[$inst getMaster] getName] in [dict values $scan_flops]} {
+    lappend spare_flops [$inst getName]
+  }
+}
+set_dont_touch [get_cells $spare_flops]
 
 # Loads of a net as {iterm flag x y}, and the pins of such loads.
 proc net_loads {net} {
@@ -55,6 +66,27 @@ foreach net [$block getNets] {
   incr split $count
 }
 puts "clock nets split with $split buffers"
+
+# LONG TRUNKS
+# The builder drives its first level from one buffer beside the port. On the layout with
+# spare cells that wire ran 1.4 mm to a single buffer, and sign-off's extraction gave its
+# end 0.204 ns at the slow corner where the flow's gave 0.135 ns. A tree net whose single
+# load lies farther than clock_trunk_length from its driver gets a buffer halfway.
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set loads [net_loads $net]
+  set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+  if {[llength $loads] != 1 || [llength $drivers] != 1} { continue }
+  lassign [center [[lindex $drivers 0] getInst]] driver_x driver_y
+  lassign [lindex $loads 0] iterm flag load_x load_y
+  if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= $clock_trunk_length * $dbu} { continue }
+  insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [load_pins $loads] \
+    -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
+    -buffer_name clock_trunk -net_name clock_trunk
+  incr trunks
+}
+puts "clock trunks split: $trunks"
 
 # TREE NETS
 # Every tree net whose loads see more than clock_net_slew at the slow corner gets the

@@ -46,10 +46,10 @@ step fir_unit make fir_unit
 
 step open_values make open_values
 
-# FLOW THROUGH GLOBAL PLACEMENT
+# FLOW THROUGH GLOBAL PLACEMENT AND SPARE CELLS
 step flow make all
 step equivalence make equivalence
-step signoff_early signoff_step build/signoff_early --early build/nyanza_pfb/place_stitched.def
+step signoff_early signoff_step build/signoff_early --early build/nyanza_pfb/spares.def
 
 echo
 for name in "${failures[@]}"; do
