@@ -98,6 +98,44 @@ def read_table(path):
     return slews, unannotated
 
 
+# Register clock arrivals of one corner, from a session with that corner alone.
+def measure_skew(corner, sdc, args):
+    table = os.path.join(args.work, "clock_skew_%s.tsv" % corner)
+    log = os.path.join(args.work, "clock_skew_%s.log" % corner)
+    if os.path.exists(table):
+        os.remove(table)
+    environment = dict(os.environ)
+    environment.update({
+        "CLOCK_SLEW_DEF": args.def_file,
+        "CLOCK_SLEW_SDC": sdc,
+        "CLOCK_SKEW_SPEF": args.spef[corner],
+        "CLOCK_SKEW_CORNER": corner,
+        "CLOCK_SKEW_TABLE": table,
+    })
+    command = [args.openroad, "-exit", "-no_init", "-no_splash", "-threads", "1", args.skew_script]
+    with open(log, "w") as output:
+        try:
+            status = subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            return corner, "timed out after %d s, see %s" % (args.timeout, log), None
+    if status != 0:
+        return corner, "openroad ended with exit %d, see %s" % (status, log), None
+    arrivals = {}
+    if os.path.isfile(table):
+        for number, line in enumerate(open(table), 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or fields[0] != "arrival" or fields[1] != corner:
+                fail("%s:%d: unread line" % (table, number))
+            try:
+                arrivals.setdefault(fields[2], []).append((float(fields[4]), fields[3]))
+            except ValueError:
+                fail("%s:%d: unread arrival '%s'" % (table, number, fields[4]))
+    if not arrivals:
+        return corner, "no register clock arrival measured, see %s" % log, None
+    return corner, None, arrivals
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -105,8 +143,11 @@ def main():
     parser.add_argument("--spef", action="append", required=True, help="CORNER=SPEF")
     parser.add_argument("--work", required=True)
     parser.add_argument("--script", default="scripts/check_clock_slew.tcl")
+    parser.add_argument("--skew-script", default="scripts/check_clock_skew.tcl")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--skew-limit", type=float, required=True,
+                        help="largest spread of register clock arrivals of one clock at any corner, ns")
     args = parser.parse_args()
 
     # INPUTS
@@ -130,14 +171,19 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     # MEASUREMENT
-    with ThreadPoolExecutor(max_workers=len(modes)) as pool:
+    with ThreadPoolExecutor(max_workers=len(modes) + len(CORNERS)) as pool:
         results = list(pool.map(lambda item: measure(item[0], item[1], args), modes.items()))
+        skew_results = list(pool.map(lambda corner: measure_skew(corner, modes["func"], args), CORNERS))
+    for corner, error, arrivals in skew_results:
+        if error:
+            fail("skew at %s: %s" % (corner, error))
     for mode, error, table in results:
         if error:
             fail("%s: %s" % (mode, error))
 
     # VERDICT
     over = []
+    skews = []
     print("%-6s %-8s %7s %10s %10s %10s  %s" % ("mode", "corner", "pins", "limit_ns", "worst_ns", "over", "worst pin"))
     for mode, error, table in results:
         limit = limits[mode][0]
@@ -161,6 +207,20 @@ def main():
                 worst = max(rows, key=lambda row: row[4])
                 print("  %-6s %-6s %5d pins, worst at slow %.3f ns at %s" % (mode, kind, len(rows), worst[4], worst[3]))
 
+
+    # CLOCK SKEW
+    # The spread of register clock arrivals of each clock, at each corner, in the functional mode.
+    for corner, error, arrivals in skew_results:
+        for clock, rows in sorted(arrivals.items()):
+            rows.sort()
+            spread = rows[-1][0] - rows[0][0]
+            print("skew %-8s %-9s %.3f ns over %d registers (limit %.3f), earliest %s, latest %s"
+                  % (corner, clock, spread, len(rows), args.skew_limit, rows[0][1], rows[-1][1]))
+            if spread > args.skew_limit:
+                skews.append("%s %s %.3f ns" % (corner, clock, spread))
+
+    if skews:
+        fail("clock skew over %.3f ns: %s" % (args.skew_limit, ", ".join(skews)))
     if over:
         print("pins over the limit:")
         for mode, corner, clocks, kind, pin, slew in sorted(over, key=lambda row: -row[5]):

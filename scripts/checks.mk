@@ -108,11 +108,14 @@ CLOCK_SLEW_SPEF := slow=$(CLOCK_SLEW_PARASITICS)/slow_1p08V_125C.spef typical=$(
   fast=$(CLOCK_SLEW_PARASITICS)/fast_1p32V_m40C.spef
 endif
 
+# The clock skew may be no worse than release 1.1's 0.228 ns at sign-off.
+CLOCK_SKEW_LIMIT ?= 0.228
+
 clock_slew_check:
 	@scripts/run_check.sh CLOCK_SLEW 1200 $(CHECKS_DIR)/clock_slew.log \
 	  python3 scripts/check_clock_slew.py --def $(CLOCK_SLEW_DEF) $(addprefix --spef ,$(CLOCK_SLEW_SPEF)) \
 	    --mode func=constraints/$(DESIGN).func.sdc --mode shift=constraints/$(DESIGN).shift.sdc \
-	    --work $(CHECKS_DIR)/clock_slew
+	    --work $(CHECKS_DIR)/clock_slew --skew-limit $(CLOCK_SKEW_LIMIT)
 
 # SRAM PINS
 # Every SRAM input comes from a flop without a live reset, so that the core reset

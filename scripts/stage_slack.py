@@ -73,6 +73,7 @@ def stage_groups():
     groups += [
         ("field strength", "setup", r"u_detector\.u_log\.\w+%s/D" % BIT),
         ("state averages", "setup", r"u_detector\.u_average\.\w+%s/D" % BIT),
+        ("field-strength offset", "setup", r"u_detector\.offset%s/D" % BIT),
         ("detector bin line and control", "setup",
          r"u_detector\.(line_\w+|start_valid|slot_end|memory_tail|odd_frame|shift|snapshot_frame"
          r"|clear_busy|clear_address|snapshot_valid|snapshot_last|record_last)%s/D" % BIT),
