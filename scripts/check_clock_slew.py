@@ -55,30 +55,36 @@ def clock_limits(path, seen=()):
     return limits
 
 
-def measure(mode, sdc, args):
-    table = os.path.join(args.work, "clock_slew_%s.tsv" % mode)
-    log = os.path.join(args.work, "clock_slew_%s.log" % mode)
+# One OpenROAD session of the check script with the given settings. Returns an error or None.
+def run_session(script, settings, table, log, args):
     if os.path.exists(table):
         os.remove(table)
     environment = dict(os.environ)
-    environment.update({
-        "CLOCK_SLEW_DEF": args.def_file,
-        "CLOCK_SLEW_SDC": sdc,
-        "CLOCK_SLEW_SPEF": " ".join("%s %s" % item for item in args.spef.items()),
-        "CLOCK_SLEW_TABLE": table,
-    })
-    command = [args.openroad, "-exit", "-no_init", "-no_splash", "-threads", "1", args.script]
+    environment.update(settings)
+    command = [args.openroad, "-exit", "-no_init", "-no_splash", "-threads", "1", script]
     with open(log, "w") as output:
         try:
             status = subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT,
                                     timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
-            return mode, "timed out after %d s, see %s" % (args.timeout, log), None
+            return "timed out after %d s, see %s" % (args.timeout, log)
     if status != 0:
-        return mode, "openroad ended with exit %d, see %s" % (status, log), None
+        return "openroad ended with exit %d, see %s" % (status, log)
     if not os.path.isfile(table):
-        return mode, "openroad wrote no table, see %s" % log, None
-    return mode, None, table
+        return "openroad wrote no table, see %s" % log
+    return None
+
+
+def measure(mode, sdc, args):
+    table = os.path.join(args.work, "clock_slew_%s.tsv" % mode)
+    log = os.path.join(args.work, "clock_slew_%s.log" % mode)
+    error = run_session(args.script, {
+        "CLOCK_SLEW_DEF": args.def_file,
+        "CLOCK_SLEW_SDC": sdc,
+        "CLOCK_SLEW_SPEF": " ".join("%s %s" % item for item in args.spef.items()),
+        "CLOCK_SLEW_TABLE": table,
+    }, table, log, args)
+    return mode, error, None if error else table
 
 
 def read_table(path):
@@ -102,35 +108,24 @@ def read_table(path):
 def measure_skew(corner, sdc, args):
     table = os.path.join(args.work, "clock_skew_%s.tsv" % corner)
     log = os.path.join(args.work, "clock_skew_%s.log" % corner)
-    if os.path.exists(table):
-        os.remove(table)
-    environment = dict(os.environ)
-    environment.update({
+    error = run_session(args.skew_script, {
         "CLOCK_SLEW_DEF": args.def_file,
         "CLOCK_SLEW_SDC": sdc,
         "CLOCK_SKEW_SPEF": args.spef[corner],
         "CLOCK_SKEW_CORNER": corner,
         "CLOCK_SKEW_TABLE": table,
-    })
-    command = [args.openroad, "-exit", "-no_init", "-no_splash", "-threads", "1", args.skew_script]
-    with open(log, "w") as output:
-        try:
-            status = subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout).returncode
-        except subprocess.TimeoutExpired:
-            return corner, "timed out after %d s, see %s" % (args.timeout, log), None
-    if status != 0:
-        return corner, "openroad ended with exit %d, see %s" % (status, log), None
+    }, table, log, args)
+    if error:
+        return corner, error, None
     arrivals = {}
-    if os.path.isfile(table):
-        for number, line in enumerate(open(table), 1):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 5 or fields[0] != "arrival" or fields[1] != corner:
-                fail("%s:%d: unread line" % (table, number))
-            try:
-                arrivals.setdefault(fields[2], []).append((float(fields[4]), fields[3]))
-            except ValueError:
-                fail("%s:%d: unread arrival '%s'" % (table, number, fields[4]))
+    for number, line in enumerate(open(table), 1):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 5 or fields[0] != "arrival" or fields[1] != corner:
+            fail("%s:%d: unread line" % (table, number))
+        try:
+            arrivals.setdefault(fields[2], []).append((float(fields[4]), fields[3]))
+        except ValueError:
+            fail("%s:%d: unread arrival '%s'" % (table, number, fields[4]))
     if not arrivals:
         return corner, "no register clock arrival measured, see %s" % log, None
     return corner, None, arrivals
