@@ -239,8 +239,8 @@ Sign-off does not hold this limit for us. Its electrical check read the same
 SDC on the layout of the sign-off run of e69c50d and passed, while this check
 found that layout's trunk at 0.30 ns.
 
-- It does not: judge data pins, which sign-off's electrical check does, or
-  the skew and insertion delay of the trees, which its clocks check judges.
+- It does not judge data pins, which sign-off's electrical check does, or the
+  insertion delay of the trees, which its clocks check judges.
 - Seen to fail: on the layout of the sign-off run of e69c50d, whose trunk
   buffer ``clkbuf_1_0__f_clk_core`` drives about 290 fF. With the flow's
   parasitics four pins were over at the slow corner in each mode, worst
@@ -253,6 +253,50 @@ found that layout's trunk at 0.30 ns.
   missing SPEF, with a typical SPEF cut after 20 MB (openroad stopped on a
   syntax error and exited 1), and with the fast corner's SPEF taken from
   another layout (9,002 clock pins unannotated).
+
+Clock skew
+----------
+
+The same script holds the clock skew to release 1.1's sign-off figure of
+0.228 ns (``CLOCK_SKEW_LIMIT``). It runs ``scripts/check_clock_skew.tcl`` in
+openroad once a corner, with that corner's Liberty and parasitics alone, on
+the functional SDC with clocks propagated, and reads the latest arrival at
+the clock pin of every scan flop. The spread of those arrivals for each clock
+at each corner must stay within the limit. A session a corner is needed
+because with several corners loaded the arrival read is the latest of them.
+The check fails on an unread line or a corner without arrivals.
+
+On the layout with spare cells and the sign-off parasitics of its probe the
+check read 0.173, 0.180 and 0.193 ns at the slow, typical and fast corners,
+where sign-off's clocks check gave 0.165, 0.172 and 0.184 ns and reports the
+largest. Our figure runs about 0.009 ns above sign-off's.
+
+- Seen to fail: with ``CLOCK_SKEW_LIMIT=0.15`` on that layout, at all three
+  corners (``clock skew over 0.150 ns: slow clk_core 0.173 ns, typical
+  clk_core 0.180 ns, fast clk_core 0.193 ns``).
+
+Open values
+-----------
+
+The RTL may leave no value for synthesis to choose, so that an ECO's
+synthesis agrees with the layout's on every cone that the change does not
+touch. ``make open_values`` checks this twice:
+
+- Synthesis runs again with every value that the language leaves open fixed
+  as the design is read, and the two netlists must be proved equal, register
+  by register, by the equivalence tool (``tools/compare_netlists.sh``). Only
+  its exit 0 passes.
+- Yosys elaborates the RTL (``scripts/open_values.ys``), sets every x bit once
+  to 0 and once to 1, and proves the two copies equal at every register input
+  and output with ``equiv_simple``. An unproven bit fails.
+
+The second cannot see an x whose effect shows only for mixed values of
+several x bits, and the first covers that case. Both ran in about half a
+minute on the RTL of da7b1fb and passed.
+
+- Seen to fail: on the RTL of 4bfeee5, before the FIR's history read was
+  defined. The netlists differed at 48 ``u_fir.broadcast_tap`` data pins, and
+  the RTL check left 144 ``broadcast_tap`` bits unproven.
 
 Spare cells
 -----------

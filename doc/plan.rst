@@ -191,7 +191,7 @@ in the record and in the snapshot. With both offsets at 0 (their reset value)
 except for transfers to 0x0020, which release 1.1 answers with ERROR. Both ends of the clamp
 are reached: ``fs`` of 0 to 194 with an offset of -128 to +127 gives -128 to
 321. The offset was added in release 1.2, as an ECO on the release 1.1
-layout.
+layout, and is part of the RTL from release 1.3 on.
 
 Detector state and averages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -698,6 +698,25 @@ register. None of these rules names a gate or a net, so they hold as clock
 gates are added. ``make own_checks`` measures the final layout against the
 limit.
 
+Routing moves the trees once more. From release 1.3 a tree net whose single
+load lies over 600 um from its driver gets a buffer halfway at the tree stage,
+and the routed trees are judged again on OpenROAD's extraction, which sign-off
+runs, because the flow's own extraction placed clock arrivals up to 0.07 ns
+off sign-off's and gave one long net's far pin 0.168 ns where sign-off found
+0.240 ns. Two steps follow the detailed route:
+
+- Every tree net with a load over 0.18 ns at the slow corner gets a repeater
+  halfway between its driver and those loads (stage ``clock_mend``).
+- The trim plan then narrows the spread of register clock arrivals towards
+  0.16 ns at the slow corner. It raises a buffer on the latest register's path
+  where that narrows the spread without pushing a load over 0.18 ns, and
+  otherwise puts an ``sg13g2_buf_2`` ahead of the highest branch above the
+  earliest register whose registers all arrive 0.17 ns or more before the
+  latest. The timing ECO makes the planned changes and reroutes their nets.
+
+The clock skew is held to release 1.1's 0.228 ns by the own clock-slew check,
+which times each corner in a session of its own.
+
 Test
 ----
 
@@ -956,3 +975,15 @@ the design met timing at both corners after routing, and coverage stood at
 From now on an RTL change needs a reason from a report, a review finding or
 a failing test. The floorplan script keeps deriving the outline from the
 netlist and fails if the netlist no longer fits the frozen core.
+
+Release 1.3 lifted the freeze for two changes and no other:
+
+- The offset patch of release 1.2 was folded into the RTL (4bfeee5).
+- The one value that the RTL left open was defined (da7b1fb). In
+  ``nyanza_fir.sv`` the tap selection reads history blocks 6 and 7, which do
+  not exist, only from a read slot that was never loaded. They now read as
+  zero, where synthesis had chosen freely and differently from one run to the
+  next. ``make open_values`` shows that no other value is left open.
+
+The RTL is frozen again at da7b1fb, with every bench run bit-exact against
+release 1.2. The outline, pins and pin order stay those of release 1.1.
