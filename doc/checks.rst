@@ -326,12 +326,12 @@ run the same rows:
      - the centre of every other placed cell lies within 150 um (Manhattan)
        of the centre of a group
    * - ``spare_ties``
-     - every spare input is on a net driven by a tie cell of its own group,
-       with at most eight loads, and on no supply net, and no spare gate
-       output drives anything
+     - every spare input is on a net driven by a ``sg13g2_tielo`` of its own
+       group, with at most eight loads, and on no supply net, and no spare
+       output drives anything, the ``sg13g2_tiehi``'s included
    * - ``spare_flops``
-     - the clock and scan inputs of every spare flop come from a tielo and
-       its ``Q`` drives nothing
+     - the clock, scan and reset inputs of every spare flop come from a tielo
+       and its ``Q`` drives nothing
    * - ``spare_record``
      - every spare cell of the record is in the layout with its master, place
        and orientation, and the layout has no other spare cell
@@ -358,6 +358,10 @@ The chain rows of the floorplan check leave the spare flops out.
   into ``sg13g2_nand2_2`` (``spare_mix``, ``spare_type`` and
   ``spare_record``), and with pin ``A`` of ``spare_g05_nand2_0`` taken off its
   tie (``spare_ties``, one input open).
+- ``spare_ties`` first took a tie of either kind, so a copy of the routed DEF
+  with ``spare_g00_mux2_0/S`` moved onto a net of its group's tiehi passed.
+  It now fails on that copy: ``spare_g00_mux2_0/S on spare_g00_high, not on a
+  low tie of its group; spare_g00_tiehi_0/L_HI drives spare_g00_high``.
 
 Results
 -------

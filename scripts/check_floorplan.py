@@ -413,7 +413,8 @@ def check_spares(report, settings, masters, placed, record):
     report.check("spare_reach", far == 0, "%d cells beyond %.0f um of a group, the farthest %.1f um (%s at %.1f %.1f)"
                  % (far, reach, worst, *worst_cell))
 
-    # Each spare input on a tie of its own group, at most tie_loads on a tie, and no output used.
+    # Each spare input on a low tie of its own group, at most tie_loads on a tie, and no
+    # output used, the high tie's included.
     pins_of = {}
     for net, terminals in placed["nets"].items():
         for inst, pin in terminals:
@@ -427,19 +428,19 @@ def check_spares(report, settings, masters, placed, record):
                 terminals = placed["nets"].get(net, [])
                 drivers = [inst for inst, other in terminals
                            if inst != "PIN" and other in masters[components[inst]["master"]]["outputs"]]
-                ties = [inst for inst in drivers if components[inst]["master"] in (tie_low, tie_high)
+                ties = [inst for inst in drivers if components[inst]["master"] == tie_low
                         and inst.startswith("%sg%02d_" % (prefix, group))]
                 if (name, pin) in placed["special_terminals"]:
                     faults.append("%s/%s on a supply net" % (name, pin))
                 elif net is None:
                     faults.append("%s/%s open" % (name, pin))
                 elif len(drivers) != 1 or len(ties) != 1:
-                    faults.append("%s/%s on %s, not on a tie of its group" % (name, pin, net))
+                    faults.append("%s/%s on %s, not on a low tie of its group" % (name, pin, net))
                 elif len(terminals) - 1 > tie_loads:
                     faults.append("%s/%s on %s with %d loads" % (name, pin, net, len(terminals) - 1))
                 else:
                     tied += 1
-            if components[name]["master"] in (tie_low, tie_high):
+            if components[name]["master"] == tie_low:
                 continue
             for pin in master["outputs"]:
                 net = pins_of.get((name, pin))
@@ -454,10 +455,10 @@ def check_spares(report, settings, masters, placed, record):
     flops = [name for names in groups.values() for name in names if components[name]["master"] in twins]
     used = []
     for name in flops:
-        nets = [pins_of.get((name, pin)) for pin in ("CLK", "SCD", "Q")]
-        ties = [{inst for inst, _ in placed["nets"].get(net, [])} for net in nets[:2]]
+        nets = [pins_of.get((name, pin)) for pin in ("CLK", "SCD", "SCE", "RESET_B", "Q")]
+        ties = [{inst for inst, _ in placed["nets"].get(net, [])} for net in nets[:-1]]
         if not all(any(components.get(inst, {}).get("master") == tie_low for inst in tie) for tie in ties) or \
-                (nets[2] and len(placed["nets"][nets[2]]) > 1):
+                (nets[-1] and len(placed["nets"][nets[-1]]) > 1):
             used.append(name)
     report.check("spare_flops", flops and not used, "%d spare flops, %d on a clock or chain net %s"
                  % (len(flops), len(used), " ".join(used[:3])))
