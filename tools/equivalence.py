@@ -107,12 +107,19 @@ def main():
 
     # SPARE CELLS
     # The spare cells and their tie nets are taken out of a copy of the netlist, since no
-    # output of theirs is used.
+    # output of theirs is used. A spare joined to any other net has been put to use by an
+    # ECO, which must take it out of the spare names, so such a cell fails the check.
     netlist = args.netlist
     if args.spare_prefix:
         text = open(netlist).read()
         prefix = re.escape(args.spare_prefix)
-        text, cells = re.subn(r"^\s*\w+\s+%s\S*\s*\(.*?\);\n" % prefix, "", text, flags=re.M | re.S)
+        cell_pattern = r"^\s*\w+\s+%s\S*\s*\(.*?\);\n" % prefix
+        for cell in re.finditer(cell_pattern, text, flags=re.M | re.S):
+            for net in re.findall(r"\.\w+\(\s*([^()\s]+)\s*\)", cell.group(0)):
+                if not re.match(prefix, net):
+                    fail("spare cell %s is joined to net %s: a used spare must leave the spare names"
+                         % (cell.group(0).split()[1], net))
+        text, cells = re.subn(cell_pattern, "", text, flags=re.M | re.S)
         text = re.sub(r"^\s*wire\s+%s\S*;\n" % prefix, "", text, flags=re.M)
         if re.search(r"\b%s" % prefix, text):
             fail("spare names left in the netlist after %d spare cells were taken out" % cells)
