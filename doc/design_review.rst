@@ -261,3 +261,116 @@ of field strength and offset against the clamp.
      - ``offset_host``: read and write of 0x0020; the other unused addresses
        still answer ERROR.
 
+
+Review of the ECO-ready base
+----------------------------
+
+Release 1.3 was reviewed against the requirements, the specification and the
+interface by a reviewer who had no part in it: the fold of the offset patch,
+the defined open value, the spare cells and the trim of the routed clock
+trees. The reviewer applied the patch to release 1.2's sources and compared
+the result with the folded RTL, probed the open-value check with small
+modules, edited copies of the routed DEF and netlist, and ran sign-off's
+``equiv``, ``structure`` and ``constrained`` checks and the own clock-slew
+check on the layout with spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Could the fold change anything at the ports besides ``FS_OFFSET``?
+       The patch applied to release 1.2's sources gives the folded files
+       exactly. Only 0x0020 to 0x0023 joined the decode, 0x0024 to 0x0FFF
+       still answer ERROR, ``ahb_hwdata[15:14]`` reach ``FS_OFFSET`` alone, and
+       reset values and transfer timing are unchanged.
+     - none
+     - None needed.
+     - Bench, twelve runs bit-exact. No run compares release 1.1 and 1.3
+       cycle by cycle with the offsets at 0 (open).
+   * - G2
+     - Is the list of open values complete? The reviewer found x in the
+       elaborated design only at the guarded FIR read, an in-range delay
+       array, the quality read (index at most 48) and the reset arm of a
+       capture register, and no division, ``'x`` or incomplete case.
+     - none
+     - None needed. Blocks 6 and 7 are reached only by scan capture, so the
+       zero never shows in operation.
+     - ``make open_values``; bench, twelve runs.
+   * - G3
+     - The RTL half of the open-value check passes small modules with a
+       part-select past the end, a division by zero, one x used twice
+       without a named wire between, and an x reached only from a state that
+       cannot follow. None of these is in the RTL.
+     - low
+     - Not fixed. The netlist comparison catches them only where free
+       synthesis chooses other values than fixed ones.
+     - Open: no committed case for these four.
+   * - G4
+     - ``spare_ties`` passed a copy of the routed DEF with a mux select moved
+       onto its group's tiehi, and the flop row looked at ``CLK`` and ``SCD``
+       only.
+     - medium
+     - Every spare input must be on a tielo of its group, no spare output
+       may drive a load, the tiehi's included, and the flop row also reads
+       ``SCE`` and ``RESET_B`` (c5ba5b0).
+     - ``spares_check`` on the tiehi copy fails (checks notes, "Spare
+       cells").
+   * - G5
+     - The equivalence job took every cell with the spare prefix out of its
+       netlist copy, so a spare put to use by an ECO would have dropped out
+       of the proof.
+     - medium
+     - A spare joined to any net outside the spare names fails the job. An
+       ECO that uses a spare takes it out of those names (fc576ab).
+     - ``make equivalence`` on a copy with ``spare_g07_nand2_0`` driving
+       ``scan_en`` fails.
+   * - G6
+     - Using a spare flop is not specified. 267 leaf nets carry the kit's
+       eight loads, and for 23 of the 77 spare flops the nearest ungated
+       ``clk_core`` leaf with a free pin is over 150 um away (worst
+       ``spare_g73_sdfrbpq_0``, 462 um). A used flop also stays out of the
+       chains unless it is stitched in.
+     - medium
+     - The specification now says how an ECO uses a spare flop. No free leaf
+       pin is kept beside each group.
+     - Open: no check of a free leaf pin within reach of each spare flop.
+   * - G7
+     - What do the sign-off checks make of the spares? ``equiv`` (6 of 6),
+       ``structure`` and ``constrained`` pass, the router found no antenna
+       fault on the 231 short tie nets, and the spare flops' clock pins are
+       on no clock, which OpenSTA's ``check_setup`` lists as 77 unclocked
+       register pins.
+     - low
+     - None needed.
+     - The release 1.3 sign-off run, with DRC, LVS and antenna.
+   * - G8
+     - The trim accepted a delay that did not move the latest register even
+       where it widened the spread, because a buffer ahead of a large branch
+       unloads its parent and speeds the siblings. 40 of 80 steps widened it,
+       for 79 buffers.
+     - medium
+     - A delay may no longer widen the spread.
+     - The trim plan's report of the release build.
+   * - G9
+     - Does the trim break the clock slew limit, hold, the port budgets or
+       repeatability? Worst tree pin 0.159 ns at the slow corner, hold
+       +0.044 ns at the fast corner, port skew 0.077 ns, and two reruns of
+       the plan gave the same file.
+     - none
+     - None needed. The plan times the slow corner alone, and the ECO's
+       repair and sign-off cover the rest.
+     - Own clock-slew check; sign-off ``clocks`` and ``slack``.
+   * - G10
+     - Notes: the power annotation sets duty 0 on every spare output,
+       although several sit at 1, which moves only leakage; one cell is
+       151.5 um from the nearest tiehi (the reach is counted to a group's
+       centre); the plans' fingerprints leave out the kit's RC rules file.
+     - low
+     - Not changed.
+     - None.

@@ -929,6 +929,27 @@ of the routed layout with spares. The floorplan check measures the
 distance of every placed cell to the nearest group centre (run record
 "Spare cells").
 
+Use in an ECO
+~~~~~~~~~~~~~
+
+A metal fix finds the spares by name (``spare_g*``, or ``spare_g07_*`` for
+one group), takes each input it needs off the group's tielo and onto its
+signal, and renames every cell that it uses out of the spare names. The
+equivalence job fails on a spare joined to any other net, and the spare
+check would count a used cell as a fault.
+
+A spare flop needs three more connections:
+
+- A clock from a leaf of the tree that has a free pin (the kit allows eight
+  loads). The leaves near a group are often full: for 23 of the 77 spare
+  flops the nearest ungated ``clk_core`` leaf with a free pin lies over
+  150 um away, so such a fix either reaches that far, with the skew it costs,
+  or uses a spare buffer as a new leaf.
+- The reset net of its clock domain on ``RESET_B``, where the function needs
+  a reset, else a tiehi.
+- ``SCE`` and ``SCD`` left on the tie keep the flop out of the chains, and it
+  is then not tested by scan. Stitching it in changes a chain's length.
+
 Power
 -----
 

@@ -215,6 +215,8 @@ Not run
   routing, clocks and power only.
 - The hand-off views, which were not rebuilt for this layout.
 - An ECO that uses a spare cell.
-- ``make eco`` and ``make eco_sources`` stop at the offset patch, which no
-  longer applies to the RTL that already holds it. The base stages were run
-  through their file targets (``make gds``).
+- The builds ran the base stages through ``make gds``. On the branch that
+  these builds came from, ``make eco`` still named the offset ECO's target,
+  whose patch no longer applies to the folded RTL. Since ea4dded the ECO's
+  targets exist only while ``eco/design.json`` does, and ``make eco`` is the
+  base flow's timing ECO again.
