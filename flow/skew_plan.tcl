@@ -190,8 +190,9 @@ if {$plan eq "mend"} {
 # where no raise narrows the spread, delays the highest branch above the earliest register
 # whose registers all arrive skew_trim_delay before the latest. Raises keep the wires, so
 # their gain is timed exactly here. A new buffer's wire is short and left out. A raise
-# must narrow the spread and a delay must not move the latest register, and the plan stops
-# at the aim or when no step is left.
+# must narrow the spread. A delay may neither move the latest register nor widen the
+# spread, since a buffer ahead of a large branch unloads its parent and speeds the
+# siblings. The plan stops at the aim or when no step is left.
 set largest [lindex $clock_buffers end]
 foreach clock [expr {$plan eq "trim" ? {clk_core hclk} : {}}] {
   lassign [spread $clock] width low high latest earliest
@@ -223,7 +224,8 @@ foreach clock [expr {$plan eq "trim" ? {clk_core hclk} : {}}] {
         if {[string match clock_trim* [$inst getName]] || [$inst getName] in $refused} { continue }
         if {[latest_below $inst] >= $high - $skew_trim_delay} { continue }
         lassign [add_delay $inst] load location
-        if {[lindex [spread $clock] 2] > $high + 0.001} {
+        lassign [spread $clock] trial_width trial_low trial_high
+        if {$trial_high > $high + 0.001 || $trial_width > $width + 0.001} {
           remove_delay $load
           lappend refused [$inst getName]
           continue
