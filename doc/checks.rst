@@ -436,8 +436,9 @@ modes replace, reset and settled, ended the same way after 2 to 9 minutes.
 The ECO's layout
 ----------------
 
-``make eco_own_checks`` runs the same seven checks on the final layout of the
-offset ECO (``build/nyanza_pfb_eco/final/``), with the patched RTL in place of
+``make eco_own_checks`` runs the same checks on the final layout of an ECO
+while ``eco/design.json`` exists. For release 1.2 it ran them on the final
+layout of the offset ECO (``build/nyanza_pfb_eco/final/``), with the patched RTL in place of
 the RTL, the ECO's clone records (release 1.1's with the five copies that the
 ECO added) and the ECO's scan report. The ECO's last stage writes that report
 by tracing each chain from its ``scan_in`` port through ``SCD`` pins, and
@@ -450,8 +451,10 @@ Release sums
 ------------
 
 ``scripts/handoff_files.py --check RECORD`` holds build files to the SHA-256
-sums in a release record's table. ``make signoff`` holds the rebuilt release
-1.1 netlist to the record "Release 1.1" this way before it signs anything off.
+sums in a release record's table. In release 1.2 ``make signoff`` held the
+rebuilt release 1.1 netlist to the record "Release 1.1" this way before it
+signed anything off. From release 1.3 no earlier database is rebuilt, and the
+check is run by hand.
 The check was seen to fail on the rebuilt release 1.1 GDS, whose sum differs
 from the record's, on a file the record does not list and on a missing
 record. The GDS differs only in the creation dates that the stream writes

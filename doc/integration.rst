@@ -9,13 +9,61 @@ them, and ``make handoff`` copies the checked abstract, models, constraints
 and pin order into ``views/``, which is committed. The sign-off run holds the
 committed files equal to the ones it has just built.
 
-The current release is 1.2, an ECO on the routed release 1.1 database that
-adds ``FS_OFFSET``. Its views are in ``views/``, and those of release 1.1 in
-``views/release_1_1/``. Unless a figure names another run, the figures below
-are those of release 1.1, from the clean sign-off run of commit d8e1639 (run
-record "Release 1.1"), and from ``make views`` on that same database. Release
-1.2 moves the clock and port figures by a few picoseconds, as the next section
-says.
+The current release is 1.3, a new base database: release 1.2's function in
+the RTL, rebuilt from synthesis with groups of spare cells for later metal
+fixes. Its views are in ``views/``. Unless a figure names another run, the
+figures below are those of release 1.1, from the clean sign-off run of commit
+d8e1639 (run record "Release 1.1"), and from ``make views`` on that same
+database. The next sections give what releases 1.2 and 1.3 changed.
+
+Release 1.3
+-----------
+
+Release 1.3 has the function of release 1.2 (``FS_OFFSET`` at 0x0020) and the
+same outline, pins, pin shapes and layers, pin order, supply pins and SRAM
+places. No floorplan change is needed at the chip, and software sees no
+change from release 1.2. The layout itself is new: synthesis, placement,
+clock trees and routing were all run again, so every cell and wire may have
+moved. The integrator must take again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what changed
+   * - GDS and netlist
+     - the whole layout, with 77 spare-cell groups
+   * - SPEF of each corner
+     - every net
+   * - Liberty at the three corners
+     - the arcs of every pin, by the new trees and placement
+   * - hand-off SDC of both modes
+     - port delays, which count from the clock arrivals of the new trees
+   * - LEF
+     - antenna data of the pins; outline, pins and obstructions are those of
+       release 1.2
+   * - pin order
+     - unchanged
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 77 groups of 13 spare cells, 1,001 in all, for a functional
+fix made in the metal layers alone. The groups stand on a regular grid over
+the standard-cell rows, so that every logic cell is within 150 um (Manhattan)
+of a group's centre, and each group holds the same mix at the smallest drive:
+two ``sg13g2_inv_1`` and one each of ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+and ``sg13g2_sdfrbpq_1``, with three ``sg13g2_tielo`` and one
+``sg13g2_tiehi``. ``doc/spares.png`` shows where they are.
+
+Every spare cell is named ``spare_gNN_TYPE_K`` (group NN), so a query for
+``spare_g*`` finds them all and ``spare_g07_*`` one group. Every spare input
+is tied low through its group's tielo cells and every output is open. The
+spare flops are on no clock net and in no scan chain. A fix that uses a spare
+takes its inputs off the tie, renames the cell out of the spare names, and,
+for a flop, brings a clock from a leaf with a free pin, the reset of its
+domain and, if wanted, a place in a chain (specification, "Spare cells").
 
 Release 1.2
 -----------
