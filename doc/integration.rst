@@ -45,6 +45,12 @@ moved. The integrator must take again:
    * - pin order
      - unchanged
 
+The new trees give ``clk_core`` a mean insertion delay of 2.120 ns at the
+slow corner (release 1.2: 2.014 ns), with the registers at the ports within
+0.078 ns of that mean, and a clock skew of 0.188 ns (sign-off run of
+1e82997, record "Release 1.3"). The hand-off SDC carries the port delays that
+follow from them.
+
 Spare cells
 ~~~~~~~~~~~
 

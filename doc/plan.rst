@@ -802,7 +802,9 @@ wherever four sites or more are free, and with plain fill in smaller gaps.
 Fill is placed before detailed routing. On the routed block of commit d8e1639
 the rows hold 64,296 ``sg13g2_decap_8`` and 8,489 ``sg13g2_decap_4``, which
 is 2.43 nF between the rails at the typical corner (2.32 nF slow, 2.53 nF
-fast), from ``scripts/decap_capacitance.py``. A cycle of the 35 mW workload
+fast), from ``scripts/decap_capacitance.py``. With the spare groups of
+release 1.3 the rows of commit 1e82997 hold 62,574 and 8,486, 2.37 nF at the
+typical corner (2.26 nF slow, 2.47 nF fast). A cycle of the 35 mW workload
 draws about 0.21 nC (29 mA at 1.2 V over 7.1 ns). Were the decap to supply
 a whole cycle's charge alone, the rails would move by 0.09 V; the grid and the
 cells' own capacitance carry most of it in practice.
@@ -924,8 +926,8 @@ place within half a pitch, or is dropped.
    * - quality row strip (host corner)
      - 4
 
-That gives 77 groups and 1,001 spare cells, 2.1% of the 46,995 placed cells
-of the routed layout with spares. The floorplan check measures the
+That gives 77 groups and 1,001 spare cells, 2.1% of the 46,940 placed cells
+of the release 1.3 layout (commit 1e82997). The floorplan check measures the
 distance of every placed cell to the nearest group centre (run record
 "Spare cells").
 

@@ -328,3 +328,69 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 46,995
      - 870,734
      - Spare cells
+   * - folded RTL, no spares, before the routed trim (sign-off skew 0.299 ns)
+     - ea4dded
+     - routed, GDS, sign-off slack, clocks, electrical, power
+     - +0.687
+     - 0
+     - +0.216 (fast +0.047)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - ECO-ready base
+   * - routed trim on OpenROAD's extraction, no spares (skew 0.181 ns)
+     - 8b29ec0
+     - routed, GDS, sign-off slack, clocks, electrical, power
+     - +0.581
+     - 0
+     - +0.129 (fast +0.063)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - ECO-ready base
+   * - spares with the routed mend and trim (skew 0.184 ns, 79 trim buffers)
+     - 63bea89
+     - routed, GDS, sign-off slack, clocks, electrical, power; then the whole sign-off without ``--record``
+     - +0.671
+     - 0
+     - +0.223 (fast +0.044)
+     - 22 gcell edges
+     - 0
+     - not recorded
+     - 871,780
+     - ECO-ready base
+   * - trim refusing a widening delay (skew 0.188 ns, one raise)
+     - 564dd15
+     - routed, GDS, sign-off slack, clocks, electrical, power
+     - +0.671
+     - 0
+     - +0.223 (fast +0.044)
+     - 22 gcell edges
+     - 0
+     - same layout as release 1.3
+     - same layout as release 1.3
+     - ECO-ready base
+   * - release 1.3, clean ``make signoff SIGNOFF_FLAGS=--record``
+     - 1e82997
+     - routed, GDS, views, whole sign-off, views check, own checks
+     - +0.671
+     - 0
+     - +0.223 (fast +0.044)
+     - 22 gcell edges
+     - 0
+     - 46,940
+     - 871,059
+     - Release 1.3
+   * - release 1.3, ``signoff run signoff/nyanza_pfb.toml --release``
+     - 1e82997
+     - release bars on the clean build
+     - +0.671
+     - 0
+     - +0.223 (fast +0.044)
+     - 22 gcell edges
+     - 0
+     - 46,940
+     - 871,059
+     - Release 1.3
