@@ -30,6 +30,8 @@ module nyanza_host (
   input  logic        overrun_event,
   input  logic        frame_event,
   input  logic [15:0] snap_count,
+  input  logic        capturing,
+  input  logic        capture_start,
 
   // MEMORY PORTS
   output logic        history_req,
@@ -140,6 +142,8 @@ module nyanza_host (
     .overrun_event (overrun_event),
     .frame_event   (frame_event),
     .snap_count    (snap_count),
+    .capturing     (capturing),
+    .capture_start (capture_start),
     .irq_level     (irq_level)
   );
 

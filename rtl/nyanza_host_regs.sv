@@ -16,6 +16,8 @@ module nyanza_host_regs (
   input  logic        overrun_event,
   input  logic        frame_event,
   input  logic [15:0] snap_count,
+  input  logic        capturing,
+  input  logic        capture_start,
   output logic        irq_level
 );
 
@@ -32,14 +34,14 @@ module nyanza_host_regs (
 
   logic        overrun;
   logic [15:0] frame_count;
-  logic [1:0]  irq_enable;
-  logic [1:0]  irq_status;
+  logic [2:0]  irq_enable;
+  logic [2:0]  irq_status;
   logic        status_clear;
-  logic [1:0]  irq_clear;
+  logic [2:0]  irq_clear;
 
   // An event in the same cycle as the clearing write keeps its bit set
   assign status_clear = write && index == STATUS && wdata[0];
-  assign irq_clear    = write && index == IRQ_STATUS ? wdata[1:0] : 2'b00;
+  assign irq_clear    = write && index == IRQ_STATUS ? wdata[2:0] : 3'b000;
 
   // SETTINGS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,7 +51,7 @@ module nyanza_host_regs (
       snap_period <= 4'd0;
       shift_fm    <= 12'd0;
       shift_am    <= 12'd0;
-      irq_enable  <= 2'b00;
+      irq_enable  <= 3'b000;
       fs_offset   <= 16'd0;
     end else if (write) begin
       case (index)
@@ -60,7 +62,7 @@ module nyanza_host_regs (
         end
         SHIFT_FM:   shift_fm   <= wdata[11:0];
         SHIFT_AM:   shift_am   <= wdata[11:0];
-        IRQ_ENABLE: irq_enable <= wdata[1:0];
+        IRQ_ENABLE: irq_enable <= wdata[2:0];
         FS_OFFSET:  fs_offset  <= wdata;
         default: ;
       endcase
@@ -72,11 +74,11 @@ module nyanza_host_regs (
     if (!rst_n) begin
       overrun     <= 1'b0;
       frame_count <= 16'd0;
-      irq_status  <= 2'b00;
+      irq_status  <= 3'b000;
       irq_level   <= 1'b0;
     end else begin
       overrun    <= overrun_event | (overrun & ~status_clear);
-      irq_status <= {frame_event, overrun_event} | (irq_status & ~irq_clear);
+      irq_status <= {capture_start, frame_event, overrun_event} | (irq_status & ~irq_clear);
       irq_level  <= |(irq_status & irq_enable);
       if (frame_event) begin
         frame_count <= frame_count + 16'd1;
@@ -90,9 +92,9 @@ module nyanza_host_regs (
       CTRL:       rdata = {24'd0, snap_period, 2'b00, mode, run};
       SHIFT_FM:   rdata = {20'd0, shift_fm};
       SHIFT_AM:   rdata = {20'd0, shift_am};
-      STATUS:     rdata = {frame_count, 15'd0, overrun};
-      IRQ_ENABLE: rdata = {30'd0, irq_enable};
-      IRQ_STATUS: rdata = {30'd0, irq_status};
+      STATUS:     rdata = {frame_count, 14'd0, capturing, overrun};
+      IRQ_ENABLE: rdata = {29'd0, irq_enable};
+      IRQ_STATUS: rdata = {29'd0, irq_status};
       LATENCY:    rdata = {16'd0, LATENCY_VALUE};
       FS_OFFSET:  rdata = {16'd0, fs_offset};
       default:    rdata = {16'd0, snap_count};

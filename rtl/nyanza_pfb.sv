@@ -49,6 +49,7 @@ module nyanza_pfb #(
   // capture
   logic        capture_enable;
   logic        capture_restart;
+  logic        capture_start;
   logic        sample_valid;
   logic [10:0] sample_slot;
   logic        history_full;
@@ -162,6 +163,16 @@ module nyanza_pfb #(
     .overrun_event   (overrun_event)
   );
 
+  // CAPTURE START (release 1.4)
+  // The cycle in which capture_enable rises. The sequencer raises
+  // capture_restart for exactly the first cycle of its CAPTURE state, and
+  // capture_enable is that state with RUN set. A rise of capture_enable
+  // always falls in that first cycle: in CAPTURE with RUN low the next state
+  // is IDLE, and RUN cannot be cleared and set again in consecutive cycles,
+  // since each register write is its own host access. A cleared RUN in the
+  // first cycle leaves capture_enable low and so gives no event.
+  assign capture_start = capture_restart & capture_enable;
+
   nyanza_fir #(
     .FIR_LANES (FIR_LANES)
   ) u_fir (
@@ -269,6 +280,8 @@ module nyanza_pfb #(
     .overrun_event   (overrun_event),
     .frame_event     (record_last),
     .snap_count      (snap_count),
+    .capturing       (capture_enable),
+    .capture_start   (capture_start),
     .history_req     (history_req),
     .history_address (history_address),
     .history_ack     (history_ack),
