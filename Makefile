@@ -3,7 +3,8 @@ include tools/tools.mk
 DESIGN := nyanza_pfb
 export BUILD_DIR ?= build/$(DESIGN)
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.shift.sdc constraints/nyanza_pfb.common.sdc
+SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.func_fast.sdc constraints/nyanza_pfb.func_common.sdc \
+  constraints/nyanza_pfb.shift.sdc constraints/nyanza_pfb.common.sdc
 LOGS := $(BUILD_DIR)/logs
 
 # A functional ECO on the routed database is active while eco/design.json exists (see
@@ -56,7 +57,7 @@ endef
 
 $(eval $(call stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v,flow/macro_rows.tcl))
 $(eval $(call stage,macros,$(BUILD_DIR)/floorplan.odb,flow/open.tcl flow/macro_rows.tcl))
-$(eval $(call stage,pins,$(BUILD_DIR)/macros.odb,flow/open.tcl flow/macro_rows.tcl views/pin_order.txt))
+$(eval $(call stage,pins,$(BUILD_DIR)/macros.odb,flow/open.tcl flow/macro_rows.tcl views/release_1_4/pin_order.txt))
 $(eval $(call stage,taps,$(BUILD_DIR)/pins.odb,flow/open.tcl))
 $(eval $(call stage,grid,$(BUILD_DIR)/taps.odb,flow/open.tcl))
 $(eval $(call stage,scan_swap,$(BUILD_DIR)/grid.odb,flow/open.tcl))
@@ -164,9 +165,9 @@ views: view_files
 	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --tools $(VIEW_TOOLS)
 
 # The views of the routed block are copied into views/, which is committed, or into
-# views/release_1_3/ while an ECO on it holds views/. The sign-off run holds them equal to
-# the ones just built, and make signoff then checks them against it.
-HANDOFF_DIR ?= $(if $(ECO_ACTIVE),views/release_1_3,views)
+# views/base/ while an ECO on it holds views/. The sign-off run holds them equal to the ones
+# just built, and make signoff then checks them against it.
+HANDOFF_DIR ?= $(if $(ECO_ACTIVE),views/base,views)
 
 handoff: view_files
 	mkdir -p $(HANDOFF_DIR)

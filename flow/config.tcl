@@ -13,7 +13,10 @@ set slow_libs [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # The kit's SRAM views have no fast corner at -40 C, so the -55 C one stands in for it.
 set fast_libs [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   [lmap name $sram_names { string cat $sram_dir/lib/${name}_fast_1p32V_m55C.lib }]]
-set func_sdc constraints/nyanza_pfb.func.sdc
+# The layout is closed at the fast grade's 160 MHz, and the standard grade's 140.8 MHz is signed
+# off on the same layout.
+set func_sdc constraints/nyanza_pfb.func_fast.sdc
+set grade_sdcs {standard constraints/nyanza_pfb.func.sdc fast constraints/nyanza_pfb.func_fast.sdc}
 set thread_count 4
 
 # SYNTHESIS
@@ -62,8 +65,9 @@ set north_pins {hclk hresetn ahb_* irq}
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
 set pin_size {0.20 0.72}       ;# width and height on the vertical layer
-# The pins of release 1.1 are kept from release 1.3 on, whatever the netlist.
-set frozen_pin_order views/pin_order.txt
+# The pins of release 1.1 are kept from release 1.3 on, whatever the netlist. Release 1.4's
+# views are the reference of the outline, pins and pin order.
+set frozen_pin_order views/release_1_4/pin_order.txt
 
 # POWER GRID
 set ring_width 5.0

@@ -24,15 +24,10 @@ step() {
 }
 
 signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/nyanza_pfb.toml -j 8 "$@" --out "$out"
-}
-
-eco_signoff_step() {
-  local out=$1
-  shift
-  signoff run signoff/nyanza_pfb_eco.toml -j 8 "$@" --out "$out"
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "signoff/$config.toml" -j 8 "$@" --out "$out"
 }
 
 # TOOLS
@@ -47,20 +42,17 @@ done
 # FUNCTION
 step model python3 model/check_model.py
 step power_breakdown make power_breakdown_check
-step signoff_function signoff_step build/signoff_ci --only lock,design,bench,coverage,mutants
+step signoff_function signoff_step nyanza_pfb build/signoff_ci --only lock,design,bench,coverage,mutants
+step signoff_function_fast signoff_step nyanza_pfb_fast build/signoff_ci_fast --only lock,design,bench,coverage
 step fir_unit make fir_unit
 
 step open_values make open_values
 
-# CAPTURE-START ECO
-# The patched RTL and testbench are copies in the ECO's build folder.
-step eco_sources make eco_sources
-step eco_function eco_signoff_step build/signoff_ci_eco --only lock,design,bench,coverage,mutants
-
-# FLOW THROUGH GLOBAL PLACEMENT AND SPARE CELLS
+# FLOW THROUGH GLOBAL PLACEMENT AND SPARE CELLS AT 160 MHZ
 step flow make all
 step equivalence make equivalence
-step signoff_early signoff_step build/signoff_early --early build/nyanza_pfb/spares.def
+step signoff_early signoff_step nyanza_pfb build/signoff_early --early build/nyanza_pfb/spares.def
+step signoff_early_fast signoff_step nyanza_pfb_fast build/signoff_early_fast --early build/nyanza_pfb/spares.def
 
 echo
 for name in "${failures[@]}"; do

@@ -107,6 +107,7 @@ reason = "read data loaded before the acknowledge rises and held until the reque
 # GOALS BEYOND THE SPECIFICATION'S
 # Every release keeps the latency and frame period of release 1.0 exactly, and
 # the workload power at the typical corner of release 1.1 (at most 45.0 mW).
+# The standard grade is signed off on the layout closed for the fast grade.
 [[goal]]
 figure = "bench_latency_cycles"
 min = 1067
@@ -122,22 +123,22 @@ figure = "power_mw"
 max = 45.0
 
 # HAND-OFF VIEWS
-# make handoff copies the checked views of the block into views/release_1_3/,
-# since views/ holds those of the ECO on it.
+# make handoff copies the checked views of the layout into views/. Both grades sign off the
+# one layout and hold the same views; the hand-off SDC are written for each grade.
 [[rebuilt]]
-committed = "views/release_1_3/*.lef"
+committed = "views/*.lef"
 built = "build/nyanza_pfb/views/*.lef"
 
 [[rebuilt]]
-committed = "views/release_1_3/*.lib"
+committed = "views/*.lib"
 built = "build/nyanza_pfb/views/*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_3/*.sdc"
+committed = "views/*.sdc"
 built = "build/nyanza_pfb/views/*.sdc"
 
 [[rebuilt]]
-committed = "views/release_1_3/pin_order.txt"
+committed = "views/pin_order.txt"
 built = "build/nyanza_pfb/views/pin_order.txt"
 
 # STRUCTURE

@@ -1,11 +1,13 @@
-include = "signoff/nyanza_pfb_eco.limits.toml"
-design = "eco/design.json"
+# Fast grade: the layout of release 2.0 at 160 MHz. The bench runs with +period_ns=6.25, so
+# that the host crossing and the workload's activity are those of 160 MHz.
+include = "signoff/nyanza_pfb_fast.limits.toml"
+design = "design_fast.json"
 patience = 3
 
 [files]
-synth = "build/nyanza_pfb_eco/synth/nyanza_pfb.v"
-def = "build/nyanza_pfb_eco/final/nyanza_pfb.def"
-gds = "build/nyanza_pfb_eco/final/nyanza_pfb.gds"
+synth = "build/nyanza_pfb/synth/nyanza_pfb.v"
+def = "build/nyanza_pfb/final/nyanza_pfb.def"
+gds = "build/nyanza_pfb/final/nyanza_pfb.gds"
 
 # The platform's copy of these views gives A_DOUT a capacitance limit in the
 # wrong unit (6.4e-14 pF), so the kit's own Liberty is named instead.
@@ -19,7 +21,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 
 [[mode]]
 name = "func"
-sdc = ["constraints/nyanza_pfb.func.sdc"]
+sdc = ["constraints/nyanza_pfb.func_fast.sdc"]
 
 [[mode]]
 name = "shift"
@@ -104,37 +106,9 @@ scheme = "qualified"
 from = ["u_host.u_core.response_rdata"]
 reason = "read data loaded before the acknowledge rises and held until the request falls, taken by the slave when the synchronized acknowledge rises"
 
-# METAL-ONLY CHANGE
-# Release 1.4 is made on the routed database of release 1.3 in spare cells and
-# the signal layers alone, so every cell keeps its master, name and place.
-# Sign-off holds the layers named here as they were. The change is drawn on
-# Metal1 to Metal3 with Via1 and Via2, and Via3 and every layer above stay
-# release 1.3's.
-[frozen]
-start = "build/nyanza_pfb/final/nyanza_pfb.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopMetal2"]
-reason = "capture-start status bit and interrupt, made in spare cells and metal on release 1.3"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
 # GOALS BEYOND THE SPECIFICATION'S
-# Every release keeps the latency and frame period of release 1.0 exactly, and
-# the workload power at the typical corner of release 1.1 (at most 45.0 mW).
+# The fast grade keeps the latency and frame period of every release exactly. Its power
+# goal is in the fast grade's limits.
 [[goal]]
 figure = "bench_latency_cycles"
 min = 1067
@@ -145,27 +119,24 @@ figure = "bench_cycles_per_frame"
 min = 704
 max = 704
 
-[[goal]]
-figure = "power_mw"
-max = 45.0
-
 # HAND-OFF VIEWS
-# make eco_handoff copies the checked views of the ECO's block into views/.
+# make handoff copies the checked views of the layout into views/. Both grades sign off the
+# one layout and hold the same views; the hand-off SDC are written for each grade.
 [[rebuilt]]
 committed = "views/*.lef"
-built = "build/nyanza_pfb_eco/views/*.lef"
+built = "build/nyanza_pfb/views/*.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built = "build/nyanza_pfb_eco/views/*.lib"
+built = "build/nyanza_pfb/views/*.lib"
 
 [[rebuilt]]
 committed = "views/*.sdc"
-built = "build/nyanza_pfb_eco/views/*.sdc"
+built = "build/nyanza_pfb/views/*.sdc"
 
 [[rebuilt]]
 committed = "views/pin_order.txt"
-built = "build/nyanza_pfb_eco/views/pin_order.txt"
+built = "build/nyanza_pfb/views/pin_order.txt"
 
 # STRUCTURE
 [[allow]]
