@@ -118,6 +118,11 @@ set clock_cluster_size 8
 set clock_cluster_diameter 80.0
 set clock_max_slew 0.20
 set clock_max_skew 0.15
+# Each SRAM clock pin arrives this far ahead of the mean register arrival at the slow
+# corner, which the read capture gains. The derivation is in the plan's clocking notes.
+set sram_clock_pin A_CLK
+set sram_clock_advance 0.15
+set sram_clock_reach 200.0
 # Tree nets whose loads see more than this at the slow corner in the placement estimate are
 # mended after the build. Routed clock slews came out up to a fifth above the estimate.
 set clock_net_slew 0.15

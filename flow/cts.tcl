@@ -7,6 +7,15 @@ source flow/loads.tcl
 # Every switching port meets a buffer, so the outside sees one known cell.
 buffer_ports -inputs -outputs
 
+# Setup repair at 160 MHz tied the first reset synchronizer stage straight to rst_core_n
+# beside its buffer, so the port nets are held from here on.
+set port_nets {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] in {clk_core hclk}} { continue }
+  lappend port_nets [get_nets -of_objects $port]
+}
+set_dont_touch $port_nets
+
 # DESIGN RULES
 # scan_en is held by case analysis in this mode, so its net is repaired explicitly. It
 # and the two resets reach every flop and need trees of their own.
@@ -143,7 +152,7 @@ proc branch_arrivals {net} {
   set low 1e9
   set high -1e9
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} { continue }
+    if {![$iterm isInputSignal] || [[$iterm getInst] isBlock]} { continue }
     set inst [$iterm getInst]
     set output ""
     foreach other [$inst getITerms] {
@@ -171,6 +180,7 @@ proc delay_branches {net latest} {
     set name [[$iterm getInst] getName]
     if {![$iterm isInputSignal] || ![dict exists $branch_span $name]} { continue }
     lassign [dict get $branch_span $name] late output
+    if {$late < -1e8} { continue }
     if {$late < $latest - $clock_trim_skew} {
       set location [lmap value [center [$iterm getInst]] { expr {double($value) / $dbu} }]
       insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins "$name/[[$iterm getMTerm] getName]"] \
@@ -201,6 +211,70 @@ for {set round 1} {$round <= $clock_net_rounds} {incr round} {
   detailed_placement
 }
 check_placement
+
+# SRAM CLOCKS
+# The macros take 5.15 to 5.3 ns from clock to read data at the slow corner, so each SRAM
+# clock pin is brought sram_clock_advance ahead of the mean register arrival. The buffer
+# that drives the pin alone stays beside it, and its input climbs the tree one net at a
+# time until the pin arrives that early. A buffer left without a load is removed. The pin
+# itself never joins a register leaf, and a climb to a net whose driver lies farther than
+# sram_clock_reach is not taken, since the long wire slowed that net's registers by up to
+# 0.3 ns. The SRAM address, data and enable pins have over 4 ns of setup to spare.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc tree_buffer {inst} {
+  expr {$inst ne "" && [lsearch $::clock_buffers [[$inst getMaster] getName]] >= 0}
+}
+
+set clock_registers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match sg13g2_sdfrbp* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1 && [get_full_name $clocks] eq "clk_core"} { lappend clock_registers $pin }
+}
+
+estimate_parasitics -placement
+set arrivals [lmap pin $clock_registers { get_property $pin arrival_max_rise }]
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set sram_aim [expr {$register_mean - $sram_clock_advance}]
+set sram_report [open $build_dir/reports/sram_clocks.txt w]
+puts $sram_report [format "mean register arrival %.3f ns, aim %.3f ns" $register_mean $sram_aim]
+set macros [lmap inst [$block getInsts] { if {[$inst isBlock]} { set inst } else continue }]
+foreach inst $macros {
+  set pin [get_pins "[$inst getName]/$sram_clock_pin"]
+  set before [get_property $pin arrival_max_rise]
+  set own [clock_driver [[$inst findITerm $sram_clock_pin] getNet]]
+  set climbed 0
+  while {[tree_buffer $own] && [llength [net_loads [[$own findITerm X] getNet]]] == 1 \
+      && [get_property $pin arrival_max_rise] > $sram_aim} {
+    set input [$own findITerm A]
+    set net [$input getNet]
+    set driver [clock_driver $net]
+    if {![tree_buffer $driver]} { break }
+    set parent [[$driver findITerm A] getNet]
+    set feed [clock_driver $parent]
+    if {[llength [net_loads $parent]] >= $clock_cluster_size || $feed eq ""} { break }
+    lassign [center $own] own_x own_y
+    lassign [center $feed] feed_x feed_y
+    if {abs($own_x - $feed_x) + abs($own_y - $feed_y) > $sram_clock_reach * $dbu} { break }
+    $input disconnect
+    $input connect $parent
+    if {[llength [net_loads $net]] == 0} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    incr climbed
+    estimate_parasitics -placement
+  }
+  puts $sram_report [format "%s: %.3f ns before, %.3f ns after, %d levels up" [$inst getName] $before \
+    [get_property $pin arrival_max_rise] $climbed]
+}
+close $sram_report
 
 # PORT BUDGETS
 # The port delays count from the mean arrival of the built tree, so the constraints are

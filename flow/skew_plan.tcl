@@ -10,7 +10,9 @@ set_thread_count 4
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
-foreach lib $slow_libs { read_liberty $lib }
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_def $build_dir/$layout.def
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,13 +27,15 @@ write_spef $plan_dir/$layout.spef
 set file [open $plan_dir/$layout.spef]
 set text [read $file]
 close $file
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $corner_capacitance slow] PF" scaled]} {
-  error "$layout.spef has no capacitance unit of 1 PF"
+dict for {corner scale} $corner_capacitance {
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+    error "$layout.spef has no capacitance unit of 1 PF"
+  }
+  set file [open $plan_dir/${layout}_$corner.spef w]
+  puts -nonewline $file $scaled
+  close $file
+  read_spef -corner $corner $plan_dir/${layout}_$corner.spef
 }
-set file [open $plan_dir/${layout}_slow.spef w]
-puts -nonewline $file $scaled
-close $file
-read_spef $plan_dir/${layout}_slow.spef
 set clock_tree_built 1
 read_sdc $func_sdc
 suppress_message STA 1010
@@ -73,6 +77,25 @@ foreach pin [get_pins -hierarchical */CLK] {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} { continue }
   dict lappend sinks [get_property $clocks full_name] $pin
+}
+
+# The timer's pin properties give the latest arrival over both corners, which is the slow
+# one, so the fast corner's arrivals are read from its own arrival report.
+proc fast_spread {clock} {
+  set scene [sta::find_scene fast]
+  set low 1e9
+  set high -1e9
+  foreach pin [dict get $::sinks $clock] {
+    sta::redirect_string_begin
+    sta::report_arrival_wrt_clks $pin $scene 0 4
+    set text [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r \\S+:(\\S+)" $text -> arrival]} {
+      error "no fast arrival of $clock at [get_full_name $pin]"
+    }
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  expr {$high - $low}
 }
 
 proc spread {clock} {
@@ -192,19 +215,24 @@ if {$plan eq "mend"} {
 # their gain is timed exactly here. A new buffer's wire is short and left out. A raise
 # must narrow the spread. A delay may neither move the latest register nor widen the
 # spread, since a buffer ahead of a large branch unloads its parent and speeds the
-# siblings. The plan stops at the aim or when no step is left.
+# siblings. No step may widen the fast corner's spread beyond where it began or beyond the
+# aim, since the fast corner set release 1.3's skew at sign-off. The plan stops when both
+# corners are at the aim or no step is left.
 set largest [lindex $clock_buffers end]
 foreach clock [expr {$plan eq "trim" ? {clk_core hclk} : {}}] {
   lassign [spread $clock] width low high latest earliest
-  puts $report [format "%s before: %.3f ns (%.3f to %.3f)" $clock $width $low $high]
+  set fast_width [fast_spread $clock]
+  puts $report [format "%s before: %.3f ns (%.3f to %.3f), fast corner %.3f ns" $clock $width $low $high $fast_width]
   set refused {}
-  for {set step 1} {$step <= $skew_trim_steps && $width > $skew_trim_aim} {incr step} {
+  for {set step 1} {$step <= $skew_trim_steps && max($width, $fast_width) > $skew_trim_aim} {incr step} {
     set best_width $width
     set best ""
     foreach inst [path_up $latest] {
       set master [[$inst getMaster] getName]
       set size [lsearch $clock_buffers $master]
-      if {$size < 0 || $master eq $largest || [string match clock_trim* [$inst getName]]} { continue }
+      if {$size < 0 || $master eq $largest || [string match clock_trim* [$inst getName]] || [$inst getName] in $refused} {
+        continue
+      }
       set raised [lindex $clock_buffers [expr {$size + 1}]]
       replace_cell [get_cells [$inst getName]] $raised
       set trial [lindex [spread $clock] 0]
@@ -215,9 +243,19 @@ foreach clock [expr {$plan eq "trim" ? {clk_core hclk} : {}}] {
         set best [list raise $inst $raised]
       }
     }
+    # A raise that widens the fast corner's spread past its start or the aim is refused.
     if {$best ne ""} {
       lassign $best action inst raised
+      set master [[$inst getMaster] getName]
       replace_cell [get_cells [$inst getName]] $raised
+      set trial_fast [fast_spread $clock]
+      if {$trial_fast > max($fast_width, $skew_trim_aim) + 0.001} {
+        replace_cell [get_cells [$inst getName]] $master
+        lappend refused [$inst getName]
+        puts $report [format "%s: raise of %s refused, fast corner %.3f ns" $clock [$inst getName] $trial_fast]
+        continue
+      }
+      set fast_width $trial_fast
       puts $output "replace_cell \[get_cells {[$inst getName]}\] $raised"
     } else {
       foreach inst [lreverse [path_up $earliest]] {
@@ -225,11 +263,13 @@ foreach clock [expr {$plan eq "trim" ? {clk_core hclk} : {}}] {
         if {[latest_below $inst] >= $high - $skew_trim_delay} { continue }
         lassign [add_delay $inst] load location
         lassign [spread $clock] trial_width trial_low trial_high
-        if {$trial_high > $high + 0.001 || $trial_width > $width + 0.001} {
+        set trial_fast [expr {$trial_high > $high + 0.001 || $trial_width > $width + 0.001 ? 1e9 : [fast_spread $clock]}]
+        if {$trial_fast > max($fast_width, $skew_trim_aim) + 0.001} {
           remove_delay $load
           lappend refused [$inst getName]
           continue
         }
+        set fast_width $trial_fast
         set pin "[$inst getName]/[[$load getMTerm] getName]"
         puts $output "insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins \[get_pins {$pin}\] \\"
         puts $output "  -location {$location} -buffer_name clock_trim -net_name clock_trim"
@@ -239,10 +279,10 @@ foreach clock [expr {$plan eq "trim" ? {clk_core hclk} : {}}] {
     }
     if {$best eq ""} { break }
     lassign [spread $clock] width low high latest earliest
-    puts $report [format "%s step %d: %s %s, %.3f ns (%.3f to %.3f)" $clock $step [lindex $best 0] \
-      [[lindex $best 1] getName] $width $low $high]
+    puts $report [format "%s step %d: %s %s, %.3f ns (%.3f to %.3f), fast corner %.3f ns" $clock $step \
+      [lindex $best 0] [[lindex $best 1] getName] $width $low $high $fast_width]
   }
-  puts $report [format "%s after: %.3f ns (%.3f to %.3f)" $clock $width $low $high]
+  puts $report [format "%s after: %.3f ns (%.3f to %.3f), fast corner %.3f ns" $clock $width $low $high $fast_width]
 }
 close $output
 close $report
