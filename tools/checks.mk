@@ -2,6 +2,11 @@
 # $(call simulate_rtl,TOP,FILES) runs a testbench in four states from an unknown start.
 simulate_rtl = poppy sim --top $(1) $(2)
 
+# $(call simulate_rtl_untimed,TOPS,FILES) runs a testbench on the RTL with each of TOPS as a root,
+# one thread, and without the specify blocks of the kit's SRAM models, whose hold checks fire
+# at every write from a register without delay.
+simulate_rtl_untimed = poppy sim $(addprefix --top ,$(1)) -nospecify --threads 1 --build-threads 1 $(2)
+
 # $(call simulate_netlist,TOP,FILES) runs a netlist testbench on the kit's cell models, without delays.
 simulate_netlist = poppy sim --top $(1) -nospecify $(2)
 
