@@ -27,7 +27,7 @@ SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-.PHONY: open_values own_checks scan_sim xcheck equivalence fanout_check tm2_check clock_slew_check sram_pins_check \
+.PHONY: open_values own_checks scan_sim xcheck compare_ports port_logs equivalence fanout_check tm2_check clock_slew_check sram_pins_check \
   spares_check power_breakdown_check power_estimate fir_unit gds_xor gds_xor_cases
 
 # OPEN VALUES
@@ -81,6 +81,58 @@ xcheck:
 	@scripts/run_check.sh XCHECK 600 $(CHECKS_DIR)/xcheck.log \
 	  $(call simulate_rtl,nyanza_pfb_xcheck_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) \
 	    tests/xcheck/nyanza_pfb_xcheck_tb.sv)
+
+# PORT COMPARISON
+# Release 1.4's RTL (the reference commit's rtl/, with its eco/rtl.patch where it has one)
+# and the candidate RTL run side by side under the testbench. The east and north outputs
+# are logged at every edge of their clock and compared edge by edge. PORTS_CANDIDATE_PATCH
+# applies a patch to the copy of the candidate, and PORTS_EAST_SHIFT allows a documented
+# latency change in clk_core cycles.
+PORTS_REFERENCE ?= d81e739
+PORTS_CANDIDATE ?= rtl
+PORTS_CANDIDATE_PATCH ?=
+PORTS_EAST_SHIFT ?= 0
+PORTS_TESTS ?= workload host
+PORTS_PERIODS ?= 7.102 6.25
+PORTS_JOBS ?= 4
+PORTS_DIR := $(CHECKS_DIR)/ports
+PORTS_RUNS := $(foreach test,$(PORTS_TESTS),$(foreach period,$(PORTS_PERIODS),$(test)_$(period)))
+PORTS_BENCH := tests/ports/nyanza_pfb_port_log.sv tests/ports/nyanza_pfb_port_bind.sv tb/nyanza_pfb_tb.sv
+
+# design.json's plusargs of a test, without any period
+ports_plusargs = $(shell python3 -c "import json; runs = [run.split() for run in json.load(open('design.json'))['bench']['plusargs']]; \
+  print(*[word for word in next((words for words in runs if words[0] == '+test=$(1)'), []) if not word.startswith('+period_ns=')])")
+ports_files = python3 -c "import json, sys; print(*[sys.argv[2] + '/' + name for name in json.load(open(sys.argv[1]))['files']], sep='\n')"
+
+$(PORTS_DIR)/reference/files.f: FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@git archive $(PORTS_REFERENCE) rtl design.json $$(git ls-tree --name-only $(PORTS_REFERENCE) eco/rtl.patch) | tar -x -C $(@D)
+	@if [ -f $(@D)/eco/rtl.patch ]; then patch -s -d $(@D) -p1 < $(@D)/eco/rtl.patch; fi
+	@$(ports_files) $(@D)/design.json $(@D) > $@
+
+$(PORTS_DIR)/candidate/files.f: FORCE
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r $(PORTS_CANDIDATE) $(@D)/rtl
+	@$(if $(PORTS_CANDIDATE_PATCH),patch -s -d $(@D) -p1 < $(abspath $(PORTS_CANDIDATE_PATCH)))
+	@$(ports_files) design.json $(@D) > $@
+
+define port_run
+$(PORTS_DIR)/$(1)/$(2)_$(3).status: $(PORTS_DIR)/$(1)/files.f
+	@rm -f $$(basename $$@).*
+	@$$(if $$(call ports_plusargs,$(2)),,echo "design.json has no run +test=$(2)"; exit 1)
+	@$$(call simulate_rtl_untimed,nyanza_pfb_tb nyanza_pfb_port_bind,$$(CELL_MODELS) $$(SRAM_MODELS) -f $$< $$(PORTS_BENCH) \
+	  $$(call ports_plusargs,$(2)) +period_ns=$(3) +port_log=$$(basename $$@)) > $$(basename $$@).log 2>&1; echo $$$$? > $$@
+endef
+$(foreach side,reference candidate,$(foreach test,$(PORTS_TESTS),$(foreach period,$(PORTS_PERIODS), \
+  $(eval $(call port_run,$(side),$(test),$(period))))))
+
+port_logs: $(foreach side,reference candidate,$(foreach run,$(PORTS_RUNS),$(PORTS_DIR)/$(side)/$(run).status))
+
+compare_ports:
+	@scripts/run_check.sh COMPARE_PORTS 1200 $(PORTS_DIR)/compare.log \
+	  sh -c '$(MAKE) --no-print-directory -j $(PORTS_JOBS) port_logs && \
+	    python3 scripts/compare_ports.py --reference $(PORTS_DIR)/reference --candidate $(PORTS_DIR)/candidate \
+	      --runs $(PORTS_RUNS) --east-shift $(PORTS_EAST_SHIFT)'
 
 # EQUIVALENCE
 equivalence:
