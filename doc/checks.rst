@@ -329,6 +329,104 @@ minute on the RTL of da7b1fb and passed.
   defined. The netlists differed at 48 ``u_fir.broadcast_tap`` data pins, and
   the RTL check left 144 ``broadcast_tap`` bits unproven.
 
+Port comparison
+---------------
+
+Release 2.0 keeps release 1.4's function while its pipeline is rebalanced
+for 160 MHz, and the latency stays 1,067 cycles where the paths allow.
+``make compare_ports`` runs release 1.4's RTL and the current RTL side by side
+under the testbench and compares their east and north outputs at every edge
+of their clocks.
+
+- The reference is exported from git: ``rtl/`` and ``design.json`` of the
+  commit ``PORTS_REFERENCE`` (d81e739, the release 1.4 build), with that
+  commit's ``eco/rtl.patch`` applied by ``patch -p1`` where it has one. The
+  candidate is a copy of ``PORTS_CANDIDATE`` (``rtl/``), and
+  ``PORTS_CANDIDATE_PATCH`` applies a patch to that copy. Each side is
+  compiled in the order of its own ``design.json``.
+- Each side runs the workload and host runs with their plusargs from
+  ``design.json``, at 7.102 ns and at 6.25 ns (``+period_ns``). The eight
+  simulations run four at a time (``PORTS_JOBS``), with the kit's cell and
+  SRAM models and without the SRAM models' timing checks.
+- The testbench is not changed. ``tests/ports/nyanza_pfb_port_bind.sv`` binds
+  the port log of ``tests/ports/nyanza_pfb_port_log.sv`` into the block. It
+  writes ``out_valid`` and ``out_record`` at every ``clk_core`` edge, and
+  ``ahb_hreadyout``, ``ahb_hresp``, ``irq`` and ``ahb_hrdata`` at every
+  ``hclk`` edge, as a register on the far side of the port would capture
+  them. A line is written in every cycle, valid or not.
+- ``scripts/compare_ports.py`` compares the two logs of each run edge by
+  edge in four states, so an x against a 0 is a difference. It prints the
+  first five spans of differences of each run and port group, then a table
+  with the edges compared, the edges where the reference holds an x, the
+  differences by port, and the records and wait states of both sides.
+
+The check passes only when every log has its end line and consecutive
+edges, all eight simulations exit 0 and end with ``BENCH PASS``, the reference
+shows records and wait states in every run, and both logs of every run are
+equal at every edge and end on the same edge.
+
+One difference can be allowed, and only by name: ``PORTS_EAST_SHIFT=N``
+compares candidate east edge ``e + N`` with reference edge ``e`` and lets the
+runs end up to ``N`` edges apart. A new latency also shows on the north
+ports, because ``LATENCY`` reads the new value and the host run starts some
+transfers from the records. On a copy with one more output register and
+``LATENCY`` at 1,068 (``tests/ports/east_register.patch``), the east ports
+were equal with a shift of 1 and the north ports differed at 10 to 43 edges a
+run, first at the ``LATENCY`` read (``0000042b`` against ``0000042c``). Those
+differences must then be listed and explained in the run record.
+
+Both sides start from x, and the host run's logs are the same with and
+without ``+verilator+rand+reset+2``. ``out_record`` is x up to the first
+record and ``ahb_hrdata`` is x after each coefficient write in the
+coefficient load, about 7,700 ``hclk`` edges a run. An x on both sides
+compares equal there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - east edges
+     - records
+     - north edges
+     - wait states
+   * - workload, 7.102 ns
+     - 37,395
+     - 6,144
+     - 25,497
+     - 6,973
+   * - workload, 6.25 ns
+     - 38,926
+     - 6,144
+     - 23,357
+     - 6,959
+   * - host, 7.102 ns
+     - 39,525
+     - 2,816
+     - 26,949
+     - 14,895
+   * - host, 6.25 ns
+     - 42,061
+     - 2,816
+     - 25,238
+     - 14,476
+
+The RTL of 6cb526a, after the fold, passed against d81e739 with no
+difference at any edge. The whole target took 7 s with four runs at a time
+and 18 s one at a time.
+
+- It does not: compare ``scan_out`` or the other ten runs, start from
+  Verilator's random state, or look at netlists, which the equivalence checks
+  cover.
+- Seen to fail: with ``tests/ports/read_data_on_reads.patch``, which loads
+  ``ahb_hrdata`` on reads only and passes every run of the testbench, the
+  north ports differed at 7,718, 7,706, 9,791 and 9,559 edges, first at
+  ``hclk`` edge 39 of the workload run (x against ``0000042b``). With
+  ``tests/ports/east_register.patch`` and no shift the east ports differed at
+  12,289 edges in the workload runs and 5,633 in the host runs. The target
+  also failed on a reference commit that does not exist, on a test that
+  ``design.json`` does not name, and on a candidate log cut at 300,000 bytes
+  (an unread line).
+
 Spare cells
 -----------
 
