@@ -108,6 +108,9 @@ set spare_pitch 145.0
 set spare_edge 70.0
 set spare_reach 150.0          ;# from any logic cell to the nearest group
 
+# PORTS
+set output_buffer sg13g2_buf_4
+
 # CLOCK TREE
 # The kit's Liberty allows a fanout of 8, clock nets included. The SDC holds every pin of the
 # trees to 0.20 ns at each corner, and the builder aims at the same at the register pins.
@@ -137,7 +140,7 @@ set clock_trim_skew 0.14
 set clock_mend_slew 0.18
 set clock_mend_buffer sg13g2_buf_8
 set skew_trim_aim 0.16
-set skew_trim_delay 0.17
+set skew_trim_delay 0.12
 set skew_trim_steps 150
 
 # TIMING REPAIR
@@ -146,6 +149,8 @@ set skew_trim_steps 150
 set setup_margin 0.05
 set hold_margin 0.10
 set slew_margin 10
+set sram_hold_margin 0.25
+set sram_hold_cell sg13g2_dlygate4sd1_1
 # The ECO repairs on extracted wires and reroutes only the nets it touched, so a small
 # margin covers what the new wires add.
 set eco_hold_margin 0.05

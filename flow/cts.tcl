@@ -4,8 +4,11 @@ source flow/report_timing.tcl
 source flow/loads.tcl
 
 # PORTS
-# Every switching port meets a buffer, so the outside sees one known cell.
-buffer_ports -inputs -outputs
+# Every switching port meets a buffer, so the outside sees one known cell. Output buffers
+# drive the 50 fF load and the wire to the pin, which for scan_out[7] crosses from the host
+# to the east edge.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
 
 # Setup repair at 160 MHz tied the first reset synchronizer stage straight to rst_core_n
 # beside its buffer, so the port nets are held from here on.

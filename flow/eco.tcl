@@ -53,6 +53,26 @@ if {min([worst_slack -min -scene slow], [worst_slack -min -scene fast]) < $eco_h
 }
 set_case_analysis 0 [get_ports scan_en]
 
+# SRAM INPUT HOLD
+# The SRAM data and mask pins ask up to 1.05 ns of hold at the slow corner, where hold repair
+# at its margin left them below release 1.4's 0.223 ns. Each macro input that the slow corner
+# holds under sram_hold_margin gets a delay cell ahead of it. Their setup has over 4 ns
+# to spare.
+set padded 0
+set ends [find_timing_paths -scenes slow -path_delay min -slack_max $sram_hold_margin -group_path_count 10000 \
+  -endpoint_path_count 1]
+foreach end $ends {
+  set pin [get_property $end endpoint]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![[$iterm getInst] isBlock]} { continue }
+  set box [$iterm getBBox]
+  set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  insert_buffer -buffer_cell $sram_hold_cell -load_pins $pin -location $location -buffer_name sram_hold \
+    -net_name sram_hold
+  incr padded
+}
+puts "SRAM inputs padded for hold: $padded"
+
 # PLACEMENT OF NEW CELLS
 # Cells that kept their master are locked, so only new and resized cells move.
 set locked {}
