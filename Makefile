@@ -16,7 +16,7 @@ ECO_DIR := build/$(DESIGN)_eco
   check_floorplan_without_group spares spares_picture cts repair global_route route mend_plan clock_mend trim_plan eco \
   gds picture extracted view_files views handoff handoff_files records clean FORCE \
   eco_sources eco_synth eco eco_gds eco_picture eco_view_files eco_handoff \
-  eco_handoff_files eco_own_checks eco_changes
+  eco_handoff_files eco_own_checks eco_changes views_reference views_reference_moved_pin
 .DELETE_ON_ERROR:
 
 all: spares check_floorplan
@@ -163,6 +163,29 @@ views: view_files
 	  python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --signoff $(VIEWS_SIGNOFF) \
 	    --netlist $(BUILD_DIR)/final/$(DESIGN).v --def $(BUILD_DIR)/final/$(DESIGN).def \
 	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --tools $(VIEW_TOOLS)
+
+# REFERENCE VIEWS
+# Release 2.0 keeps the outline, pins and pin order of release 1.4. The check fails on any
+# difference of the pin order file, the LEF outline or a LEF pin, and lists every other LEF
+# difference.
+REFERENCE_VIEWS := views/release_1_4
+VIEWS_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+REFERENCE_LOG ?= $(VIEWS_WORK)/reference.log
+
+views_reference: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.txt
+	@scripts/run_check.sh VIEWS_REFERENCE 300 $(REFERENCE_LOG) \
+	  python3 scripts/check_reference_views.py --reference $(REFERENCE_VIEWS) --lef $(VIEWS_LEF) \
+	    --pin-order $(VIEWS_DIR)/pin_order.txt --design $(DESIGN) --report $(REFERENCE_LOG:.log=_differences.txt)
+
+# The check must fail on a copy of the LEF with one pin moved by a track.
+views_reference_moved_pin: $(VIEWS_DIR)/$(DESIGN).lef
+	@mkdir -p $(VIEWS_WORK)
+	awk '!moved && $$1 == "RECT" { $$2 = sprintf("%.2f", $$2 + 0.48); $$4 = sprintf("%.2f", $$4 + 0.48); moved = 1 } { print }' \
+	  $< > $(VIEWS_WORK)/moved_pin.lef
+	@$(MAKE) --no-print-directory views_reference VIEWS_LEF=$(VIEWS_WORK)/moved_pin.lef \
+	  REFERENCE_LOG=$(VIEWS_WORK)/reference_moved_pin.log > $(VIEWS_WORK)/reference_moved_pin.out 2>&1; \
+	  status=$$?; cat $(VIEWS_WORK)/reference_moved_pin.out; \
+	  test $$status -ne 0 && grep -q '^CHECK VIEWS_REFERENCE: FAIL (pin ' $(VIEWS_WORK)/reference_moved_pin.out
 
 # The views of the routed block are copied into views/, which is committed, or into
 # views/base/ while an ECO on it holds views/. The sign-off run holds them equal to the ones

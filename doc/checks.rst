@@ -1182,6 +1182,35 @@ Taking out only the first of the two clock-to-output groups of
 ``ahb_hrdata[0]`` passed, because the second, which the model writes for
 early times, has the same delays within 1 ps.
 
+Reference views
+---------------
+
+Release 2.0 keeps release 1.4's outline, pins and pin order, so ``make
+views_reference`` compares the new abstract and pin order with those in
+``views/release_1_4/`` (``scripts/check_reference_views.py``, ending with
+``CHECK VIEWS_REFERENCE``). It passes when:
+
+- the pin order file equals release 1.4's line for line,
+- the LEF SIZE is release 1.4's,
+- the LEF has the same pins, each with the same direction, use and port
+  shapes, layer by layer, to 1 nm.
+
+Every other difference of the two LEF files is listed, not judged: antenna
+figures and other statements of each pin, the header and macro lines, and the
+obstruction shapes of each layer. The log gives one line for each kind, and
+``build/nyanza_pfb/views_check/reference_differences.txt`` holds every line.
+
+- It does not: compare the GDS, where the pin shapes are drawn, or the
+  Liberty and SDC, which follow the new layout.
+- Seen to fail: ``make views_reference_moved_pin`` moves the first pin
+  shape of the built LEF by one Metal2 track (0.48 um) and must see the check
+  fail, ``CHECK VIEWS_REFERENCE: FAIL (pin ahb_haddr[0] has 1 shapes, the
+  reference 1; Metal2 RECT 465.500 1310.940 465.700 1311.660 in the new LEF,
+  Metal2 RECT 465.020 1310.940 465.220 1311.660 in the reference)``. A copy
+  with the SIZE 0.48 um narrower gave ``CHECK VIEWS_REFERENCE: FAIL (outline
+  2098.080 x 1311.660 um, the reference has 2098.560 x 1311.660 um)``, and a
+  pin order with ``in_q[2]`` moved by 0.48 um failed on its line 5.
+
 Decap capacitance
 -----------------
 
