@@ -1,6 +1,10 @@
 include tools/tools.mk
 
 DESIGN := nyanza_pfb
+# One layout, closed at the fast grade (160 MHz, the func_sdc of flow/config.tcl) and signed
+# off at both grades, the standard one at 140.8 MHz
+GRADES := standard fast
+LAYOUT_GRADE := fast
 export BUILD_DIR ?= build/$(DESIGN)
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.func_fast.sdc constraints/nyanza_pfb.func_common.sdc \
@@ -16,7 +20,8 @@ ECO_DIR := build/$(DESIGN)_eco
   check_floorplan_without_group spares spares_picture cts repair global_route route mend_plan clock_mend trim_plan eco \
   gds picture extracted view_files views handoff handoff_files records clean FORCE \
   eco_sources eco_synth eco eco_gds eco_picture eco_view_files eco_handoff \
-  eco_handoff_files eco_own_checks eco_changes views_reference views_reference_moved_pin
+  eco_handoff_files eco_own_checks eco_changes eco_views $(foreach grade,$(GRADES),signoff_$(grade) views_$(grade) \
+  records_$(grade) eco_signoff_$(grade)) views_reference views_reference_moved_pin own_checks_routed
 .DELETE_ON_ERROR:
 
 all: spares check_floorplan
@@ -122,47 +127,74 @@ extracted: $(EXTRACTED)
 
 # HAND-OFF VIEWS
 # One session a corner, because a session with several corners gives the fast model the
-# slow delays. Each hand-off SDC is resolved from its mode's SDC on the routed block and
-# then timed again on its own, and the check compares the port slacks of both sessions and
-# the models with the sign-off run named by VIEWS_SIGNOFF.
+# slow delays. Each hand-off SDC is resolved from its grade's and mode's SDC on the routed
+# block and then timed again on its own, and the check compares the port slacks of both
+# sessions and the models with the grade's sign-off run.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_WORK := $(BUILD_DIR)/views_check
-VIEWS_SIGNOFF ?= build/signoff_full2
 VIEW_CORNERS := slow fast typical
 VIEW_MODES := func shift
+# Both grades share the abstract and the timing models. The models are written with the SDC of
+# the grade at which the layout is closed. Their arcs do not depend on the period (the standard
+# grade's SDC gives the same files byte for byte), so the check times them with each grade's
+# own SDC.
+MODEL_GRADE := $(LAYOUT_GRADE)
 VIEW_INPUTS := $(BUILD_DIR)/eco.odb $(EXTRACTED) flow/view_setup.tcl flow/config.tcl $(SDC_FILES)
-VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+grade_cases = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)_grade_$(mode)_$(corner)))
+VIEW_CASES := $(foreach grade,$(GRADES),$(call grade_cases,$(grade)))
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.txt \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
   $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/$(DESIGN)_$(case).sdc)
-view_job = VIEW_JOB=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3)
-view_layout = $(call view_job,$(1),$(2),$(3)) $(call layout,tools/views.tcl)
+view_job = VIEW_JOB=$(1) VIEW_GRADE=$(2) VIEW_MODE=$(3) VIEW_CORNER=$(4)
+# A case reads GRADE_grade_MODE_CORNER.
+case_job = $(call view_job,$(1),$(word 1,$(subst _, ,$(2))),$(word 3,$(subst _, ,$(2))),$(word 4,$(subst _, ,$(2))))
+view_layout = $(call view_job,$(1),$(2),$(3),$(4)) $(call layout,tools/views.tcl)
 # The SDC is resolved and timed in OpenROAD, the timer that sign-off runs, because the layout
 # tool times an output delay on a reference register against that register's early arrival.
-view_timer = $(call view_job,$(1),$(2),$(3)) openroad -exit -no_init -no_splash -threads 4 flow/views_sdc.tcl
+view_timer = $(call case_job,$(1),$(2)) openroad -exit -no_init -no_splash -threads 4 flow/views_sdc.tcl
 
 $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_WORK)/%_constraints.tsv: $(VIEW_INPUTS) flow/views_sdc.tcl
-	$(call run,$(call view_timer,sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))),views_sdc_$*)
+	$(call run,$(call view_timer,sdc,$*),views_sdc_$*)
 
 $(VIEWS_WORK)/%_handoff.tsv: $(VIEWS_DIR)/$(DESIGN)_%.sdc
-	$(call run,$(call view_timer,slacks,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))),views_slacks_$*)
+	$(call run,$(call view_timer,slacks,$*),views_slacks_$*)
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_func_%.sdc flow/views.tcl tools/stage.tcl tools/views.tcl
-	$(call run,$(call view_layout,model,func,$*),views_model_$*)
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_$(MODEL_GRADE)_grade_func_%.sdc flow/views.tcl tools/stage.tcl \
+  tools/views.tcl
+	$(call run,$(call view_layout,model,$(MODEL_GRADE),func,$*),views_model_$*)
 
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.txt &: $(VIEW_INPUTS) flow/views.tcl tools/stage.tcl tools/views.tcl
-	$(call run,$(call view_layout,abstract,,slow),views_abstract)
+	$(call run,$(call view_layout,abstract,,,slow),views_abstract)
 
 view_files: $(VIEW_FILES) $(foreach case,$(VIEW_CASES),$(VIEWS_WORK)/$(case)_handoff.tsv)
 
+# SIGN-OFF RUNS
+# Both grades sign off the one layout, the standard grade with signoff/nyanza_pfb.toml into
+# build/signoff/nyanza_pfb and the fast grade with signoff/nyanza_pfb_fast.toml into
+# build/signoff/nyanza_pfb_fast.
+SIGNOFF_DIR := build/signoff
+signoff_name = $(DESIGN)$(if $(filter-out standard,$(1)),_$(1))
+signoff_config = signoff/$(call signoff_name,$(1)).toml
+signoff_run = $(SIGNOFF_DIR)/$(call signoff_name,$(1))
+
+# VIEWS CHECK
+# Each grade's views are checked against its own sign-off run, or the one that
+# VIEWS_SIGNOFF_standard or VIEWS_SIGNOFF_fast names.
 # The views may name none of the tools, whose commands the include of tools/ holds.
 VIEW_TOOLS := $(firstword $(synthesize)) $(word 2,$(call layout)) $(firstword $(simulate)) $(firstword $(equivalence))
 
-views: view_files
-	@scripts/run_check.sh VIEWS 900 $(VIEWS_WORK)/check.log \
-	  python3 scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_WORK) --signoff $(VIEWS_SIGNOFF) \
-	    --netlist $(BUILD_DIR)/final/$(DESIGN).v --def $(BUILD_DIR)/final/$(DESIGN).def \
+define grade_views
+VIEWS_SIGNOFF_$(1) ?= $(call signoff_run,$(1))
+
+views_$(1): view_files
+	@scripts/run_check.sh VIEWS 900 $(VIEWS_WORK)/check_$(1).log \
+	  python3 scripts/check_views.py --grade $(1) --views $(VIEWS_DIR) --work $(VIEWS_WORK) \
+	    --signoff $$(VIEWS_SIGNOFF_$(1)) --netlist $(BUILD_DIR)/final/$(DESIGN).v --def $(BUILD_DIR)/final/$(DESIGN).def \
 	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --tools $(VIEW_TOOLS)
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_views,$(grade))))
+
+views: $(addprefix views_,$(GRADES))
 
 # REFERENCE VIEWS
 # Release 2.0 keeps the outline, pins and pin order of release 1.4. The check fails on any
@@ -188,8 +220,8 @@ views_reference_moved_pin: $(VIEWS_DIR)/$(DESIGN).lef
 	  test $$status -ne 0 && grep -q '^CHECK VIEWS_REFERENCE: FAIL (pin ' $(VIEWS_WORK)/reference_moved_pin.out
 
 # The views of the routed block are copied into views/, which is committed, or into
-# views/base/ while an ECO on it holds views/. The sign-off run holds them equal to the ones
-# just built, and make signoff then checks them against it.
+# views/base/ while an ECO on it holds views/. Each sign-off run holds them equal to the ones
+# just built, and make signoff then checks each grade's views against its run.
 HANDOFF_DIR ?= $(if $(ECO_ACTIVE),views/base,views)
 
 handoff: view_files
@@ -212,30 +244,52 @@ check_floorplan_without_group: spares
 	  test $$status -ne 0 && grep -q '^FAIL spare_reach' $(CHECKS_DIR)/floorplan_without_group.log
 
 # LANDING CHECK AND SIGN-OFF
-# check is the test command of every landing. signoff builds to GDS, runs the whole
-# sign-off and the project's own checks on the routed design, and fails on either.
+# check is the test command of every landing. signoff builds the one layout to GDS and its
+# views, signs it off in both grades, checks each grade's views against its run and the
+# abstract against release 1.4's, and runs the project's own checks on the routed design.
+# The steps run one at a time, since a sign-off run takes eight threads, and each runs after
+# a failure of another (make -k), so that one run shows every failure. make signoff fails if
+# any step failed.
 check:
 	bash scripts/ci_check.sh
 
-SIGNOFF_RUN := build/signoff/$(DESIGN)
+define grade_signoff
+signoff_$(1):
+	signoff run $(call signoff_config,$(1)) -j 8 --out $(call signoff_run,$(1)) $$(SIGNOFF_FLAGS)
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_signoff,$(grade))))
+
+# The own checks run once for the layout. Both grades extract the same routed design, and
+# the clock slew check takes the standard grade's extraction.
+own_checks_routed:
+	$(MAKE) --no-print-directory own_checks CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v \
+	  CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def CLOCK_SLEW_PARASITICS=$(call signoff_run,standard)/parasitics
 
 # A change made as an ECO (eco/design.json present) is built on this database and signed
-# off with its own configuration after it.
+# off after it, with its own configurations (see FUNCTIONAL ECO).
+SIGNOFF_STEPS = $(addprefix signoff_,$(GRADES)) views views_reference own_checks_routed \
+  $(if $(ECO_ACTIVE),$(ECO_SIGNOFF_STEPS))
+
 signoff: gds view_files picture $(if $(ECO_ACTIVE),eco_synth eco_picture eco_view_files eco_sources)
-	signoff run signoff/nyanza_pfb.toml -j 8 --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
-	$(MAKE) views VIEWS_SIGNOFF=$(SIGNOFF_RUN)
-	$(MAKE) own_checks CHECK_NETLIST=$(BUILD_DIR)/final/$(DESIGN).v CHECK_DEF=$(BUILD_DIR)/final/$(DESIGN).def \
-	  CLOCK_SLEW_PARASITICS=$(SIGNOFF_RUN)/parasitics
-ifneq ($(ECO_ACTIVE),)
-	signoff run signoff/nyanza_pfb_eco.toml -j 8 --out $(ECO_SIGNOFF_RUN) $(SIGNOFF_FLAGS)
-	$(eco_make) views VIEWS_SIGNOFF=$(ECO_SIGNOFF_RUN)
-	$(MAKE) eco_own_checks
-	$(MAKE) gds_xor
-endif
+	$(MAKE) --no-print-directory -k -j 1 $(SIGNOFF_STEPS)
 
 # RUN RECORD TABLES
-# The stage slack and register clone tables of the run record, from the sign-off run.
+# The stage slack and register clone tables of the run record, one of each per grade, from
+# the grade's sign-off run.
 RECORD_DIR ?= runs/tables
+
+define grade_records
+records_$(1):
+	@mkdir -p $(RECORD_DIR)
+	python3 scripts/stage_slack.py $(call signoff_run,$(1)) --grade $(1) --out $(RECORD_DIR)/stage_slack_$(1).rst
+	python3 scripts/clone_table.py --clones $(BUILD_DIR)/reports/clones.txt \
+	  --routed $(BUILD_DIR)/reports/clones_routed.txt --def $(BUILD_DIR)/final/$(DESIGN).def \
+	  --signoff-run $(call signoff_run,$(1)) --grade $(1) --flow-grade $(LAYOUT_GRADE) \
+	  --work $(BUILD_DIR)/checks/clones_$(1) --out $(RECORD_DIR)/clones_$(1).rst
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_records,$(grade))))
+
+records: $(addprefix records_,$(GRADES))
 
 # The release record's list of hand-off files, with their sizes and sums.
 HANDOFF_FILES := final/$(DESIGN).gds final/$(DESIGN).v extracted/$(DESIGN)_slow.spef extracted/$(DESIGN).spef \
@@ -243,13 +297,6 @@ HANDOFF_FILES := final/$(DESIGN).gds final/$(DESIGN).v extracted/$(DESIGN)_slow.
 
 handoff_files:
 	@python3 scripts/handoff_files.py --root $(BUILD_DIR) $(HANDOFF_FILES)
-
-records:
-	@mkdir -p $(RECORD_DIR)
-	python3 scripts/stage_slack.py $(SIGNOFF_RUN) --out $(RECORD_DIR)/stage_slack.rst
-	python3 scripts/clone_table.py --clones $(BUILD_DIR)/reports/clones.txt \
-	  --routed $(BUILD_DIR)/reports/clones_routed.txt --def $(BUILD_DIR)/final/$(DESIGN).def \
-	  --signoff-run $(SIGNOFF_RUN) --work $(BUILD_DIR)/checks/clones --out $(RECORD_DIR)/clones.rst
 
 # FUNCTIONAL ECO
 # A change after tape-out is an ECO on this layout. The RTL and testbench stay as they are,
@@ -360,11 +407,28 @@ eco_handoff: eco_view_files
 eco_handoff_files: eco_gds
 	@$(eco_make) handoff_files
 
+# ECO SIGN-OFF
+# The ECO is signed off in both grades, the standard grade with signoff/nyanza_pfb_eco.toml
+# into build/signoff/nyanza_pfb_eco and the fast grade with signoff/nyanza_pfb_eco_fast.toml
+# into build/signoff/nyanza_pfb_eco_fast. Its views keep the pins and outline of the base.
+eco_signoff_name = $(DESIGN)_eco$(if $(filter-out standard,$(1)),_$(1))
+eco_signoff_run = $(SIGNOFF_DIR)/$(call eco_signoff_name,$(1))
+
+define eco_grade_signoff
+eco_signoff_$(1):
+	signoff run signoff/$(call eco_signoff_name,$(1)).toml -j 8 --out $(call eco_signoff_run,$(1)) $$(SIGNOFF_FLAGS)
+endef
+$(foreach grade,$(GRADES),$(eval $(call eco_grade_signoff,$(grade))))
+
+eco_views:
+	$(eco_make) views views_reference $(foreach grade,$(GRADES),VIEWS_SIGNOFF_$(grade)=$(call eco_signoff_run,$(grade)))
+
+ECO_SIGNOFF_STEPS := $(addprefix eco_signoff_,$(GRADES)) eco_views eco_own_checks gds_xor
+
 # The project's own checks on the ECO's layout, against the patched RTL. The clone and
 # spare records are the base layout's, since the ECO adds no cell. ECO_SLEW_PARASITICS= takes
 # the ECO stage's own extraction for the clock slew check.
-ECO_SIGNOFF_RUN := build/signoff/$(DESIGN)_eco
-ECO_SLEW_PARASITICS ?= $(ECO_SIGNOFF_RUN)/parasitics
+ECO_SLEW_PARASITICS ?= $(call eco_signoff_run,standard)/parasitics
 ECO_CHECKS := CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DEF=$(ECO_DIR)/final/$(DESIGN).def \
   SCAN_REPORT=$(ECO_DIR)/reports/scan_chains.txt CLONE_REPORT=$(BUILD_DIR)/reports/clones.txt \
   SPARE_RECORD=$(BUILD_DIR)/reports/spares.txt SPARE_USED=$(ECO_SPARE_MAP) SPARE_REGISTERS=eco/spare_registers.txt \

@@ -491,11 +491,12 @@ hand-off SDC:
 View checks
 -----------
 
-``make views`` ends with a check of the views against the routed block and
-against the sign-off run named by ``VIEWS_SIGNOFF``. The run of ``make
-signoff`` writes its figures to ``build/signoff/nyanza_pfb``. The slow and
-fast models are read in a small top that holds one instance of the block,
-with the functional hand-off SDC of their corner, and timed in OpenSTA.
+``make views`` ends with a check of each grade's views against the routed
+block and against that grade's sign-off run, which ``make signoff`` writes to
+``build/signoff/nyanza_pfb`` for the standard grade and to
+``build/signoff/nyanza_pfb_fast`` for the fast grade. The slow and fast
+models are read in a small top that holds one instance of the block, with the
+grade's functional hand-off SDC of their corner, and timed in OpenSTA.
 
 .. list-table::
    :header-rows: 1

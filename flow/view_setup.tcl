@@ -5,6 +5,12 @@ set work_dir $build_dir/views_check
 file mkdir $views_dir $work_dir
 set job $::env(VIEW_JOB)
 
+# GRADE
+# The function mode has an SDC for each grade and the shift mode one for both. The abstract
+# and pin order belong to no grade.
+set grade [expr {[info exists ::env(VIEW_GRADE)] ? $::env(VIEW_GRADE) : {}}]
+if {$grade ne {} && ![dict exists $grade_sdcs $grade]} { error "unknown grade $grade" }
+
 # CORNER
 # Each session loads one corner, because with several loaded the fast model gets the slow
 # corner's clock-to-output. The typical corner is timed on the nominal extraction.

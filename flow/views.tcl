@@ -15,10 +15,12 @@ proc mark_generated {path comment} {
 }
 
 # TIMING MODEL
-# The model is written from the functional hand-off SDC without set_driving_cell, because the
-# model would otherwise count the input buffer into every arc and the chip adds its own.
+# The model is written from the functional hand-off SDC of one grade without set_driving_cell,
+# because the model would otherwise count the input buffer into every arc and the chip adds
+# its own.
 if {$job eq "model"} {
-  set handoff_text [read_text $views_dir/${design}_func_$corner.sdc]
+  if {$grade eq {}} { error "the timing model needs a grade" }
+  set handoff_text [read_text $views_dir/${design}_${grade}_grade_func_$corner.sdc]
   set model_text [join [lsearch -all -inline -not -regexp [split $handoff_text \n] {^\s*set_driving_cell\s}] \n]
   if {$model_text eq $handoff_text} { error "the functional hand-off SDC has no set_driving_cell line" }
   write_text $work_dir/model_$corner.sdc $model_text

@@ -387,11 +387,11 @@ def write_top(path, design, declarations):
         top.write("\n".join(lines) + "\n")
 
 
-def time_top(work, design, declarations, model, sdc, corner):
+def time_top(work, design, declarations, model, sdc, corner, grade):
     cell_liberty = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lib",
                                 "sg13g2_stdcell_%s.lib" % CORNER_NAMES[corner])
     read(cell_liberty)
-    top = os.path.join(work, "top.v")
+    top = os.path.join(work, "top_%s.v" % grade)
     write_top(top, design, declarations)
     environment = dict(os.environ, VIEW_CELL_LIBERTY=cell_liberty, VIEW_MODEL=model, VIEW_TOP=top,
                        VIEW_TOP_NAME=design + "_top", VIEW_SDC=sdc)
@@ -488,6 +488,7 @@ def check_against_signoff(corner, result, top_slacks, latencies, signoff, block_
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--grade", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--signoff", required=True)
@@ -500,14 +501,16 @@ def main():
     args = parser.parse_args()
     TOOL_NAMES.extend(args.tools)
 
+    print("views of the %s grade against the sign-off run %s" % (args.grade, args.signoff))
     ports, declarations = netlist_ports(args.netlist, args.design)
     size, def_pins = read_def(args.def_file)
     check_lef(os.path.join(args.views, args.design + ".lef"), args.design, ports, size, def_pins)
     check_pin_order(os.path.join(args.views, "pin_order.txt"), ports, def_pins)
 
+    # Each grade has its own hand-off SDC, mode and corner, and shares the abstract and models.
     for mode in args.modes:
         for corner in args.corners:
-            case = "%s_%s" % (mode, corner)
+            case = "%s_grade_%s_%s" % (args.grade, mode, corner)
             check_sdc(os.path.join(args.views, "%s_%s.sdc" % (args.design, case)),
                       os.path.join(args.work, case + "_constraints.tsv"), os.path.join(args.work, case + "_handoff.tsv"))
 
@@ -522,12 +525,13 @@ def main():
                  result["setup"], result["inputs"], result["hold"], *result["output"], result["outputs"]))
         if corner not in TIMED_CORNERS:
             continue
-        sdc = os.path.join(args.views, "%s_func_%s.sdc" % (args.design, corner))
+        sdc = os.path.join(args.views, "%s_%s_grade_func_%s.sdc" % (args.design, args.grade, corner))
         left_out = excepted_ports(sdc)
-        print("%s model in a top: %s left out, as path exceptions that the model does not carry"
-              % (corner, " ".join(sorted(left_out)) or "nothing"))
-        top_slacks, latencies, cell_liberty = time_top(args.work, args.design, declarations, path, sdc, corner)
-        block_slacks = read_slacks(os.path.join(args.work, "func_%s_constraints.tsv" % corner))
+        print("%s model in a top with %s: %s left out, as path exceptions that the model does not carry"
+              % (corner, os.path.basename(sdc), " ".join(sorted(left_out)) or "nothing"))
+        top_slacks, latencies, cell_liberty = time_top(args.work, args.design, declarations, path, sdc, corner,
+                                                       args.grade)
+        block_slacks = read_slacks(os.path.join(args.work, "%s_grade_func_%s_constraints.tsv" % (args.grade, corner)))
         check_against_signoff(corner, result, top_slacks, latencies, args.signoff, block_slacks,
                               left_out, cell_liberty, ports)
     missing = [corner for corner in TIMED_CORNERS if corner not in results]

@@ -10,7 +10,7 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
 set clock_tree_built 1
-read_sdc $func_sdc
+read_sdc [dict get $grade_sdcs $::env(SLACK_GRADE)]
 
 # WORST SETUP SLACK AT EACH REGISTER OUTPUT
 set escaped [dict create]

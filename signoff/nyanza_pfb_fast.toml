@@ -121,7 +121,8 @@ max = 704
 
 # HAND-OFF VIEWS
 # make handoff copies the checked views of the layout into views/. Both grades sign off the
-# one layout and hold the same views; the hand-off SDC are written for each grade.
+# one layout and share its abstract, pin order and timing models; each grade holds its own
+# hand-off SDC of both modes at the three corners.
 [[rebuilt]]
 committed = "views/*.lef"
 built = "build/nyanza_pfb/views/*.lef"
@@ -131,8 +132,8 @@ committed = "views/*.lib"
 built = "build/nyanza_pfb/views/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built = "build/nyanza_pfb/views/*.sdc"
+committed = "views/nyanza_pfb_fast_grade_*.sdc"
+built = "build/nyanza_pfb/views/nyanza_pfb_fast_grade_*.sdc"
 
 [[rebuilt]]
 committed = "views/pin_order.txt"
