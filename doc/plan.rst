@@ -6,8 +6,9 @@ digitizer's complex baseband stream, splits it into 256 bins with a
 2x-oversampled polyphase filter bank, and sends one 48-bit record per bin and
 frame to the RDS demodulator on the east edge. The host loads coefficients,
 sets the scanner up and reads the quality history over AHB-Lite on the north
-edge. The block is one flat hard macro, ``nyanza_pfb``, on IHP SG13G2, closed
-at 140.8 MHz at the slow corner.
+edge. The block is one flat hard macro, ``nyanza_pfb``, on IHP SG13G2. From
+release 2.0 one layout is closed at 160 MHz at the slow corner and signed off
+in two grades, the standard grade at 140.8 MHz and the fast grade at 160 MHz.
 
 The ports, registers and host-visible ordering rules are in the interface
 specification (``doc/interface.rst``). This document gives the function, the
@@ -515,13 +516,18 @@ Clocks, resets and modes
      - setup / hold uncertainty
      - domain
    * - ``clk_core``
-     - 7.102 ns (140.8 MHz)
+     - 7.102 ns (140.8 MHz), fast grade 6.25 ns (160 MHz)
      - 0.21 / 0.05 ns
      - everything but the AHB side of the host
    * - ``hclk``
      - 10.416 ns (96 MHz)
      - 0.31 / 0.05 ns
      - AHB slave and its side of the crossing
+
+Each grade has its own function-mode SDC, which sets ``core_period`` and
+sources the part that both grades share. Every core budget and bound follows
+``core_period``, and ``hclk``, the port budgets in ns and the shift mode are
+the same in both grades. The layout is built with the fast grade's SDC.
 
 The clocks are asynchronous. The crossing is a four-phase request and
 acknowledge through two-flop synchronizers, with the request word and the
@@ -617,6 +623,55 @@ Timing plan
 - SRAM data and mask inputs need up to 1.05 ns of hold at the slow corner.
   Hold repair runs at both corners with a 0.1 ns margin.
 
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM read path sets the fast grade. At the slow corner the macros take
+5.26 to 5.57 ns from ``A_CLK`` to ``A_DOUT`` over their Liberty table, and
+the late derate adds 5%. With the capture register's setup of about 0.32 ns
+and the setup uncertainty of 0.21 ns, a macro clocked with the registers
+leaves 6.25 - 0.21 - 0.32 - 5.57 = 0.15 ns at 160 MHz. The registers' own
+spread of 0.2 ns eats that, and at 140.8 MHz there was 0.85 ns more.
+
+The macros' other pins have room to give. Their address, data, mask and
+enable inputs had 5.1 ns of setup slack at 140.8 MHz, so over 4 ns at
+160 MHz. Every SRAM clock pin is therefore brought ahead of the registers
+by design. The aim is 0.15 ns before the mean register arrival at the slow
+corner in the placement estimate, which is the spread of the registers
+below the mean, so the read capture gains about 0.3 ns against the earliest
+capture register and the macro inputs lose 0.15 ns of their 4 ns.
+
+The tree builder balances the SRAM clock pins with the registers, and the
+stage's own trim used to delay the SRAM branches by two buffers (0.25 ns).
+The tree stage now leaves SRAM branches out of that trim. Each SRAM pin is
+driven alone by a leaf buffer beside it, and that buffer's input may climb
+the tree one net at a time until the pin reaches the aim. A climb is taken
+only to a net with a free load whose driver lies within 200 um, since a long
+wire on an upper net slowed that net's registers by up to 0.3 ns in a trial.
+The detector state macro sits behind its clock gate, so it climbs inside the
+gated branch only. ``reports/sram_clocks.txt`` lists each macro's arrival
+before and after. Sign-off does not count the macros in the clock skew, and
+no SRAM pin lies on a port path.
+
+Routing and the repairs move the SRAM pins back toward the registers by
+0.1 to 0.4 ns. The mend plan on the extracted route therefore climbs again
+any SRAM buffer whose pin is less than 0.10 ns ahead of the mean register
+arrival, now within 400 um, and the ``clock_mend`` stage reroutes and
+extracts the change. The trim plan, which runs on that extraction, balances
+the registers that a longer wire slows, and refuses any delay that leaves an
+SRAM pin later and less than 0.10 ns ahead. ``mend_plan/plan.txt`` and
+``trim_plan/plan.txt`` give the arrivals.
+
+Moving the macro clock earlier helps hold at the macro inputs, and the read
+capture keeps a wide hold margin, since the fast corner's clock-to-output is
+1.9 ns. The data and mask inputs ask up to 1.05 ns of hold at the slow
+corner, where hold repair at its 0.1 ns margin would leave them below
+release 1.4's 0.223 ns. The timing ECO therefore puts an
+``sg13g2_dlygate4sd1_1`` ahead of every macro input that the slow corner
+holds under 0.28 ns or the fast corner under 0.10 ns. The timing ECO's own
+hold repair keeps 0.08 ns at both corners, because sign-off read the fast
+corner's hold up to 0.04 ns below the stage's extraction.
+
 Port budgets are counted from the mean clock arrival at the registers
 (``at_mean_arrival``), so they stay right once the trees are built. The SDC
 is sourced again after the clock tree.
@@ -711,8 +766,13 @@ off sign-off's and gave one long net's far pin 0.168 ns where sign-off found
   0.16 ns at the slow corner. It raises a buffer on the latest register's path
   where that narrows the spread without pushing a load over 0.18 ns, and
   otherwise puts an ``sg13g2_buf_2`` ahead of the highest branch above the
-  earliest register whose registers all arrive 0.17 ns or more before the
-  latest. The timing ECO makes the planned changes and reroutes their nets.
+  earliest register whose registers all arrive 0.12 ns or more before the
+  latest, unless the new buffer would move that latest arrival. The timing
+  ECO makes the planned changes and reroutes their nets.
+
+The trim plan times both corners. A step that would widen the fast corner's
+spread beyond where it began or beyond the aim is refused, because the fast
+corner set release 1.3's skew at sign-off.
 
 The clock skew is held to release 1.1's 0.228 ns by the own clock-slew check,
 which times each corner in a session of its own.

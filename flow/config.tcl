@@ -126,6 +126,9 @@ set clock_max_skew 0.15
 set sram_clock_pin A_CLK
 set sram_clock_advance 0.15
 set sram_clock_reach 200.0
+# The trim on the routed tree keeps each SRAM clock pin at least this far ahead.
+set sram_trim_advance 0.10
+set sram_mend_reach 400.0
 # Tree nets whose loads see more than this at the slow corner in the placement estimate are
 # mended after the build. Routed clock slews came out up to a fifth above the estimate.
 set clock_net_slew 0.15
@@ -149,11 +152,12 @@ set skew_trim_steps 150
 set setup_margin 0.05
 set hold_margin 0.10
 set slew_margin 10
-set sram_hold_margin 0.25
+set sram_hold_margin 0.28
+set sram_fast_hold_margin 0.10
 set sram_hold_cell sg13g2_dlygate4sd1_1
 # The ECO repairs on extracted wires and reroutes only the nets it touched, so a small
 # margin covers what the new wires add.
-set eco_hold_margin 0.05
+set eco_hold_margin 0.08
 
 # ROUTING
 set signal_layers Metal2-Metal5

@@ -56,15 +56,20 @@ set_case_analysis 0 [get_ports scan_en]
 # SRAM INPUT HOLD
 # The SRAM data and mask pins ask up to 1.05 ns of hold at the slow corner, where hold repair
 # at its margin left them below release 1.4's 0.223 ns. Each macro input that the slow corner
-# holds under sram_hold_margin gets a delay cell ahead of it. Their setup has over 4 ns
-# to spare.
+# holds under sram_hold_margin, or the fast corner under sram_fast_hold_margin, gets a delay
+# cell ahead of it. Their setup has over 4 ns to spare.
 set padded 0
-set ends [find_timing_paths -scenes slow -path_delay min -slack_max $sram_hold_margin -group_path_count 10000 \
-  -endpoint_path_count 1]
+set ends [concat \
+  [find_timing_paths -scenes slow -path_delay min -slack_max $sram_hold_margin -group_path_count 10000 \
+    -endpoint_path_count 1] \
+  [find_timing_paths -scenes fast -path_delay min -slack_max $sram_fast_hold_margin -group_path_count 10000 \
+    -endpoint_path_count 1]]
+set pins [dict create]
 foreach end $ends {
   set pin [get_property $end endpoint]
   set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || ![[$iterm getInst] isBlock]} { continue }
+  if {$iterm eq "NULL" || ![[$iterm getInst] isBlock] || [dict exists $pins [get_full_name $pin]]} { continue }
+  dict set pins [get_full_name $pin] 1
   set box [$iterm getBBox]
   set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
   insert_buffer -buffer_cell $sram_hold_cell -load_pins $pin -location $location -buffer_name sram_hold \
@@ -72,6 +77,28 @@ foreach end $ends {
   incr padded
 }
 puts "SRAM inputs padded for hold: $padded"
+
+# PORT DRIVERS
+# A smaller buffer that repair left ahead of an output's port buffer is raised to the port
+# buffer's size. scan_out[7]'s wire runs from the host to the east edge.
+set raised 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} { continue }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set input [[$iterm getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { continue }
+    foreach source [[$input getNet] getITerms] {
+      if {![$source isOutputSignal]} { continue }
+      set master [[[$source getInst] getMaster] getName]
+      if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < [regexp -inline {[0-9]+$} $output_buffer]} {
+        replace_cell [get_cells [[$source getInst] getName]] $output_buffer
+        incr raised
+      }
+    }
+  }
+}
+puts "buffers ahead of output ports raised: $raised"
 
 # PLACEMENT OF NEW CELLS
 # Cells that kept their master are locked, so only new and resized cells move.

@@ -219,6 +219,78 @@ if {$plan eq "mend"} {
 # aim, since the fast corner set release 1.3's skew at sign-off. The plan stops when both
 # corners are at the aim or no step is left.
 set largest [lindex $clock_buffers end]
+
+# The SRAM clock pins are brought ahead of the registers at the tree stage, so a delay that
+# leaves one less than sram_trim_advance ahead of the mean register arrival is refused.
+set sram_pins [lmap inst [$block getInsts] {
+  if {[$inst isBlock]} { get_pins "[$inst getName]/$sram_clock_pin" } else continue
+}]
+proc register_mean {clock} {
+  set arrivals [lmap pin [dict get $::sinks $clock] { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+proc sram_late {clock} {
+  set mean [register_mean $clock]
+  llength [lmap pin $::sram_pins { if {[get_property $pin arrival_max_rise] > $mean - $::sram_trim_advance} { set pin } else continue }]
+}
+# True where a step made some SRAM clock pin later and left it short of the advance.
+proc sram_delayed {clock before} {
+  set mean [register_mean $clock]
+  foreach pin $::sram_pins arrival $before {
+    set after [get_property $pin arrival_max_rise]
+    if {$after > $arrival + 0.005 && $after > $mean - $::sram_trim_advance} { return 1 }
+  }
+  return 0
+}
+# SRAM CLOCKS
+# Routing and the mends move the SRAM clock pins back toward the registers. Where a pin is
+# less than sram_trim_advance ahead of the mean register arrival, the buffer that drives it
+# alone climbs the tree as at the tree stage, within sram_mend_reach of its new driver. The
+# clock_mend stage reroutes and extracts the change, so the trim below balances the
+# registers that a longer wire slows on the true wires.
+proc clock_buffer {inst} {
+  expr {$inst ne "" && [lsearch $::clock_buffers [[$inst getMaster] getName]] >= 0}
+}
+proc input_loads {net} {
+  llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+}
+puts $report [format "SRAM clock pins less than %.2f ns ahead of the mean register arrival: %d" \
+  $sram_trim_advance [sram_late clk_core]]
+if {$plan eq "mend"} {
+  foreach pin $sram_pins {
+    set before [get_property $pin arrival_max_rise]
+    set own [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+    set climbed 0
+    while {[clock_buffer $own] && [input_loads [[$own findITerm X] getNet]] == 1 \
+        && [get_property $pin arrival_max_rise] > [register_mean clk_core] - $sram_trim_advance} {
+      set input [$own findITerm A]
+      set net [$input getNet]
+      set driver [driver_of $net]
+      if {![clock_buffer $driver]} { break }
+      set parent [[$driver findITerm A] getNet]
+      set feed [driver_of $parent]
+      if {$feed eq "" || [input_loads $parent] >= $clock_cluster_size} { break }
+      lassign [$own getLocation] own_x own_y
+      lassign [$feed getLocation] feed_x feed_y
+      if {abs($own_x - $feed_x) + abs($own_y - $feed_y) > $sram_mend_reach * $dbu} { break }
+      $input disconnect
+      $input connect $parent
+      puts $output "set input \[\[\[ord::get_db_block\] findInst {[$own getName]}\] findITerm A\]"
+      puts $output "\$input disconnect"
+      puts $output "\$input connect \[\[ord::get_db_block\] findNet {[$parent getName]}\]"
+      if {[input_loads $net] == 0} {
+        puts $output "odb::dbInst_destroy \[\[ord::get_db_block\] findInst {[$driver getName]}\]"
+        puts $output "odb::dbNet_destroy \[\[ord::get_db_block\] findNet {[$net getName]}\]"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+      incr climbed
+    }
+    puts $report [format "%s: %.3f ns before, %.3f ns after, %d levels up" [get_full_name $pin] $before \
+      [get_property $pin arrival_max_rise] $climbed]
+  }
+}
+
 foreach clock [expr {$plan eq "trim" ? {clk_core hclk} : {}}] {
   lassign [spread $clock] width low high latest earliest
   set fast_width [fast_spread $clock]
@@ -258,12 +330,14 @@ foreach clock [expr {$plan eq "trim" ? {clk_core hclk} : {}}] {
       set fast_width $trial_fast
       puts $output "replace_cell \[get_cells {[$inst getName]}\] $raised"
     } else {
+      set sram_before [lmap pin $sram_pins { get_property $pin arrival_max_rise }]
       foreach inst [lreverse [path_up $earliest]] {
         if {[string match clock_trim* [$inst getName]] || [$inst getName] in $refused} { continue }
         if {[latest_below $inst] >= $high - $skew_trim_delay} { continue }
         lassign [add_delay $inst] load location
         lassign [spread $clock] trial_width trial_low trial_high
         set trial_fast [expr {$trial_high > $high + 0.001 || $trial_width > $width + 0.001 ? 1e9 : [fast_spread $clock]}]
+        if {$clock eq "clk_core" && [sram_delayed $clock $sram_before]} { set trial_fast 1e9 }
         if {$trial_fast > max($fast_width, $skew_trim_aim) + 0.001} {
           remove_delay $load
           lappend refused [$inst getName]
@@ -283,6 +357,10 @@ foreach clock [expr {$plan eq "trim" ? {clk_core hclk} : {}}] {
       [lindex $best 0] [[lindex $best 1] getName] $width $low $high $fast_width]
   }
   puts $report [format "%s after: %.3f ns (%.3f to %.3f), fast corner %.3f ns" $clock $width $low $high $fast_width]
+  if {$clock eq "clk_core"} {
+    puts $report [format "SRAM clock pins less than %.2f ns ahead of the mean register arrival: %d" \
+      $sram_trim_advance [sram_late $clock]]
+  }
 }
 close $output
 close $report
