@@ -246,7 +246,8 @@ check_floorplan_without_group: spares
 # LANDING CHECK AND SIGN-OFF
 # check is the test command of every landing. signoff builds the one layout to GDS and its
 # views, signs it off in both grades, checks each grade's views against its run and the
-# abstract against release 1.4's, and runs the project's own checks on the routed design.
+# abstract against release 1.4's, runs the project's own checks on the routed design and
+# compares the ports with release 1.4's RTL cycle by cycle.
 # The steps run one at a time, since a sign-off run takes eight threads, and each runs after
 # a failure of another (make -k), so that one run shows every failure. make signoff fails if
 # any step failed.
@@ -267,7 +268,7 @@ own_checks_routed:
 
 # A change made as an ECO (eco/design.json present) is built on this database and signed
 # off after it, with its own configurations (see FUNCTIONAL ECO).
-SIGNOFF_STEPS = $(addprefix signoff_,$(GRADES)) views views_reference own_checks_routed \
+SIGNOFF_STEPS = $(addprefix signoff_,$(GRADES)) views views_reference own_checks_routed compare_ports \
   $(if $(ECO_ACTIVE),$(ECO_SIGNOFF_STEPS))
 
 signoff: gds view_files picture $(if $(ECO_ACTIVE),eco_synth eco_picture eco_view_files eco_sources)
