@@ -93,7 +93,7 @@ $(1)_plan: $(BUILD_DIR)/$(1)_plan/plan.tcl
 endef
 
 $(eval $(call clock_plan,mend,route))
-$(eval $(call stage,clock_mend,$(BUILD_DIR)/route.odb $(BUILD_DIR)/mend_plan/plan.tcl,flow/open_corners.tcl flow/report_timing.tcl flow/extract.tcl flow/eco_common.tcl))
+$(eval $(call stage,clock_mend,$(BUILD_DIR)/route.odb $(BUILD_DIR)/mend_plan/plan.tcl,flow/open_corners.tcl flow/report_timing.tcl flow/extract.tcl flow/eco_common.tcl flow/loads.tcl flow/spare_clocks.tcl))
 $(eval $(call clock_plan,trim,clock_mend))
 
 # TIMING ECO

@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 source $build_dir/mend_plan/plan.tcl
+source flow/spare_clocks.tcl
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement

@@ -107,6 +107,9 @@ set spare_rows 2
 set spare_pitch 145.0
 set spare_edge 70.0
 set spare_reach 150.0          ;# from any logic cell to the nearest group
+# Every spare flop has a leaf of the free-running clk_core tree with a free load within
+# spare_reach, for the clock of a later metal fix.
+set spare_clock clk_core
 
 # PORTS
 set output_buffer sg13g2_buf_4

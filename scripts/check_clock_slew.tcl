@@ -24,7 +24,8 @@ foreach corner {slow typical fast} {
 }
 
 # UNANNOTATED CLOCK NETS
-# A clock net without parasitics would show only its pin loads, so it fails the check.
+# A clock net without parasitics would show only its pin loads, so it fails the check. A
+# net with its driver alone has no wire to annotate (the spare clock leaves).
 # The annotation report covers one corner, so it is read with each corner in turn.
 set unannotated {}
 foreach corner {slow typical fast} {
@@ -32,7 +33,10 @@ foreach corner {slow typical fast} {
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   foreach line [split $annotation "\n"] {
     if {[regexp {^\s*(\S+)\s*$} $line -> name] && [get_pins -quiet $name] ne ""} {
-      if {[sta::is_clock [get_pins $name]]} { lappend unannotated "$corner $name" }
+      set pin [get_pins $name]
+      if {![sta::is_clock $pin]} { continue }
+      if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] == 1} { continue }
+      lappend unannotated "$corner $name"
     }
   }
 }

@@ -511,6 +511,113 @@ def check_spares(report, settings, masters, placed, record, used=()):
                      % (len(used), len(faults), "; ".join(faults[:3])))
 
 
+# CLOCK LEAVES OF THE SPARE FLOPS
+# A leaf is a net driven by a tree buffer that reaches the spare clock's port through tree
+# buffers alone, drives no further tree buffer or port and has register clock pins among its
+# loads, or no load at all (a spare leaf buffer of the clock mend stage). It has a free load
+# while it drives fewer pins than the kit's fanout limit. The reach of a spare flop is
+# measured from its centre to the centre of the leaf's driver, where an ECO's new wire
+# would start.
+def check_spare_clocks(report, settings, masters, placed, used=()):
+    components = placed["components"]
+    port = settings["spare_clock"]
+    reach = float(settings["spare_reach"])
+    limit = int(settings["clock_cluster_size"])
+    buffers = set(settings["clock_buffers"].split())
+    registers = set(settings["scan_flops"].split())
+    twins = set(settings["scan_flops"].split()[1::2])
+
+    def center(name):
+        item = components[name]
+        width, height = masters[item["master"]]["size"]
+        if item["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return item["x"] + width / 2, item["y"] + height / 2
+
+    pins_of, driver_of = {}, {}
+    for net, terminals in placed["nets"].items():
+        for inst, pin in terminals:
+            pins_of[(inst, pin)] = net
+            if inst == "PIN" or pin in masters[components[inst]["master"]]["outputs"]:
+                driver_of[net] = (inst, pin)
+
+    def ungated(net):
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            inst, pin = driver_of.get(net, (None, None))
+            if inst == "PIN":
+                return pin == port
+            if inst is None or components[inst]["master"] not in buffers:
+                return False
+            net = pins_of.get((inst, "A"))
+        return False
+
+    leaves = []
+    for net, terminals in placed["nets"].items():
+        inst, _ = driver_of.get(net, (None, None))
+        if inst in (None, "PIN") or components[inst]["master"] not in buffers:
+            continue
+        loads = [(i, p) for i, p in terminals if (i, p) != driver_of[net]]
+        if any(i == "PIN" or components[i]["master"] in buffers for i, p in loads):
+            continue
+        if loads and not any(p == "CLK" and components[i]["master"] in registers for i, p in loads):
+            continue
+        if ungated(net):
+            leaves.append((net, inst, limit - len(loads)))
+    free = [(net, center(inst), room) for net, inst, room in leaves if room > 0]
+    if not leaves:
+        report.check("spare_leaves", False, "no %s leaf in the layout" % port)
+        return
+
+    # Nearest leaf with a free load for each unused spare flop.
+    prefix = settings["spare_prefix"]
+    flops = sorted(name for name, item in components.items()
+                   if name.startswith(prefix) and item["master"] in twins and name not in used)
+    if not flops:
+        report.check("spare_leaves", False, "no unused spare flop")
+        return
+    distances = {}
+    for name in flops:
+        x, y = center(name)
+        distances[name] = sorted((abs(x - lx) + abs(y - ly), index) for index, (_, (lx, ly), _) in enumerate(free))
+    nearest = {name: options[0] if options else (float("inf"), None) for name, options in distances.items()}
+    far = sorted((name for name in flops if nearest[name][0] > reach), key=lambda name: -nearest[name][0])
+    worst = max(flops, key=lambda name: nearest[name][0])
+    report.check("spare_leaves", not far,
+                 "%d spare flops, %d %s leaves, %d with a free load (%d loads), nearest free leaf at most %.1f um "
+                 "(%s, %s), %d beyond %.0f um%s"
+                 % (len(flops), len(leaves), port, len(free), sum(room for _, _, room in free), nearest[worst][0], worst,
+                    free[nearest[worst][1]][0] if nearest[worst][1] is not None else "none", len(far), reach,
+                    "".join(" %s %.1f" % (name, nearest[name][0]) for name in far[:8])))
+
+    # One free load of its own within reach for every spare flop, so that an ECO can use all
+    # of them: a matching of flops to free loads by augmenting paths.
+    taken = {}
+
+    def assign(name, visited):
+        for distance, index in distances[name]:
+            if distance > reach:
+                break
+            if index in visited:
+                continue
+            visited.add(index)
+            holders = taken.setdefault(index, [])
+            if len(holders) < free[index][2]:
+                holders.append(name)
+                return True
+            for holder in list(holders):
+                if assign(holder, visited):
+                    holders.remove(holder)
+                    holders.append(name)
+                    return True
+        return False
+
+    served = sum(assign(name, set()) for name in flops)
+    report.check("spare_leaf_share", served == len(flops), "%d of %d spare flops get a free leaf load of their own within %.0f um"
+                 % (served, len(flops), reach))
+
+
 # The spare cells of a layout against those of the insertion record: master, place and
 # orientation of each.
 def check_spare_record(report, settings, placed, record):

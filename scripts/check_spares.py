@@ -29,6 +29,7 @@ def main():
     report = floorplan.Report()
     floorplan.check_spares(report, settings, masters, placed, record, used)
     floorplan.check_spare_record(report, settings, placed, record)
+    floorplan.check_spare_clocks(report, settings, masters, placed, used)
     if report.failed:
         print("CHECK SPARES: FAIL (%d failed)" % report.failed)
         return 1
