@@ -262,7 +262,8 @@ The parasitics are the flow's own corner extractions in
 ``build/nyanza_pfb/final/``. ``CLOCK_SLEW_PARASITICS=build/signoff/nyanza_pfb/parasitics``
 takes those of a sign-off run instead, and ``CLOCK_SLEW_DEF`` names another
 layout. The check also fails on a missing file, a corner without parasitics, a
-clock net pin that a corner's parasitics leave unannotated, a mode or corner
+clock net pin that a corner's parasitics leave unannotated (but the driver of
+a net without loads, such as a spare leaf buffer, which has no wire), a mode or corner
 without a flop or buffer clock pin, an unread line of the session's table, an
 openroad exit other than 0 and a run over 15 minutes.
 
@@ -435,7 +436,8 @@ floorplan check of CI (``scripts/check_floorplan.py``, run by ``make all``)
 reads the DEF of the spare stage, and ``spares_check``
 (``scripts/check_spares.py``) reads the routed DEF with the insertion record
 that the spare stage writes (``build/nyanza_pfb/reports/spares.txt``). Both
-run the same rows:
+run the same rows, and ``spares_check`` adds the two clock rows, since the
+spare stage's DEF has no tree yet:
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +470,23 @@ run the same rows:
      - with ``--used`` only: every used spare is in the record and in the
        layout with the master, place and orientation of its insertion, and is
        in use (an output drives a load or an input has left its tie)
+   * - ``spare_leaves``
+     - every unused spare flop has a leaf of the free-running ``clk_core``
+       tree with a free load whose driver lies within 150 um of it,
+       centre to centre
+   * - ``spare_leaf_share``
+     - the free loads within 150 um can be shared out so that every unused
+       spare flop gets one of its own
 
 The chain rows of the floorplan check leave the spare flops out.
+
+The clock rows read the DEF alone. A leaf is a net driven by a buffer of
+the tree (``clock_buffers``) that reaches the ``clk_core`` port through such
+buffers only, so no clock gate lies on the way, and that drives no further
+buffer of the tree. Its loads include register clock pins, or it has no
+load at all (a spare leaf buffer of the clock mend stage). It has a
+free load while it drives fewer than eight pins. The shares are found by
+augmenting paths, each leaf offering as many loads as it has free.
 
 After an ECO, ``spares_check`` gets the ECO's spare map (``SPARE_USED``), and
 the first word of each of its lines that has the spare prefix names a used
@@ -478,11 +495,22 @@ its used cells, ``spare_type`` counts the unused cells of each type against
 the mix times the groups less the used ones, and ``spare_share``,
 ``spare_ties`` and ``spare_flops`` look at the unused cells alone. Without
 ``--used`` the rows and their lines are those of the base layout. On the
-release 1.4 layout the check passed with 23 used cells, 978 unused (2.08% of
-46,940 placed cells) and 1,714 spare inputs on their ties.
+release 1.4 layout the rows before the clock rows passed with 23 used cells,
+978 unused (2.08% of 46,940 placed cells) and 1,714 spare inputs on their
+ties.
 
 - It does not: judge how an ECO could reach a group through the routing, or
   the timing of a spare cell once used.
+- Seen to fail, the clock rows: on the routed release 1.4 layout, with its
+  spare map, 25 of the 75 unused spare flops have no free leaf within
+  150 um (the release 1.3 layout gives the same 25 of 77):
+
+  .. code-block:: text
+
+     FAIL spare_leaves           75 spare flops, 154 clk_core leaves, 141 with a free load (576 loads), nearest free leaf at most 462.2 um (spare_g73_sdfrbpq_0, clknet_leaf_36_clk_core), 25 beyond 150 um spare_g73_sdfrbpq_0 462.2 spare_g72_sdfrbpq_0 424.6 ...
+     FAIL spare_leaf_share       50 of 75 spare flops get a free leaf load of their own within 150 um
+     CHECK SPARES: FAIL (2 failed)
+
 - Seen to fail: ``make check_floorplan_without_group`` removes group 40
   (``SPARE_GROUP``), above the coefficient memory, from a copy of the spare
   stage's DEF with ``scripts/remove_spare_group.py`` and runs the floorplan

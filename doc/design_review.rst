@@ -337,9 +337,16 @@ check on the layout with spares.
        ``spare_g73_sdfrbpq_0``, 462 um). A used flop also stays out of the
        chains unless it is stitched in.
      - medium
-     - The specification now says how an ECO uses a spare flop. No free leaf
-       pin is kept beside each group.
-     - Open: no check of a free leaf pin within reach of each spare flop.
+     - Fixed in release 2.0. The specification says how an ECO uses a spare
+       flop, and every spare flop has a free-running ``clk_core`` leaf with a
+       free load within 150 um. Where the tree has none, the clock mend
+       stage adds a two-buffer branch that ends in a leaf buffer near the
+       flop (specification, "Clock leaves").
+     - ``spares_check`` rows ``spare_leaves`` and ``spare_leaf_share``: fail
+       on the release 1.3 and 1.4 layouts (25 spare flops beyond 150 um,
+       worst 462.2 um) and on the 160 MHz layout of e4d5d2b (23 beyond,
+       worst 377.3 um), pass with the branches on that flow (12 branches,
+       21 leaf buffers, worst 146.2 um).
    * - G7
      - What do the sign-off checks make of the spares? ``equiv`` (6 of 6),
        ``structure`` and ``constrained`` pass, the router found no antenna

@@ -991,6 +991,55 @@ of the release 1.3 layout (commit 1e82997). The floorplan check measures the
 distance of every placed cell to the nearest group centre (run record
 "Spare cells").
 
+Clock leaves
+~~~~~~~~~~~~
+
+The spare flops stay tied and off the tree, and every one of them has a
+free load on a leaf of the free-running ``clk_core`` tree within 150 um
+(Manhattan, from the flop's centre to the centre of the leaf's driver).
+Most registers sit behind clock gates, so the free-running leaves are
+sparse. In release 1.3 the nearest free one lay over 150 um from 25 of the
+77 spare flops, up to 462 um.
+
+``flow/spare_clocks.tcl`` runs in the clock mend stage, on the routed tree.
+For each spare flop it claims a free load of the nearest leaf. Where none
+lies within 150 um, the flop gets a leaf buffer (``sg13g2_buf_2``) on a
+branch of its own that mirrors the last two levels of the tree:
+
+- The branch buffer (``sg13g2_buf_4``) stands beside the pin nearest to the
+  flop of a net two levels above the leaves, which takes one more load and
+  almost no wire.
+- The leaf buffer stands 120 um from the flop towards it, or beside the flop
+  where legalization would push it out of reach. Nearby spare flops share a
+  branch.
+- The leaf buffer's net has no load. A metal fix joins the flop's clock pin
+  to it.
+
+The long wire of a branch is driven by its own buffer, so no net of the
+registers carries it, and the routed trim times the tree with the branches
+on it. Cells are named ``clkbuf_spare_gNN`` and ``clkbuf_spare_gNN_branch``,
+their nets ``clknet_spare_gNN`` and ``clknet_spare_gNN_branch``, and the
+stage lists the leaf of every spare flop in ``reports/spare_clocks.txt``.
+
+On the 160 MHz flow of e4d5d2b the stage adds 12 branches with 21 leaf
+buffers and 2.8 mm of wire, and the worst spare flop lies 146.2 um from its
+leaf. The routed trim ends at 0.183 ns (slow) and 0.172 ns (fast) against
+0.181 and 0.171 ns without the branches, and the timing ECO's setup and hold
+move by 2 ps at most. The branches draw roughly 0.3 mW at 160 MHz, an
+estimate from the kit's typical Liberty and the wire length, not a
+simulated figure.
+
+Two other ways were tried at 160 MHz and given up:
+
+- Spare flops as sinks of the tree builder, tied again after the tree (flow
+  of 6cb526a): 45 of the 77 had no free-running register within the
+  builder's 80 um cluster and drew leaves of their own, and the routed
+  register spread after the trim rose from 0.206 to 0.470 ns.
+- One buffer hung from a net one level above the leaves, after the tree
+  stage (flow of b227d92): its wire slowed those nets, the routed mend put
+  repeaters on four of them, and the spread after the trim rose from 0.181
+  to 0.312 ns.
+
 Use in an ECO
 ~~~~~~~~~~~~~
 
@@ -1012,11 +1061,10 @@ has been read back to its registers.
 
 A spare flop needs three more connections:
 
-- A clock from a leaf of the tree that has a free pin (the kit allows eight
-  loads). The leaves near a group are often full: for 23 of the 77 spare
-  flops the nearest ungated ``clk_core`` leaf with a free pin lies over
-  150 um away, so such a fix either reaches that far, with the skew it costs,
-  or uses a spare inverter pair as a new leaf.
+- A clock from the free-running ``clk_core`` leaf that
+  ``reports/spare_clocks.txt`` names for the flop ("Clock leaves"), with a
+  free load (the kit allows eight). A spare branch arrives about with the
+  leaves around it, but its arrival is timed with the fix like any other.
 - The reset net of its clock domain on ``RESET_B``, where the function needs
   a reset, else a tiehi. Reset buffers also carry at most eight loads.
 - ``SCE`` on a scan-enable net and ``SCD`` on the chain. The flop is placed
