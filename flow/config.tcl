@@ -119,6 +119,7 @@ set output_buffer sg13g2_buf_4
 # trees to 0.20 ns at each corner, and the builder aims at the same at the register pins.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# smallest first
 set clock_cluster_size 8
+set clock_root_buffer sg13g2_buf_8
 # An sg13g2_buf_2 leaf holds 0.16 ns at the slow corner up to about 47 fF, which is eight
 # flop clock pins and some 160 um of wire, the span of a cluster 80 um across.
 set clock_cluster_diameter 80.0

@@ -291,6 +291,43 @@ if {$plan eq "mend"} {
   }
 }
 
+# CLOCK PORTS
+# A clock port that the tree builder left driving several tree cells gets one buffer beside
+# the pin, so that the port sees a single load, as in release 1.4. With three sg13g2_buf_8
+# on hclk, the fast model's insertion delay ran 5 ps past the registers at sign-off. The
+# buffer delays every register of its clock alike.
+if {$plan eq "trim"} {
+  foreach port {clk_core hclk} {
+    set bterm [$block findBTerm $port]
+    set loads [lmap iterm [[$bterm getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] <= 1} { continue }
+    set box [$bterm getBBox]
+    set pins [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    puts $report "clock port $port: [llength $loads] loads behind one $clock_root_buffer"
+    puts $output "insert_buffer -buffer_cell $clock_root_buffer -load_pins \[get_pins {$pins}\] \\"
+    puts $output [format "  -location {%.2f %.2f} -buffer_name clock_root -net_name clock_root" \
+      [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  }
+}
+
+# SLOW NETS AFTER THE MEND
+# A tree net that still sees more than clock_mend_slew at a load, as a long mend repeater or
+# the wire of a climbed SRAM buffer can leave it, has its driver raised one size at a time.
+if {$plan eq "trim"} {
+  foreach name [lsort [dict keys $clock_nets]] {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    while {$driver ne "" && [worst_load_slew $net] > $clock_mend_slew} {
+      set size [lsearch $clock_buffers [[$driver getMaster] getName]]
+      if {$size < 0 || $size == [llength $clock_buffers] - 1} { break }
+      set raised [lindex $clock_buffers [expr {$size + 1}]]
+      puts $report [format "%s at %.3f ns: %s raised to %s" $name [worst_load_slew $net] [$driver getName] $raised]
+      replace_cell [get_cells [$driver getName]] $raised
+      puts $output "replace_cell \[get_cells {[$driver getName]}\] $raised"
+    }
+  }
+}
+
 foreach clock [expr {$plan eq "trim" ? {clk_core hclk} : {}}] {
   lassign [spread $clock] width low high latest earliest
   set fast_width [fast_spread $clock]
