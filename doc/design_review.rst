@@ -628,3 +628,122 @@ GDS comparison.
        H10) are listed by the GDS comparison and the release record.
      - Sign-off ``frozen`` of the ECO probe: 10 of 10 items, 64 nets
        rerouted.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 at e4d5d2b was reviewed against the requirements, the plan and
+the interface by a reviewer who had no part in it: the function SDC of each
+grade, both sign-off configurations, the SRAM clock plan of the tree stage,
+the mend and trim plans, the timing ECO, and the hand-off views of both
+grades. The layout was built from an empty build folder to GDS. Sign-off was
+run with ``--only timing`` for both configurations and with ``--only bench``
+for the fast one, and ``make view_files``, ``views_standard``, ``views_fast``,
+``views_reference`` and ``clock_slew_check`` (on the standard grade's
+sign-off parasitics) were run. The routed database was queried for the path
+from every clock pin to its port, the loads of every clock net and every
+buffer, and the SRAM pins were timed in OpenROAD on sign-off's parasitics.
+Not run: DRC, LVS, antennas, power, IR drop, gate-level simulation, mutants,
+equivalence, the scan shift simulation and the port comparison.
+
+These held. Each of the 7,826 clock pins (flops, clock gates and SRAM
+``A_CLK``) has the same clock gates on its path to the port as in the placed
+layout before the tree, so no climb hangs a pin above its gate. No clock net
+has more than 8 loads, and no buffer is left without a load. SRAM input hold
+is +0.11 ns or more at the fast corner and +0.32 ns or more at the slow one,
+and read capture hold +1.62 ns or more at the fast corner, in both modes. The
+hand-off SDCs of the two grades differ only in the core period, the reset
+bound and the bound from ``hclk`` to ``clk_core``. All twelve bench runs of
+the fast configuration print ``clk_core period 6.250 ns``. The reference
+check passes, and ``rebuilt`` passes 11 of 11 items in each configuration
+with the built views copied into ``views/``. On 13dede5 the standard grade's
+SDC gave the three Liberty files byte for byte. The standard grade keeps
+release 1.4's setup (+1.034 ns), both holds (+0.315 and +0.088 ns) and shift
+setup (+27.76 ns).
+
+A first pass on 13dede5 found the coefficient memory's clock pin 0.064 ns
+after the mean register arrival at the slow corner. The block's worst setup
+(+0.013 ns, the read capture of that macro) and its worst fast hold
+(+0.038 ns at its ``A_ADDR[6]``, below release 1.4's +0.044 ns) were both
+there. e4d5d2b brings every SRAM clock pin 0.10 ns or more ahead and those
+paths to +0.31 and +0.16 ns, so they are not listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The own clock check fails on the 2.0 layout twice.
+       ``clkbuf_2_0_0_clk_core/A`` sees 0.226 ns at the slow corner in both
+       modes, against the 0.20 ns limit, and the ``clk_core`` register
+       spread at the slow corner is 0.22805 ns, against 0.228 ns (earliest
+       ``u_fft.u_twiddle_1.imag_part[4]`` at 2.184 ns, latest
+       ``u_fft.u_front.word1[16]`` at 2.412 ns). The pin is a load of
+       ``clknet_1_0__f_clk_core``, 0.297 ns at route, which the mend plan
+       splits once. Its repeater ``clock_mend14235`` still leaves 0.240 ns at
+       that load on the ``clock_mend`` layout, no step judges the mended net
+       again, and the trim only raises the repeater to ``sg13g2_buf_16``.
+       The trim plan reports 0.181 ns (2.166 to 2.347 ns) on its own
+       extraction. After the timing ECO the latest register is at 2.412 ns.
+       13dede5 failed on the same pin (0.225 ns) and held the spread
+       (0.225 ns).
+     - serious
+     - Open.
+     - ``make clock_slew_check`` with ``CLOCK_SLEW_PARASITICS`` set to the
+       standard grade's sign-off parasitics: ``CHECK CLOCK_SLEW: FAIL``.
+   * - J2
+     - ``make views_standard`` and ``make views_fast`` fail on the 2.0
+       layout, and so does ``make signoff``: "hclk insertion delay at the
+       fast corner: 0.1513 to 0.1598 ns through the model, registers at
+       0.1468 to 0.1521 ns at sign-off". The model's middle value of
+       0.1556 ns lies 3.5 ps past the latest ``hclk`` register and outside
+       the check's 2% margin (0.1551 ns). The slow corner and ``clk_core``
+       pass. The same failure is seen on 13dede5. The cause was not traced.
+       The ``hclk`` port now drives three ``sg13g2_buf_8``, where release
+       1.4's drove two ``sg13g2_buf_2``.
+     - medium
+     - Open.
+     - ``make view_files``, then ``make views_standard`` and
+       ``make views_fast`` with ``VIEWS_SIGNOFF_standard`` and
+       ``VIEWS_SIGNOFF_fast`` set to the two sign-off runs:
+       ``CHECK VIEWS: FAIL``.
+   * - J3
+     - The plan's "SRAM clocks" is untrue of the built layout in three
+       places. The tree stage does not leave SRAM branches out of its trim:
+       it delays a branch that holds an SRAM leaf and registers together. In
+       ``cts.def`` the leaf buffers of the detector state, FFT delay, history
+       2 and quality 1 macros hang directly on ``clock_delay11448``,
+       ``clock_delay11412``, ``clock_delay11416`` and ``clock_delay11470``,
+       and the coefficient leaf sits below ``clock_delay11383``. The pins are
+       not brought to the aim: ``reports/sram_clocks.txt`` shows the
+       coefficient, history 0 and quality 0 macros 0 levels up and six of
+       eight above the aim of 1.831 ns, the coefficient at 2.008 ns, after
+       the mean of 1.981 ns. On the final layout at the slow corner, quality
+       0 and quality 1 are 0.102 and 0.129 ns ahead of the mean register
+       arrival (2.285 ns), not 0.15 ns, and quality 1 still hangs on
+       ``clock_delay11470``. ``trim_plan/plan.txt`` gives only a count of
+       late SRAM pins (one after the trim), not their arrivals.
+     - minor
+     - Open.
+     - The built ``cts.def`` and reports; OpenROAD on the sign-off
+       parasitics of the fast grade, ``A_CLK`` arrivals against the mean of
+       the 7,530 ``clk_core`` registers.
+   * - J4
+     - The interface ("Capture status") holds at 140.8 MHz only. It gives two
+       ``clk_core`` cycles as 14.2 ns and the ``irq`` window with ideal clocks
+       as 2.36 to 4.36 ``hclk`` periods. At 160 MHz two cycles are 12.5 ns
+       (1.20 periods), so the window is 2.20 to 4.20 periods. Take the first
+       capturing cycle starting at 0 ns and ``hclk`` edges at 2.2 ns plus
+       multiples of 10.416 ns. The level rises at 12.5 ns, the first
+       synchronizer stage takes it at 12.62 ns, and ``irq`` rises at
+       23.03 ns, 2.21 periods later. That is the third edge, as stated, but
+       below 2.36 periods. The port table of the interface and the clock
+       table of the integration notes give ``clk_core`` as 140.8 MHz only.
+     - minor
+     - Open.
+     - None. The bench checks ``irq`` rising and falling, not the window.
