@@ -691,7 +691,8 @@ paths to +0.31 and +0.16 ns, so they are not listed below.
        The trim plan reports 0.181 ns (2.166 to 2.347 ns) on its own
        extraction. After the timing ECO the latest register is at 2.412 ns.
        13dede5 failed on the same pin (0.225 ns) and held the spread
-       (0.225 ns).
+       (0.225 ns), and so does 8c5c389, with the spare clock leaves
+       (0.226 ns and 0.226 ns).
      - serious
      - Open.
      - ``make clock_slew_check`` with ``CLOCK_SLEW_PARASITICS`` set to the
@@ -705,7 +706,9 @@ paths to +0.31 and +0.16 ns, so they are not listed below.
        the check's 2% margin (0.1551 ns). The slow corner and ``clk_core``
        pass. The same failure is seen on 13dede5. The cause was not traced.
        The ``hclk`` port now drives three ``sg13g2_buf_8``, where release
-       1.4's drove two ``sg13g2_buf_2``.
+       1.4's drove two ``sg13g2_buf_2``, and the models give the pin
+       0.053 pF against release 1.4's 0.027 pF. The model's insertion delay
+       counts that pin driven by ``sg13g2_buf_4``.
      - medium
      - Open.
      - ``make view_files``, then ``make views_standard`` and
