@@ -701,7 +701,12 @@ paths to +0.31 and +0.16 ns, so they are not listed below.
        (0.225 ns), and so does 8c5c389, with the spare clock leaves
        (0.226 ns and 0.226 ns).
      - serious
-     - Open.
+     - Partly fixed (6965c4d): the trim plan raises the driver of any
+       tree net still over 0.18 ns, and the spread is back under the
+       limit. The pin stays at 0.227 ns, since the net's wire, which winds
+       round the SRAM rows, sets its slew. A second mend round and a
+       repeater planned in the trim were tried, and both widened the
+       spread (0.27 and 0.33 ns at the slow corner). Open.
      - ``make clock_slew_check`` with ``CLOCK_SLEW_PARASITICS`` set to the
        standard grade's sign-off parasitics: ``CHECK CLOCK_SLEW: FAIL``.
    * - J2
@@ -717,7 +722,10 @@ paths to +0.31 and +0.16 ns, so they are not listed below.
        0.053 pF against release 1.4's 0.027 pF. The model's insertion delay
        counts that pin driven by ``sg13g2_buf_4``.
      - medium
-     - Open.
+     - Fixed (6965c4d): the trim plan gives a clock port that drives
+       several tree cells one root buffer, so ``hclk`` drives one
+       ``sg13g2_buf_8`` again. Both views checks then passed on the
+       layout of 6965c4d.
      - ``make view_files``, then ``make views_standard`` and
        ``make views_fast`` with ``VIEWS_SIGNOFF_standard`` and
        ``VIEWS_SIGNOFF_fast`` set to the two sign-off runs:
@@ -739,7 +747,10 @@ paths to +0.31 and +0.16 ns, so they are not listed below.
        ``clock_delay11470``. ``trim_plan/plan.txt`` gives only a count of
        late SRAM pins (one after the trim), not their arrivals.
      - minor
-     - Open.
+     - Fixed in the plan: it says that a branch mixing an SRAM leaf with
+       registers is still delayed, and that the mend plan's climb and the
+       trim's refusal recover those SRAMs. The mend plan lists each SRAM
+       pin's arrival and the trim plan the count still short of the advance.
      - The built ``cts.def`` and reports; OpenROAD on the sign-off
        parasitics of the fast grade, ``A_CLK`` arrivals against the mean of
        the 7,530 ``clk_core`` registers.
@@ -755,5 +766,6 @@ paths to +0.31 and +0.16 ns, so they are not listed below.
        below 2.36 periods. The port table of the interface and the clock
        table of the integration notes give ``clk_core`` as 140.8 MHz only.
      - minor
-     - Open.
+     - Fixed: the interface gives both grades' times and windows, and its
+       port table and the integration notes both frequencies.
      - None. The bench checks ``irq`` rising and falling, not the window.

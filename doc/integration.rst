@@ -304,7 +304,8 @@ Clocks and insertion delay
    * - port
      - requirement
    * - ``clk_core``
-     - 140.8 MHz (7.102 ns)
+     - 140.8 MHz (7.102 ns) in the standard grade, 160 MHz (6.25 ns) in the
+       fast grade
    * - ``hclk``
      - 96 MHz (10.416 ns), asynchronous to ``clk_core``
 

@@ -22,7 +22,7 @@ Ports
      - 1
      -
      - west
-     - core clock, 140.8 MHz
+     - core clock, 140.8 MHz (standard grade) or 160 MHz (fast grade)
    * - ``rst_core_n``
      - in
      - 1
@@ -237,13 +237,15 @@ bit 2 clears it, and an event in the same cycle as that write wins.
 ``IRQ_ENABLE`` bit 2 masks it like bits 0 and 1.
 
 The bit is set at the end of the first capturing cycle and the core's
-interrupt level one ``clk_core`` cycle later, two ``clk_core`` cycles
-(14.2 ns) after that cycle begins. Two ``hclk`` registers then carry it to
-``irq``. With ``IRQ_ENABLE`` bit 2 set, ``irq`` rises at the third, fourth
-or fifth rising edge of ``hclk`` at the block's pins after the first
-capturing ``clk_core`` cycle begins there. With ideal clocks that is 2.36 to
-4.36 ``hclk`` periods after it; the two clock trees' latencies in the
-release 1.3 layout move both ends by up to 0.22 period.
+interrupt level one ``clk_core`` cycle later, two ``clk_core`` cycles after
+that cycle begins (14.2 ns in the standard grade, 12.5 ns in the fast
+grade). Two ``hclk`` registers then carry it to ``irq``. With
+``IRQ_ENABLE`` bit 2 set, ``irq`` rises at the third, fourth or fifth
+rising edge of ``hclk`` at the block's pins after the first capturing
+``clk_core`` cycle begins there. With ideal clocks that is 2.36 to 4.36
+``hclk`` periods after it in the standard grade and 2.20 to 4.20 periods in
+the fast grade; the two clock trees' latencies in the layout move both ends
+by up to 0.22 period.
 The host that counts cycles from the first captured sample reads the
 ``hclk`` edge of ``irq`` and so knows that sample's cycle to within
 two ``hclk`` periods; reading ``CAPTURING`` by polling gives the same to

@@ -643,7 +643,11 @@ capture register and the macro inputs lose 0.15 ns of their 4 ns.
 
 The tree builder balances the SRAM clock pins with the registers, and the
 stage's own trim used to delay the SRAM branches by two buffers (0.25 ns).
-The tree stage now leaves SRAM branches out of that trim. Each SRAM pin is
+The trim no longer counts the SRAM pins among the arrivals, so a branch that
+holds only an SRAM leaf is not delayed. A branch that holds an SRAM leaf
+among registers is still delayed with its registers, and keeping those
+SRAMs out of such branches gave a worse register spread after routing
+(0.27 ns at sign-off against 0.21 ns). Each SRAM pin is
 driven alone by a leaf buffer beside it, and that buffer's input may climb
 the tree one net at a time until the pin reaches the aim. A climb is taken
 only to a net with a free load whose driver lies within 200 um, since a long
