@@ -704,9 +704,9 @@ paths to +0.31 and +0.16 ns, so they are not listed below.
      - Partly fixed (6965c4d): the trim plan raises the driver of any
        tree net still over 0.18 ns, and the spread is back under the
        limit. The pin stays at 0.227 ns, since the net's wire, which winds
-       round the SRAM rows, sets its slew. A second mend round and a
-       repeater planned in the trim were tried, and both widened the
-       spread (0.27 and 0.33 ns at the slow corner). Open.
+       round the SRAM rows, sets its slew. A repeater planned in the trim
+       widened the sign-off skew to 0.274 ns, and 0.316 ns when timed in
+       the trim's session (run record "Fast grade timing"). Open.
      - ``make clock_slew_check`` with ``CLOCK_SLEW_PARASITICS`` set to the
        standard grade's sign-off parasitics: ``CHECK CLOCK_SLEW: FAIL``.
    * - J2

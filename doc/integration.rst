@@ -9,12 +9,72 @@ them, and ``make handoff`` copies the checked abstract, models, constraints
 and pin order into ``views/``, which is committed. The sign-off run holds the
 committed files equal to the ones it has just built.
 
-The current release is 1.4, a metal-only ECO on release 1.3 that adds the
-capture-start status and interrupt. Its views are in ``views/``, and those of
-release 1.3 in ``views/release_1_3/``. Unless a figure names another run, the
-figures below are those of release 1.1, from the clean sign-off run of commit
-d8e1639 (run record "Release 1.1"), and from ``make views`` on that same
-database. The next sections give what releases 1.2 to 1.4 changed.
+The current release is 2.0, a new layout of release 1.4's function closed at
+160 MHz in release 1.4's outline, pins and pin order. Its views are in
+``views/``, and those of release 1.4 in ``views/release_1_4/``. Unless a
+figure names another run, the figures below are those of release 1.1, from
+the clean sign-off run of commit d8e1639 (run record "Release 1.1"), and from
+``make views`` on that same database. The next sections give what releases
+1.2 to 2.0 changed.
+
+Release 2.0
+-----------
+
+The block comes in two grades of one layout. The standard grade runs
+``clk_core`` at 140.8 MHz and the fast grade at 160 MHz; ``hclk`` stays at
+96 MHz in both. The function, the registers and the latency of 1,067 cycles
+are release 1.4's, and ``make compare_ports`` found the east and north ports
+of release 1.4's RTL and release 2.0's equal at every edge of the workload
+and host runs at both periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core``
+     - sign-off configuration
+     - hand-off SDC
+   * - standard
+     - 7.102 ns
+     - ``signoff/nyanza_pfb.toml``
+     - ``views/nyanza_pfb_standard_grade_<mode>_<corner>.sdc``
+   * - fast
+     - 6.25 ns
+     - ``signoff/nyanza_pfb_fast.toml``
+     - ``views/nyanza_pfb_fast_grade_<mode>_<corner>.sdc``
+
+The chip takes the SDC of the grade that it runs. The two differ only in the
+values that follow the core period: the clock period, the bound of
+``rst_core_n`` and the bound of the ``hclk`` to ``clk_core`` crossing. The
+port budgets in ns, the ``hclk`` constraints and the scan-shift mode are the
+same. One set of Liberty models serves both grades, since the models of the
+three corners come out byte for byte the same from either grade's SDC.
+
+The integrator takes again every view but the pin order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what changed
+   * - GDS, netlist, SPEF of each corner
+     - a new layout: every cell, wire and via may differ from release 1.4
+   * - Liberty at the three corners
+     - new arcs and insertion delays of the new trees
+   * - hand-off SDC
+     - one set per grade, with port delays from the new clock arrivals
+   * - LEF
+     - outline and pins equal release 1.4's; antenna data differ on
+       141 of 197 pins (``make views_reference``)
+   * - pin order
+     - unchanged, byte for byte
+
+The SRAMs are clocked ahead of the registers by design, so their
+clock pins arrive up to 0.2 ns before the registers' mean inside the block
+(specification, "SRAM clocks"). No SRAM pin is on a port path, so this
+changes nothing at the chip. Every spare flop now has a clock leaf with a
+free load within 150 um (specification, "Clock leaves"), so a metal-only ECO
+that uses one needs no new clock buffer.
 
 Release 1.4
 -----------

@@ -1139,3 +1139,9 @@ Release 1.3 lifted the freeze for two changes and no other:
 
 The RTL is frozen again at da7b1fb, with every bench run bit-exact against
 release 1.2. The outline, pins and pin order stay those of release 1.1.
+
+Release 2.0 folded the capture-start patch of release 1.4 into the RTL
+(35fbb93) and proved the result equal to release 1.4's patched RTL. The
+first full pass at 160 MHz met every timing group at both grades with no
+RTL change, so the RTL is frozen for release 2.0 at 35fbb93. The latency
+stays 1,067 cycles.

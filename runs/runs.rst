@@ -449,3 +449,80 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 46,940
      - 871,059
      - Release 1.4
+   * - first flow at 160 MHz, sign-off ``--only timing`` at 160 MHz (so_fast1)
+     - 6cb526a
+     - routed, GDS
+     - -0.015
+     - -0.123
+     - +0.234 (fast +0.074)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - Fast grade timing
+   * - SRAM clock plan at the tree stage, sign-off ``--only timing`` at 160 MHz (so_fast4)
+     - b6982b1
+     - routed, GDS
+     - +0.083
+     - 0
+     - +0.186 (fast +0.077)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - Fast grade timing
+   * - SRAM climb in the mend plan, SRAM hold pads, port drivers, at 160 MHz (so_fast13)
+     - e4d5d2b
+     - routed, GDS
+     - +0.182
+     - 0
+     - +0.315 (fast +0.088)
+     - not recorded
+     - 0
+     - 47,630
+     - not recorded
+     - Fast grade timing
+   * - spare clock leaves, trim raises, hclk root buffer, at 160 MHz (so_fast21)
+     - 6965c4d
+     - routed, GDS
+     - +0.166
+     - 0
+     - +0.313 (fast +0.097)
+     - 18 before rerouting, none after
+     - 0
+     - 47,723
+     - 873,389
+     - Fast grade timing
+   * - release 2.0, clean ``make signoff SIGNOFF_FLAGS=--record`` (both grades; fast grade's setup at 160 MHz)
+     - 52abf92
+     - routed, both grades signed off, views, reference check, own checks, port comparison
+     - +1.018 (fast grade +0.166)
+     - 0
+     - +0.313 (fast +0.097)
+     - none after rerouting
+     - 0
+     - 47,723
+     - 873,389
+     - Release 2.0
+   * - release 2.0, ``signoff run signoff/nyanza_pfb.toml --release``
+     - 52abf92
+     - release bars on the clean build
+     - +1.018
+     - 0
+     - +0.313 (fast +0.097)
+     - none after rerouting
+     - 0
+     - 47,723
+     - 873,389
+     - Release 2.0
+   * - release 2.0, ``signoff run signoff/nyanza_pfb_fast.toml --release``
+     - 52abf92
+     - release bars on the clean build
+     - +0.166
+     - 0
+     - +0.313 (fast +0.097)
+     - none after rerouting
+     - 0
+     - 47,723
+     - 873,389
+     - Release 2.0
