@@ -11,7 +11,8 @@ each grade's views against its run and the abstract against release 1.4's,
 ran the project's own checks and compared the ports with release 1.4's RTL.
 Then ``signoff run ... --release`` ran on that build for each configuration.
 The first took 103 minutes. The standard grade's release run took 28
-minutes, alongside the fast grade's sign-off, and the fast grade's followed.
+minutes, alongside the fast grade's sign-off, and the fast grade's 28
+minutes after it.
 
 The flow repeats exactly at its pinned thread count: the routed DEF and
 netlist of the clean run are byte-identical to those of the build from which
@@ -25,7 +26,7 @@ Verdicts
    make signoff, standard:  SIGNOFF OPEN nyanza_pfb (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
    make signoff, fast:      SIGNOFF OPEN nyanza_pfb_fast (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
    --release, standard:     SIGNOFF FAIL nyanza_pfb (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
-   --release, fast:         (running at the time of this commit)
+   --release, fast:         SIGNOFF FAIL nyanza_pfb_fast (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
 
 Both configurations pass every check but the mutant bar, which
 ``signoff/pending`` lists as open. ``record`` is not applicable inside
