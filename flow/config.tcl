@@ -77,6 +77,10 @@ set rail_width 0.44
 set top_strap_width 2.2
 set top_strap_pitch 75.6
 set top_strap_offset 13.6
+# Inner straps: beside each pin strap, at this gap, a TopMetal1 strap of the other net that is
+# no pin, so that a rail meets a via stack to TopMetal1 at least every 45 um in place of
+# 75.6 um, and the supply pins stay those of release 1.4.
+set inner_strap_gap 5.0
 set macro_strap_width 2.0
 set macro_strap_pitch 15.0
 

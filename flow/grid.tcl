@@ -19,6 +19,16 @@ add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths $ring_width -spacings
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
   -offset $top_strap_offset -extend_to_core_ring
+# INNER STRAPS
+# The pin straps alternate, VSS at the offset and VDD half a pitch on, so a net's straps stand
+# 75.6 um apart and a rail between them runs 37.8 um to a via stack. A VDD strap stands beside
+# each VSS pin strap and a VSS strap beside each VDD one, in the core grid so that they reach
+# the ring, and they are taken out of the pins once the grid is built.
+add_pdn_stripe -grid core -layer TopMetal1 -nets VDD -width $top_strap_width -pitch $top_strap_pitch \
+  -offset [expr {$top_strap_offset + $top_strap_width + $inner_strap_gap}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -nets VSS -width $top_strap_width -pitch $top_strap_pitch \
+  -offset [expr {$top_strap_offset + $top_strap_pitch / 2 + $top_strap_width + $inner_strap_gap}] \
+  -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
@@ -33,6 +43,55 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# PINS
+# Only the straps at the pin pitch stay pins: the supply pins are release 1.4's, box for box.
+proc lef_pin_boxes {path pin} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set start [lsearch -exact $lines "  PIN $pin"]
+  set stop [lsearch -exact $lines "  END $pin"]
+  if {$start < 0 || $stop < $start} { error "$path has no pin $pin" }
+  set boxes {}
+  foreach line [lrange $lines $start $stop] {
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      lappend boxes [format "%.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
+    }
+  }
+  return [lsort $boxes]
+}
+proc box_text {box} {
+  return [format "%.3f %.3f %.3f %.3f" {*}[lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    expr {double($v) / $::dbu}
+  }]]
+}
+set reference_pins views/release_1_4/nyanza_pfb.lef
+set inner_boxes 0
+foreach net {VDD VSS} {
+  set reference [lef_pin_boxes $reference_pins $net]
+  set boxes {}
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        if {[box_text $box] ni $reference} { incr inner_boxes; continue }
+        lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend boxes [box_text $box]
+      }
+      if {[llength $kept] == [llength [$bpin getBoxes]]} { continue }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set pin [odb::dbBPin_create $bterm]
+      foreach box $kept { odb::dbBox_create $pin {*}$box }
+      $pin setPlacementStatus $status
+    }
+  }
+  if {[lsort $boxes] ne $reference} {
+    error "the $net pins differ from release 1.4's: [llength $boxes] boxes against [llength $reference]"
+  }
+}
+puts "inner straps: $inner_boxes boxes taken out of the pins"
+
 # Every supply pin is on its net and both nets are in one piece.
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -43,6 +102,33 @@ foreach inst [$block getInsts] {
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Every inner strap has a pin strap of the other net beside it.
+set strap_x {}
+foreach net {VDD VSS} {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] { dict lappend strap_x $net [$box xMin] }
+    }
+  }
+}
+set inner 0
+foreach {net other} {VDD VSS VSS VDD} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} { continue }
+      if {[$box getDY] < [$box getDX] || [$box getDX] != round($top_strap_width * $dbu)} { continue }
+      if {[$box xMin] in [dict get $strap_x $net]} { continue }
+      set beside [expr {[$box xMin] - round(($top_strap_width + $inner_strap_gap) * $dbu)}]
+      if {$beside ni [dict get $strap_x $other]} {
+        error "the $net strap at x [expr {double([$box xMin]) / $dbu}] um has no $other pin beside it"
+      }
+      incr inner
+    }
+  }
+}
+if {$inner == 0} { error "the grid has no inner straps" }
+puts "inner straps: $inner beside the pin straps"
 
 write_db $build_dir/grid.odb
 write_def $build_dir/grid.def
