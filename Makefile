@@ -17,7 +17,7 @@ ECO_ACTIVE := $(wildcard eco/design.json)
 ECO_DIR := build/$(DESIGN)_eco
 
 .PHONY: check signoff all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
-  check_floorplan_without_group spares spares_picture cts repair global_route route mend_plan clock_mend trim_plan eco \
+  check_floorplan_without_group spares spares_picture upper_tree_picture cts repair global_route route mend_plan clock_mend trim_plan eco \
   gds picture extracted view_files views handoff handoff_files records clean FORCE \
   eco_sources eco_synth eco eco_gds eco_picture eco_view_files eco_handoff \
   eco_handoff_files eco_own_checks eco_changes eco_views $(foreach grade,$(GRADES),signoff_$(grade) views_$(grade) \
@@ -73,9 +73,9 @@ $(eval $(call stage,place_stitched,$(BUILD_DIR)/scan_stitch.odb,flow/open.tcl fl
 $(eval $(call stage,spares,$(BUILD_DIR)/place_stitched.odb,flow/open.tcl))
 
 # CLOCK TREE TO ROUTING
-$(eval $(call stage,cts,$(BUILD_DIR)/spares.odb,flow/open_corners.tcl flow/report_timing.tcl flow/loads.tcl))
+$(eval $(call stage,cts,$(BUILD_DIR)/spares.odb,flow/open_corners.tcl flow/report_timing.tcl flow/loads.tcl flow/upper_tree.tcl flow/clock_skew.tcl))
 $(eval $(call stage,repair,$(BUILD_DIR)/cts.odb,flow/open_corners.tcl flow/report_timing.tcl))
-$(eval $(call stage,global_route,$(BUILD_DIR)/repair.odb,flow/open_corners.tcl flow/report_timing.tcl))
+$(eval $(call stage,global_route,$(BUILD_DIR)/repair.odb,flow/open_corners.tcl flow/report_timing.tcl flow/loads.tcl flow/clock_skew.tcl))
 $(eval $(call stage,route,$(BUILD_DIR)/global_route.odb,flow/open_corners.tcl flow/report_timing.tcl flow/extract.tcl))
 
 # CLOCK PLANS
@@ -114,6 +114,11 @@ doc/spares.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/spares_picture.py
 	python3 flow/spares_picture.py --def $(BUILD_DIR)/final/$(DESIGN).def --out $@
 
 spares_picture: doc/spares.png
+
+doc/upper_tree.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/upper_tree_picture.py flow/spares_picture.py flow/eco_picture.py
+	python3 flow/upper_tree_picture.py --def $(BUILD_DIR)/final/$(DESIGN).def --out $@
+
+upper_tree_picture: doc/upper_tree.png
 
 # FINAL EXTRACTION
 # The views and the hand-off parasitics are extracted again from the routed DEF in OpenROAD.
@@ -271,7 +276,7 @@ own_checks_routed:
 SIGNOFF_STEPS = $(addprefix signoff_,$(GRADES)) views views_reference own_checks_routed compare_ports \
   $(if $(ECO_ACTIVE),$(ECO_SIGNOFF_STEPS))
 
-signoff: gds view_files picture $(if $(ECO_ACTIVE),eco_synth eco_picture eco_view_files eco_sources)
+signoff: gds view_files picture upper_tree_picture $(if $(ECO_ACTIVE),eco_synth eco_picture eco_view_files eco_sources)
 	$(MAKE) --no-print-directory -k -j 1 $(SIGNOFF_STEPS)
 
 # RUN RECORD TABLES

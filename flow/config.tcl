@@ -137,10 +137,29 @@ set sram_clock_reach 200.0
 # The trim on the routed tree keeps each SRAM clock pin at least this far ahead.
 set sram_trim_advance 0.10
 set sram_mend_reach 400.0
+# Planned upper tree of clk_core (flow/upper_tree.tcl): its buffers, the distance of the root
+# from the core's west edge, and the widest gap between the two straps of a supply pair in
+# which a tree buffer is centred. Its nets are routed on clock_layers under a rule of twice
+# the width and spacing; the plan's section "Clock tree" derives both.
+set upper_cell sg13g2_buf_16
+# The planned buffers above the taps, by name, which later stages neither delay nor mend.
+set upper_trunk_pattern {^clock_(root|west|(lower|upper)_(entry|hub|half_[0-9]+|quarter_[0-9]+))$}
+set upper_root_inset 12.0
+set upper_strap_pair_gap 6.0
+set upper_ndr clock_trunk
+set upper_ndr_width {Metal1 *1 Metal2:Metal5 *2 TopMetal1:TopMetal2 *1}
+set upper_ndr_spacing {Metal1 *1 Metal2:Metal5 *2 TopMetal1:TopMetal2 *1}
+set clock_layers Metal4-Metal5
+# A clock gate climbs its tap's tree while its registers come later than the tap's free
+# registers by more than clock_gate_margin, up to nets driven from within clock_gate_reach.
+set clock_gate_margin 0.03
+set clock_gate_reach 300.0
 # Tree nets whose loads see more than this at the slow corner in the placement estimate are
 # mended after the build. Routed clock slews came out up to a fifth above the estimate.
 set clock_net_slew 0.15
 set clock_net_rounds 6
+# Every tree pin is under this on the global routes before detailed routing starts.
+set clock_route_slew 0.14
 set clock_trunk_length 600.0   ;# longest wire from a tree buffer to its single load
 # Branches that arrive this much before the latest register of their clock are delayed.
 set clock_trim_skew 0.14

@@ -2,6 +2,7 @@ set previous_stage repair
 set clock_tree_built 1
 source flow/open_corners.tcl
 source flow/report_timing.tcl
+source flow/loads.tcl
 
 # CAPACITY
 foreach {layer adjustment} $layer_adjustments {
@@ -20,6 +21,14 @@ if {[file exists $build_dir/reports/congestion.rpt]} {
   set overflow [regexp -all {violation type} [read $congestion]]
   close $congestion
 }
+
+# CLOCK TREE ON ROUTES
+# Routed clock edges came out up to 0.05 ns slower than on the global routes, so a tree net
+# over clock_route_slew gets a larger driver before detailed routing. The arrivals moved by
+# up to 0.13 ns against the placement estimate, so the branches are trimmed again here.
+source flow/clock_skew.tcl
+raise_slow_clock_drivers global_routing $clock_route_slew
+trim_clock_branches global_routing
 
 # REPAIR ON ROUTES
 # As in the repair stage, scan enable is left free and no logic is copied or rebuilt.

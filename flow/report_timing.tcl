@@ -47,6 +47,30 @@ proc report_corner_timing {file} {
   puts $report [format "hold_tns_fast %.3f" [total_negative_slack -min -scene fast]]
   puts $report [format "cells %d" $cells]
   puts $report [format "cell_area_um2 %.1f" $area]
+  # The clock trees on the stage's parasitics: the slowest edge at any pin of a clock net
+  # (limit 0.20 ns, the SDC's clock-path transition) and the spread of each clock's register
+  # clock pins, both at the slow corner, which the later stages read as the tree's skew.
+  set worst 0.0
+  set worst_pin ""
+  foreach net [sta::find_all_clk_nets] {
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+    }
+  }
+  puts $report [format "clock_pin_slew_slow %.3f %s" $worst $worst_pin]
+  set arrivals [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match sg13g2_sdfrbp* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} { continue }
+    dict lappend arrivals [get_full_name $clocks] [get_property $pin arrival_max_rise]
+  }
+  dict for {clock values} $arrivals {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $report [format "clock_spread_slow_%s %.3f %.3f %.3f" $clock [expr {$high - $low}] $low $high]
+  }
   close $report
   foreach scene {slow fast} {
     report_clock_skew -scenes $scene -digits 3 >> $file
