@@ -651,7 +651,8 @@ SRAMs out of such branches gave a worse register spread after routing
 driven alone by a leaf buffer beside it, and that buffer's input may climb
 the tree one net at a time until the pin reaches the aim. A climb is taken
 only to a net with a free load whose driver lies within 200 um, since a long
-wire on an upper net slowed that net's registers by up to 0.3 ns in a trial.
+wire on an upper net slowed that net's registers by up to 0.3 ns in a trial,
+and never to a planned net above the taps (Upper tree).
 The detector state macro sits behind its clock gate, so it climbs inside the
 gated branch only. ``reports/sram_clocks.txt`` lists each macro's arrival
 before and after. Sign-off does not count the macros in the clock skew, and
@@ -721,14 +722,108 @@ clock pin near 133 ps, 17 ps under the bar, to cover the differences between
 the flow's extraction and sign-off's. Scan shift runs the same trees and
 sign-off holds it to the same 150 ps, so the shift mode takes the same value.
 
+Upper tree
+~~~~~~~~~~
+
+Three rows of SRAMs leave two bands of registers, about 390 um tall, joined
+by the west and east openings. Each SRAM blocks Metal1 to Metal4, and
+Metal5 runs west to east, so no clock wire crosses an SRAM row upright. In
+release 2.0 the tree builder placed its upper levels as if wires ran
+straight, and the net ``clknet_1_0__f_clk_core`` wound round the middle row
+to a buffer whose input then sat at 0.227 ns. From release 2.1 the levels of
+``clk_core`` from the port down to the taps are planned from the floorplan
+(``flow/upper_tree.tcl``), and the builder makes only the levels below the
+taps, the trees behind the clock gates and the ``hclk`` tree.
+
+The plan is an H-tree fed from the west opening:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - place
+     - wire to each load
+   * - root
+     - beside the ``clk_core`` port, 12 um inside the core
+     - 360 um
+   * - west
+     - west opening, halfway between the bands' middle lines
+     - 316 um, up and down
+   * - entry
+     - west opening, on each band's middle line
+     - 786 um east
+   * - hub
+     - middle of each band
+     - 524 um
+   * - half, quarter
+     - a quarter and an eighth of the core's width from the hub
+     - 262 um, 131 um
+   * - tap
+     - sixteenth points, eight a band
+     - the builder's first level
+
+Every path from the port to a tap passes seven ``sg13g2_buf_16`` over the
+same lengths of wire, and the bands' middle lines stand 2 um unequally far
+from the west buffer. In a trial build the 16 taps arrived within 7 ps of
+each other in the placement estimate. Each sink of the port net goes to its nearest tap. A
+clock gate counts at the middle of the registers behind it and is placed
+there, since the builder draws a gate toward its registers anyway. The
+detector's slot gate had stood 620 um from its registers and hung from a far
+tap.
+
+The builder keeps cells that it did not make only while they are held. With
+the planned buffers and their nets held, it balanced nothing below the taps
+(the registers spread over 0.96 ns), and built one tap at a time it balanced
+no tap against another (1.5 ns). With the planned buffers held and their
+nets free, it balances the taps against each other by chains of buffers on
+the planned nets, which it places anywhere along the way. The stage moves
+each chain beside the planned buffer that it feeds, so the planned buffer
+above still drives the planned wire. On the release 2.1 layout 23 buffers
+stand in such chains, ahead of 15 of the 34 planned buffers. Later repairs never delay or split a planned
+net above the taps.
+
+Each planned buffer stands in the 5 um gap between a VDD and a VSS TopMetal1
+strap (Power grid), so that both its rails meet a via stack within a few
+microns. ``reports/upper_tree.txt`` lists each buffer's place, its distance
+from the plan and its gap to each supply's nearest strap.
+
+Trunk rule
+~~~~~~~~~~
+
+The planned nets are routed on Metal4 and Metal5 under a non-default rule
+of twice the width and twice the spacing on Metal2 to Metal5, and every
+clock net above the leaves (``set_routing_layers -clock``) keeps to Metal4
+and Metal5. The layout tool estimates all clock wires with one resistance
+and capacitance, so every clock wire is estimated with Metal5's and
+Metal4's before extraction.
+
+The rule comes from the longest trunk, entry to hub, 786 um with one
+``sg13g2_buf_16`` input (16 fF) at its end. The far-end slew is about
+``sqrt(s_d^2 + (2.2 * R * (C/2 + C_L))^2)``, where ``s_d`` is the driver's
+own output slew, about 0.06 ns for an ``sg13g2_buf_16`` into 0.12 pF at the
+slow corner. Detailed routing starts only with every tree pin under 0.14 ns
+on the global routes, since routed clock edges came out up to 0.05 ns slower
+than there. That leaves the wire ``sqrt(0.14^2 - 0.06^2) = 0.126`` ns, an
+Elmore delay of 57 ps. With the trunk's 0.10 pF of wire,
+``C/2 + C_L = 0.066`` pF, so the trunk may have at most 0.86 kohm, 1.1 ohm
+per um. Metal4 and Metal5 have 0.103 ohm per square, 0.52 ohm per um at the
+minimum width of 0.2 um, so even a minimum-width trunk would meet the limit
+at 405 ohm. The rule takes twice the width, 203 ohm, so that a trunk routed
+twice as long round the SRAMs, or on the other clock layer, keeps the same
+margin, and twice the spacing to halve its coupling to signal wires. The
+extracted entry net has 215 ohm and 0.104 pF. At sign-off its far pin sees
+0.104 ns at the slow corner, and no planned pin more than 0.111 ns.
+
+Clock nets below the taps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The tree builder aims its slew only at the register pins, and sizes every
-other tree cell for its own loads at its default load share. On this
-floorplan that leaves a few upper nets too slow, where one buffer drives
-branches across half the core. Loading every tree cell lightly would mend
-them too, but it upsizes the whole tree and raises its power by a third. The
-clock tree stage therefore mends only the nets that need it. Each tree net is
-judged in the placement estimate at the slow corner against 0.15 ns, in
-rounds on legal places until no net changes:
+other tree cell for its own loads at its default load share. Loading every
+tree cell lightly would mend the few slow nets too, but it upsizes the whole
+tree and raises its power by a third. The clock tree stage therefore mends
+only the nets that need it. Each tree net is judged in the placement
+estimate at the slow corner against 0.15 ns, in rounds on legal places until
+no net changes:
 
 - A tree buffer smaller than ``sg13g2_buf_16`` that drives a slow net is
   raised one size.
@@ -737,15 +832,20 @@ rounds on legal places until no net changes:
   ``sg13g2_buf_2`` at its centroid, which later rounds raise as needed.
   Every load of the net gains the same stage.
 
-Routed clock slews came out up to a fifth above the estimate, so 0.15 ns in
-the estimate keeps the routed trees near 0.18 ns at the slow corner.
+The same rounds run again after the SRAM clock climb (SRAM clocks), since a
+climbed buffer loads the net above it.
 
 The leaves set the size of the tree, so the builder clusters sinks for the
 smallest tree buffer. At the slow corner an ``sg13g2_buf_2`` holds 0.16 ns up
 to about 47 fF, which is eight flop clock pins of 2.9 fF and about 160 um of
 wire. Eight flops within 80 um of each other need about that much wire, so
-sinks are clustered within 80 um. Smaller clusters need more leaves, and
-larger ones more wire and larger leaf buffers.
+sinks are clustered within 80 um.
+
+A gate's own tree adds 0.6 to 0.8 ns behind its clock pin, and the builder
+hangs a gate in its tap's tree like a register. A gate whose registers come
+later than the tap's other registers by more than 0.03 ns therefore climbs
+the tap's tree one net at a time, to a net with a free load whose driver
+lies within 300 um, but never above the tap (``reports/clock_gates.txt``).
 
 Raising a buffer speeds its branch and a new level slows it, so the mended
 tree is less balanced than the builder left it. The stage then walks each
@@ -753,19 +853,25 @@ tree from its port and delays every branch whose registers all arrive more
 than 0.14 ns before the latest register of that clock, by one
 ``sg13g2_buf_2`` at the root of the branch. Such a buffer adds 0.11 to
 0.16 ns at the slow corner, so a delayed branch ends near the latest
-register. None of these rules names a gate or a net, so they hold as clock
-gates are added. ``make own_checks`` measures the final layout against the
-limit.
+register. A planned buffer above the taps is never delayed; the search goes
+on into its branches. None of these rules names a gate or a net, so they
+hold as clock gates are added.
 
-Routing moves the trees once more. From release 1.3 a tree net whose single
-load lies over 600 um from its driver gets a buffer halfway at the tree stage,
-and the routed trees are judged again on OpenROAD's extraction, which sign-off
-runs, because the flow's own extraction placed clock arrivals up to 0.07 ns
-off sign-off's and gave one long net's far pin 0.168 ns where sign-off found
-0.240 ns. Two steps follow the detailed route:
+Routing moves the trees once more, by up to 0.13 ns against the placement
+estimate. The global route stage therefore judges the trees on the global
+routes before detailed routing. Every tree net with a load over 0.14 ns at
+the slow corner gets its driver raised one size, and the branch trim above
+runs again, each round as an incremental route. Each stage's timing report
+ends its header with the worst tree pin slew and the spread of each clock's
+register arrivals on that stage's parasitics.
+
+After the detailed route the trees are judged again on OpenROAD's
+extraction, which sign-off runs, because the flow's own extraction placed
+clock arrivals up to 0.07 ns off sign-off's. Two steps follow:
 
 - Every tree net with a load over 0.18 ns at the slow corner gets a repeater
-  halfway between its driver and those loads (stage ``clock_mend``).
+  halfway between its driver and those loads (stage ``clock_mend``). On the
+  release 2.1 layout no net needed one.
 - The trim plan then narrows the spread of register clock arrivals towards
   0.16 ns at the slow corner. It raises a buffer on the latest register's path
   where that narrows the spread without pushing a load over 0.18 ns, and
@@ -780,6 +886,14 @@ corner set release 1.3's skew at sign-off.
 
 The clock skew is held to release 1.1's 0.228 ns by the own clock-slew check,
 which times each corner in a session of its own.
+
+The ``hclk`` tree is the builder's, with a root buffer beside the port. It
+drives 93 flops in the host's corner, its pins stay under 0.07 ns at the slow
+corner, and it needs no planned levels.
+
+The reset synchronizer's second stage launches the clock gate enables. It
+stays on its tap's tree, because an earlier clock on it alone would widen
+the register spread that the skew limit holds by the same amount.
 
 Test
 ----
@@ -851,19 +965,37 @@ Power grid
 - Metal1 rails along the rows.
 - Metal5 straps, 2 um wide on a 15 um pitch, across each SRAM, joined to its
   Metal4 supply pins.
-- TopMetal1 vertical straps, 2.2 um wide on a 75.6 um pitch, which are the
-  block's supply pins.
+- TopMetal1 vertical straps, 2.2 um wide on a 75.6 um pitch for each net,
+  which are the block's supply pins.
+- From release 2.1, an inner TopMetal1 strap of the other net 5 um east of
+  each pin strap, with via stacks to every rail of its net. The inner straps
+  are not pins, so the supply pins stay release 1.4's, box for box, and the
+  grid stage fails if they differ.
 - A Metal5 and TopMetal1 ring, 5 um wide.
 - Nothing on TopMetal2, which is left to the chip.
 
 Signals route on Metal2 to Metal5, and Metal1 is left to the cells. The chip
 feeds the block over its TopMetal1 straps and carries its own part of the
 drop, so the block keeps its static drop well under the 3% per rail of its
-limits. A rail meets a via stack to TopMetal1 only under its own net's straps,
-every 75.6 um. Inner straps of the other net beside each pin strap halve that
-run, but in release 2.0 they either moved the placement and tree or found no
-room under the routing, so the grid stays as it is (run record "Static IR
-drop").
+limits, and no worse than release 1.4's 0.73 mV.
+
+The pin straps alternate, VSS at 13.6 um and VDD 37.8 um further, so with
+pin straps alone a rail meets a stack of its own net every 75.6 um, and a
+cell midway is 37.8 um from one. In release 2.0 the largest clock buffers
+stood up to 29.5 um from a stack of their rail, and the drop rose to
+1.39 mV against release 1.4's 0.73 mV (run record "Static IR drop"). With
+the inner straps each net has a strap alternately 30.6 and 45.0 um from the
+last, so no point of a rail lies more than 22.5 um from its stack. For a
+rail loaded evenly between stacks the drop goes with the square of that run,
+so the straps take the worst drop to about (22.5 / 37.8)^2 = 0.35 of its
+value, about 0.5 mV from release 2.0's 1.39 mV. The straps keep the kit's
+TopMetal1 rules, 2.2 um against a minimum width of 1.64 um and 5 um apart
+against a minimum spacing of 1.64 um. Each pair of a pin strap and its inner
+strap is also where the planned clock buffers stand (Upper tree).
+
+The placer reads the grid, and it placed the block anew when the straps
+came in, so the straps go in at the grid stage and the clock tree is built
+on that placement.
 
 The rows are filled with decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``)
 wherever four sites or more are free, and with plain fill in smaller gaps.
