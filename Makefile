@@ -64,7 +64,7 @@ $(eval $(call stage,floorplan,$(BUILD_DIR)/synth/$(DESIGN).v,flow/macro_rows.tcl
 $(eval $(call stage,macros,$(BUILD_DIR)/floorplan.odb,flow/open.tcl flow/macro_rows.tcl))
 $(eval $(call stage,pins,$(BUILD_DIR)/macros.odb,flow/open.tcl flow/macro_rows.tcl views/release_1_4/pin_order.txt))
 $(eval $(call stage,taps,$(BUILD_DIR)/pins.odb,flow/open.tcl))
-$(eval $(call stage,grid,$(BUILD_DIR)/taps.odb,flow/open.tcl))
+$(eval $(call stage,grid,$(BUILD_DIR)/taps.odb,flow/open.tcl views/release_1_4/nyanza_pfb.lef))
 $(eval $(call stage,scan_swap,$(BUILD_DIR)/grid.odb,flow/open.tcl))
 $(eval $(call stage,place,$(BUILD_DIR)/scan_swap.odb,flow/open.tcl flow/report_timing.tcl))
 $(eval $(call stage,clone,$(BUILD_DIR)/place.odb,flow/open.tcl flow/loads.tcl))

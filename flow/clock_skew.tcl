@@ -73,6 +73,7 @@ proc trim_clock_branches {parasitics} {
     if {$parasitics eq "global_routing"} { global_route -end_incremental }
     if {$delayed == 0} { break }
   }
+  if {$round > $clock_net_rounds} { puts "clock branches still delayed after $clock_net_rounds rounds" }
   check_placement
 }
 
@@ -94,7 +95,11 @@ proc raise_slow_clock_drivers {parasitics limit} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
     }
-    if {$worst <= $limit || $driver eq ""} { continue }
+    if {$worst <= $limit} { continue }
+    if {$driver eq ""} {
+      puts [format "clock net %s at %.3f ns: driven by a port, left as it is" [$net getName] $worst]
+      continue
+    }
     set inst [$driver instance]
     set size [lsearch $clock_buffers [[$inst cell] name]]
     if {$size < 0 || $size == [llength $clock_buffers] - 1 || [regexp $upper_trunk_pattern [get_full_name $inst]]} {

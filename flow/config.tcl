@@ -158,8 +158,10 @@ set clock_gate_reach 300.0
 # mended after the build. Routed clock slews came out up to a fifth above the estimate.
 set clock_net_slew 0.15
 set clock_net_rounds 6
-# Every tree pin is under this on the global routes before detailed routing starts.
+# On the global routes a tree net over clock_route_slew gets a larger driver, and detailed
+# routing starts only with every tree pin under clock_route_limit.
 set clock_route_slew 0.14
+set clock_route_limit 0.16
 set clock_trunk_length 600.0   ;# longest wire from a tree buffer to its single load
 # Branches that arrive this much before the latest register of their clock are delayed.
 set clock_trim_skew 0.14

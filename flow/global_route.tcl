@@ -23,9 +23,9 @@ if {[file exists $build_dir/reports/congestion.rpt]} {
 }
 
 # CLOCK TREE ON ROUTES
-# Routed clock edges came out up to 0.05 ns slower than on the global routes, so a tree net
-# over clock_route_slew gets a larger driver before detailed routing. The arrivals moved by
-# up to 0.13 ns against the placement estimate, so the branches are trimmed again here.
+# Routed clock edges came out slower than on the global routes, so a tree net over
+# clock_route_slew gets a larger driver before detailed routing. The arrivals moved by up
+# to 0.13 ns against the placement estimate, so the branches are trimmed again here.
 source flow/clock_skew.tcl
 raise_slow_clock_drivers global_routing $clock_route_slew
 trim_clock_branches global_routing
@@ -55,6 +55,13 @@ puts $report "overflow_edges $overflow"
 puts $report "antenna_violations $antennas"
 close $report
 report_design_area
+
+# Detailed routing starts only with every tree pin under clock_route_limit. A net behind a
+# gate or a port keeps its driver above, so the limit stands above the raise.
+lassign [worst_clock_pin_slew] worst worst_pin
+if {$worst > $clock_route_limit} {
+  error [format "tree pin %s at %.3f ns on the global routes, over %.2f ns" $worst_pin $worst $clock_route_limit]
+}
 
 write_db $build_dir/global_route.odb
 write_def $build_dir/global_route.def

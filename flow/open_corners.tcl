@@ -12,9 +12,6 @@ foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $build_dir/$previous_stage.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
-# Clock nets above the leaves are routed on the clock layers, and every clock wire is
-# estimated with their values, since the tool sets one value for all clock nets.
-set_wire_rc -clock -layers [lreverse [split $clock_layers -]]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells

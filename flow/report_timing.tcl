@@ -1,3 +1,16 @@
+# The slowest edge at any pin of a clock net, with its pin.
+proc worst_clock_pin_slew {} {
+  set worst 0.0
+  set worst_pin ""
+  foreach net [sta::find_all_clk_nets] {
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+    }
+  }
+  list $worst $worst_pin
+}
+
 # Slack per path group and the worst paths, with parasitics estimated from the placement.
 proc report_placed_timing {file} {
   estimate_parasitics -placement
@@ -50,15 +63,7 @@ proc report_corner_timing {file} {
   # The clock trees on the stage's parasitics: the slowest edge at any pin of a clock net
   # (limit 0.20 ns, the SDC's clock-path transition) and the spread of each clock's register
   # clock pins, both at the slow corner, which the later stages read as the tree's skew.
-  set worst 0.0
-  set worst_pin ""
-  foreach net [sta::find_all_clk_nets] {
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-      set slew [get_property $pin slew_max]
-      if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
-    }
-  }
-  puts $report [format "clock_pin_slew_slow %.3f %s" $worst $worst_pin]
+  puts $report [format "clock_pin_slew_slow %.3f %s" {*}[worst_clock_pin_slew]]
   set arrivals [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     if {![string match sg13g2_sdfrbp* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
