@@ -769,3 +769,100 @@ paths to +0.31 and +0.16 ns, so they are not listed below.
      - Fixed: the interface gives both grades' times and windows, and its
        port table and the integration notes both frequencies.
      - None. The bench checks ``irq`` rising and falling, not the window.
+
+Review of release 2.1
+---------------------
+
+The planned upper tree, the trunk rule, the inner TopMetal1 straps and the
+skew trim on the global routes (commits 1916e71 and 84bc2bc) were reviewed
+against the requirements and the plan by a reviewer who had no part in them.
+The layout was built from an empty build folder to GDS, and sign-off was run
+with ``--only timing`` for both grades and ``--only grid,routing,antenna,drc``
+for the standard one; the own clock-slew check (on sign-off's parasitics)
+and ``make ir_estimate`` were run, and the databases were queried for the
+loads of every clock net, the layers of every clock net and the via stacks
+under every inner strap. Two partial rebuilds tested K1 and K2. Not run:
+LVS, sign-off's IR check, power, gate-level simulation and the views.
+
+These held. No clock net has more than 8 loads at global route or on the
+final layout. Every rail crossing under every inner strap has a via stack
+(VDD 6,608, VSS 6,678), the supply pins equal release 1.4's, and nothing is
+drawn on TopMetal2. The trunk-rule wires keep at least 0.54 um from other
+nets on Metal4 and Metal5. Every clock-gate enable path has +0.757 ns or
+more of setup at 6.25 ns on the global routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - ``set_wire_rc -clock`` in the stages' common setup turns every net's
+       estimate, not only the clock wires', off the extraction rules and back
+       to the platform's wire values (EST-0324, then EST-0322 in each stage
+       log from the tree to the ECO). On the same ``repair.odb`` the worst
+       hold was +0.100 ns in the stage's estimate and -0.004 ns with the
+       rules, and the routed fast hold was -0.015 ns at
+       ``u_fir.u_coefficients.u_macro`` until the timing ECO mended it. The
+       layout tool prices clock trunks by their routing layers anyway
+       (EST-0326).
+     - serious
+     - Open in release 2.1. Without the line (trial 9) the routed hold is
+       +0.215 ns slow and +0.078 ns fast and the skew 0.193 ns at sign-off,
+       but the layout moved and the own estimate of the static drop rose to
+       0.825 mV at ``clock_lower_half_0``, over release 1.4's 0.73 mV, and
+       decap fell to 2.31 nF. Release 2.1 keeps the line: the timing ECO
+       mends the SRAM hold that the estimate misses, and sign-off's fast
+       hold is +0.107 ns. The plan says so.
+     - Trial 9 of the run record "Clock tree and grid".
+   * - K2
+     - Nothing held the rule that detailed routing starts only with every
+       tree pin under the limit. The raise ran once, before the trim and
+       the repairs, a net behind a gate or a port was passed over silently,
+       and the trim stopped silently when its rounds ran out. With the
+       limit at 0.12 ns three gate-driven nets stayed at 0.123 to 0.134 ns
+       and the stage passed at 0.138 ns.
+     - medium
+     - Fixed: the global route stage stops if any tree pin is over 0.16 ns
+       after the trim and the repairs, a port-driven net is reported, and
+       the trim says when its rounds run out.
+     - The stage's own check on every build; release 2.1 passes it at
+       0.134 ns and trial 9 at 0.143 ns.
+   * - K3
+     - The plan said that every clock net above the leaves keeps to Metal4
+       and Metal5. The router counts a gate's clock pin as a register's, and
+       21 such nets, 46 to 62 um long, lie on Metal2 and Metal3 only
+       (``clknet_leaf_4_u_fft_u_stage_3__1030_``, 62 um, to gates).
+     - minor
+     - Fixed in the plan, which gives the router's scope.
+     - None; the own clock-slew check times these nets as routed.
+   * - K4
+     - The plan said that later repairs never delay a planned net above the
+       taps. Delay buffers stand ahead of taps and of the builder's chain
+       buffers on planned nets, and the taps arrive from 0.99 to 1.85 ns, so
+       part of the balance rests on small buffers that follow the corner.
+     - minor
+     - Fixed in the plan, which says what may be delayed. The skew at each
+       corner is measured by the own check.
+     - The own clock-slew check at three corners.
+   * - K5
+     - A clock gate is moved to the middle of its registers even when that
+       point lies on an SRAM. ``u_detector.u_record_gate``'s middle
+       (1790.7, 702.4) is inside the detector state macro, and the gate was
+       legalized 226 um away; its 48 registers span both sides of the middle
+       row. No timing fails from it.
+     - minor
+     - Open: the gate's place is not yet snapped outside the macros before
+       its tap is chosen.
+     - None.
+   * - K6
+     - The grid stage reads release 1.4's LEF for its pin check, but its
+       fingerprint did not list it, so a change of that LEF did not rerun
+       the stage.
+     - minor
+     - Fixed: the LEF is an input of the grid stage.
+     - None.

@@ -9,13 +9,42 @@ them, and ``make handoff`` copies the checked abstract, models, constraints
 and pin order into ``views/``, which is committed. The sign-off run holds the
 committed files equal to the ones it has just built.
 
-The current release is 2.0, a new layout of release 1.4's function closed at
-160 MHz in release 1.4's outline, pins and pin order. Its views are in
-``views/``, and those of release 1.4 in ``views/release_1_4/``. Unless a
-figure names another run, the figures below are those of release 1.1, from
-the clean sign-off run of commit d8e1639 (run record "Release 1.1"), and from
-``make views`` on that same database. The next sections give what releases
-1.2 to 2.0 changed.
+The current release is 2.1, a new layout of release 2.0's RTL in release
+1.4's outline, pins and pin order, with a planned upper clock tree and a
+denser TopMetal1 grid. Its views are in ``views/``, and those of release 1.4
+in ``views/release_1_4/``. Unless a figure names another run, the figures
+below are those of release 1.1, from the clean sign-off run of commit d8e1639
+(run record "Release 1.1"), and from ``make views`` on that same database.
+The next sections give what releases 1.2 to 2.1 changed.
+
+Release 2.1
+-----------
+
+The function, registers, grades and latency are release 2.0's. The layout is
+new: the grid stage adds a TopMetal1 strap of the other net beside each
+supply pin strap, and the upper levels of the ``clk_core`` tree are placed
+and routed by plan (specification, "Upper tree" and "Power grid"). The
+supply pins stay the TopMetal1 straps of release 1.4, box for box; the inner
+straps are not pins, and the chip must not join them.
+
+The integrator takes again every view but the pin order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what changed
+   * - GDS, netlist, SPEF of each corner
+     - a new placement, tree and routing
+   * - Liberty at the three corners
+     - new arcs and insertion delays of the planned tree
+   * - hand-off SDC, each grade
+     - port delays from the new clock arrivals
+   * - LEF
+     - outline and pins equal release 1.4's; antenna data differ on
+       154 of 197 pins (``make views_reference``)
+   * - pin order
+     - unchanged, byte for byte
 
 Release 2.0
 -----------

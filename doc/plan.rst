@@ -762,8 +762,8 @@ The plan is an H-tree fed from the west opening:
      - sixteenth points, eight a band
      - the builder's first level
 
-Every path from the port to a tap passes seven ``sg13g2_buf_16`` over the
-same lengths of wire, and the bands' middle lines stand 2 um unequally far
+In the plan every path from the port to a tap passes seven ``sg13g2_buf_16``
+over the same lengths of wire, and the bands' middle lines stand 2 um unequally far
 from the west buffer. In a trial build the 16 taps arrived within 7 ps of
 each other in the placement estimate. Each sink of the port net goes to its nearest tap. A
 clock gate counts at the middle of the registers behind it and is placed
@@ -779,8 +779,11 @@ nets free, it balances the taps against each other by chains of buffers on
 the planned nets, which it places anywhere along the way. The stage moves
 each chain beside the planned buffer that it feeds, so the planned buffer
 above still drives the planned wire. On the release 2.1 layout 23 buffers
-stand in such chains, ahead of 15 of the 34 planned buffers. Later repairs never delay or split a planned
-net above the taps.
+stand in such chains, ahead of 15 of the 34 planned buffers, and the taps
+arrive from 0.99 to 1.85 ns in the placement estimate. The repairs below
+never split a planned net above the taps nor delay a planned buffer above
+them, but they may delay a tap or a chain buffer, so part of the balance
+rests on small buffers whose delay follows the corner (review K4).
 
 Each planned buffer stands in the 5 um gap between a VDD and a VSS TopMetal1
 strap (Power grid), so that both its rails meet a via stack within a few
@@ -791,28 +794,34 @@ Trunk rule
 ~~~~~~~~~~
 
 The planned nets are routed on Metal4 and Metal5 under a non-default rule
-of twice the width and twice the spacing on Metal2 to Metal5, and every
-clock net above the leaves (``set_routing_layers -clock``) keeps to Metal4
-and Metal5. The layout tool estimates all clock wires with one resistance
-and capacitance, so every clock wire is estimated with Metal5's and
-Metal4's before extraction.
+of twice the width and twice the spacing on Metal2 to Metal5. The router
+keeps to Metal4 and Metal5 every clock net that reaches no clock pin of a
+register or SRAM (``set_routing_layers -clock``). It counts a clock gate's
+pin as a register's, so a few short nets from a tree buffer to gates or to
+a gate's first buffer, up to about 60 um, stay on Metal2 and Metal3 (review
+K3). The stages set Metal5's and Metal4's values for all clock wires
+(``set_wire_rc -clock``), and the layout tool prices a clock trunk by the
+layers of its global route. That setting also puts every signal net's
+estimate back on the platform's wire values, which miss the routed hold at
+the SRAM pins, so the timing ECO mends that hold after routing (review K1).
+Without it the layout moved and the static drop rose over release 1.4's, so
+release 2.1 keeps it (run record "Clock tree and grid", trial 9).
 
 The rule comes from the longest trunk, entry to hub, 786 um with one
 ``sg13g2_buf_16`` input (16 fF) at its end. The far-end slew is about
 ``sqrt(s_d^2 + (2.2 * R * (C/2 + C_L))^2)``, where ``s_d`` is the driver's
 own output slew, about 0.06 ns for an ``sg13g2_buf_16`` into 0.12 pF at the
-slow corner. Detailed routing starts only with every tree pin under 0.14 ns
-on the global routes, since routed clock edges came out up to 0.05 ns slower
-than there. That leaves the wire ``sqrt(0.14^2 - 0.06^2) = 0.126`` ns, an
-Elmore delay of 57 ps. With the trunk's 0.10 pF of wire,
-``C/2 + C_L = 0.066`` pF, so the trunk may have at most 0.86 kohm, 1.1 ohm
-per um. Metal4 and Metal5 have 0.103 ohm per square, 0.52 ohm per um at the
+slow corner. Detailed routing starts only with every tree pin under 0.16 ns
+on the global routes, which leaves 0.04 ns for the routed wires. That leaves
+the wire ``sqrt(0.16^2 - 0.06^2) = 0.148`` ns, an Elmore delay of 67 ps. With
+the trunk's 0.10 pF of wire, ``C/2 + C_L = 0.066`` pF, so the trunk may have
+at most 1.0 kohm, 1.3 ohm per um. Metal4 and Metal5 have 0.103 ohm per square, 0.52 ohm per um at the
 minimum width of 0.2 um, so even a minimum-width trunk would meet the limit
 at 405 ohm. The rule takes twice the width, 203 ohm, so that a trunk routed
 twice as long round the SRAMs, or on the other clock layer, keeps the same
 margin, and twice the spacing to halve its coupling to signal wires. The
-extracted entry net has 215 ohm and 0.104 pF. At sign-off its far pin sees
-0.104 ns at the slow corner, and no planned pin more than 0.111 ns.
+extracted lower entry net has 215 ohm and 0.104 pF. At sign-off no planned
+pin sees more than 0.111 ns at the slow corner.
 
 Clock nets below the taps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -861,7 +870,10 @@ Routing moves the trees once more, by up to 0.13 ns against the placement
 estimate. The global route stage therefore judges the trees on the global
 routes before detailed routing. Every tree net with a load over 0.14 ns at
 the slow corner gets its driver raised one size, and the branch trim above
-runs again, each round as an incremental route. Each stage's timing report
+runs again, each round as an incremental route. A net behind a gate or a
+port keeps its driver, so the stage stops only if a tree pin is still over
+0.16 ns after the trim and the repairs. Routed clock edges came out up to
+0.05 ns slower than on the global routes. Each stage's timing report
 ends its header with the worst tree pin slew and the spread of each clock's
 register arrivals on that stage's parasitics.
 

@@ -22,6 +22,10 @@ Trials
 Every trial was built from an empty folder with ``make gds`` and judged by
 the stage reports, ``signoff run ... --only timing`` in both grades, and the
 own clock-slew check on sign-off's parasitics. All carry the inner straps.
+Trials 4 to 7 are patches in ``runs/23_clock_tree_and_grid/`` that take out
+of commit 84bc2bc, the release flow, what later trials added. Trials 1 to 3
+differ from trial 4 in the tree builder's call and in what is held, as told
+below, and were not kept as patches.
 
 0. The builder's tree as in release 2.0, with every clock net above the
    leaves on Metal4 and Metal5 under the double rule (858 nets), clock wires
@@ -59,7 +63,21 @@ own clock-slew check on sign-off's parasitics. All carry the inner straps.
    mend plan gave it a repeater after routing.
 8. Trial 7 with drivers raised on the global routes above 0.14 ns, since
    trial 7 showed routed edges up to 0.05 ns slower than the global routes.
-   No net needed a repeater after routing, and this is release 2.1's flow.
+   No net needed a repeater after routing. This is commit 84bc2bc.
+9. Trial 8 without ``set_wire_rc -clock``, which the review of the change
+   found to put every net's estimate back on the platform's wire values
+   (review K1): the global route stage saw SRAM hold at +0.100 ns where the
+   extraction rules gave -0.004 ns, and the routed fast hold was -0.015 ns
+   at the coefficient SRAM until the timing ECO mended it. Without the line
+   the routed hold was +0.215 / +0.078 ns and the skew held, but the layout
+   moved, and the own estimate of the static drop rose to 0.825 mV at
+   ``clock_lower_half_0`` and its neighbours, over release 1.4's 0.73 mV,
+   with decap at 2.31 nF. It was not taken (``trial_9_no_clock_wire_value.patch``
+   on commit 297feca).
+
+Release 2.1 is trial 8's layout. The global route stage now also stops if a
+tree pin stays over 0.16 ns after its trim and repairs (review K2), which
+trial 8 passes at 0.134 ns and which leaves the layout as it was.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +89,7 @@ own clock-slew check on sign-off's parasitics. All carry the inner straps.
      - trial 6
      - trial 7
      - trial 8
+     - trial 9
    * - worst tree pin, slow (ns)
      - 0.227
      - 0.190
@@ -78,11 +97,13 @@ own clock-slew check on sign-off's parasitics. All carry the inner straps.
      - 0.172
      - 0.168
      - 0.169
+     - 0.153
    * - spread at the tree stage, estimate (ns)
      - 0.14
      - 0.14
      - 0.141
      - 0.141
+     - 0.140
      - 0.140
      - 0.140
    * - trim plan, before and after (ns)
@@ -92,6 +113,7 @@ own clock-slew check on sign-off's parasitics. All carry the inner straps.
      - 0.254, 0.230
      - 0.225, 0.200
      - 0.227, 0.197
+     - 0.214, 0.205
    * - skew at sign-off, register spread (ns)
      - 0.2125
      - 0.274
@@ -99,6 +121,7 @@ own clock-slew check on sign-off's parasitics. All carry the inner straps.
      - 0.218
      - 0.192
      - 0.184
+     - 0.193
    * - skew, own check on sign-off's parasitics (ns)
      - 0.223
      - not run
@@ -106,12 +129,14 @@ own clock-slew check on sign-off's parasitics. All carry the inner straps.
      - 0.229
      - 0.202
      - 0.193
+     - 0.202
    * - repeaters after routing
      - 1
      - 2
      - 1
      - 0
      - 1
+     - 0
      - 0
    * - setup, fast grade (ns)
      - +0.166
@@ -120,6 +145,7 @@ own clock-slew check on sign-off's parasitics. All carry the inner straps.
      - +0.156
      - +0.222
      - +0.206
+     - +0.096
    * - static drop VDD, own estimate (mV)
      - 1.404
      - not run
@@ -127,12 +153,13 @@ own clock-slew check on sign-off's parasitics. All carry the inner straps.
      - 0.636
      - not run
      - 0.654
+     - 0.825
 
 The own check of trial 0 ran on the flow's parasitics only. Trial 4's
 timing passed in both grades, and its slack was not written down. The trim
 plan's figures are its own, on OpenROAD's extraction of the routed block.
 
-Lines from the reports of trial 8, the release flow:
+Lines from the reports of trial 8:
 
 .. code-block:: text
 

@@ -559,3 +559,58 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 47,723
      - 873,389
      - Static IR drop
+   * - clock tree and grid, trial 0: the builder's tree on the clock layers
+     - b849336 and ``trial_0_builder_tree.patch``
+     - routed, GDS
+     - passed (flow: fast grade +0.014)
+     - 0
+     - passed
+     - 18 gcell edges
+     - 0
+     - not recorded
+     - not recorded
+     - Clock tree and grid
+   * - clock tree and grid, trial 4: planned tree, buffers held
+     - 84bc2bc and ``trial_4_held_buffers.patch``
+     - routed, GDS
+     - passed in both grades
+     - 0
+     - passed
+     - none
+     - 0
+     - not recorded
+     - not recorded
+     - Clock tree and grid
+   * - clock tree and grid, trial 6: second mend, raise over 0.16 ns
+     - 84bc2bc and ``trial_6_second_mend.patch``
+     - routed, GDS
+     - +1.008 (fast grade +0.156)
+     - 0
+     - +0.316 (fast +0.094)
+     - none
+     - 0
+     - not recorded
+     - not recorded
+     - Clock tree and grid
+   * - clock tree and grid, trial 7: gates at their registers
+     - 84bc2bc and ``trial_7_gates_placed.patch``
+     - routed, GDS
+     - +1.074 (fast grade +0.222)
+     - 0
+     - +0.294 (fast +0.103)
+     - none
+     - 0
+     - 48,504
+     - 885,249
+     - Clock tree and grid
+   * - clock tree and grid, trial 8: raise over 0.14 ns, the release flow
+     - 84bc2bc
+     - routed, GDS
+     - +1.059 (fast grade +0.206)
+     - 0
+     - +0.292 (fast +0.107)
+     - none
+     - 0
+     - 48,511
+     - 885,333
+     - Clock tree and grid
