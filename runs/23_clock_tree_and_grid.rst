@@ -159,6 +159,13 @@ The own check of trial 0 ran on the flow's parasitics only. Trial 4's
 timing passed in both grades, and its slack was not written down. The trim
 plan's figures are its own, on OpenROAD's extraction of the routed block.
 
+The global route stage's tree pin check was seen to fail with its limit
+set to 0.12 ns on trial 8's layout:
+
+.. code-block:: text
+
+   Error: stage.tcl, 16 tree pin clkbuf_leaf_8_u_fft_u_stage_3__1030_/A at 0.134 ns on the global routes, over 0.12 ns
+
 Lines from the reports of trial 8:
 
 .. code-block:: text
@@ -195,6 +202,8 @@ Not done
   as the task proposed. The planned trunks keep to the west opening and the
   two bands.
 - The reset synchronizer stays on its tap's tree. Clocking it early alone
-  would widen the register spread by the same amount. Its paths to the clock
-  gate enables have 0.98 ns of setup slack at 160 MHz in trial 8.
+  would widen the register spread by the same amount. In release 2.1 the
+  clock gate enables' worst slack in the fast grade is +0.650 ns, against
+  +0.166 ns in release 2.0, and it no longer starts at the synchronizer
+  (stage slack tables of release 2.1).
 - The trials ran no DRC, LVS, power or gate simulation; the release run does.

@@ -614,3 +614,36 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 48,511
      - 885,333
      - Clock tree and grid
+   * - release 2.1, clean ``make signoff SIGNOFF_FLAGS=--record`` (both grades; fast grade's setup at 160 MHz)
+     - 5014ffc
+     - routed, GDS, views, sign-off of both grades
+     - +1.059 (fast grade +0.206)
+     - 0
+     - +0.292 (fast +0.103)
+     - none after rerouting
+     - 0
+     - 48,511
+     - 885,333
+     - Release 2.1
+   * - release 2.1, ``signoff run signoff/nyanza_pfb.toml --release``
+     - 5014ffc
+     - release bars on the clean build
+     - +1.059
+     - 0
+     - +0.292 (fast +0.103)
+     - none after rerouting
+     - 0
+     - 48,511
+     - 885,333
+     - Release 2.1
+   * - release 2.1, ``signoff run signoff/nyanza_pfb_fast.toml --release``
+     - 5014ffc
+     - release bars on the clean build
+     - +0.206
+     - 0
+     - +0.292 (fast +0.103)
+     - none after rerouting
+     - 0
+     - 48,511
+     - 885,333
+     - Release 2.1
