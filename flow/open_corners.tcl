@@ -12,11 +12,6 @@ foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $build_dir/$previous_stage.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
-# Clock nets above the leaves are routed on the clock layers, and clock wires are estimated
-# with their values. The setting also takes the signal nets' estimates off the extraction
-# rules and onto the platform's values, which miss the routed SRAM hold that the timing ECO
-# then mends; without it the layout of release 2.1 moved and its static drop rose.
-set_wire_rc -clock -layers [lreverse [split $clock_layers -]]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
