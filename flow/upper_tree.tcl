@@ -119,8 +119,43 @@ proc gated_registers {net} {
   }
   return $found
 }
+
+# A gate's place is kept out of every SRAM and its halo, on the nearest edge of the halo, so
+# that legalization does not carry it far from its registers.
+set sram_keepouts {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} { continue }
+  set box [$inst getBBox]
+  set halo [dbu $macro_halo]
+  lappend sram_keepouts [list [um [expr {[$box xMin] - $halo}]] [um [expr {[$box yMin] - $halo}]] \
+    [um [expr {[$box xMax] + $halo}]] [um [expr {[$box yMax] + $halo}]]]
+}
+proc in_keepout {x y} {
+  foreach box $::sram_keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+proc outside_srams {x y} {
+  if {![in_keepout $x $y]} { return [list $x $y] }
+  set best ""
+  foreach box $::sram_keepouts {
+    lassign $box x0 y0 x1 y1
+    foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+      lassign $point px py
+      if {[in_keepout $px $py]} { continue }
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < $best_distance} { set best $point; set best_distance $distance }
+    }
+  }
+  if {$best eq ""} { error "no place outside the SRAM halos near $x $y" }
+  return $best
+}
+
 set tap_loads [dict create]
 set gates_moved 0
+set gates_off_srams 0
 foreach iterm [$upper_clock_net getITerms] {
   if {![$iterm isInputSignal]} { continue }
   set inst [$iterm getInst]
@@ -132,6 +167,10 @@ foreach iterm [$upper_clock_net getITerms] {
     if {[llength $registers] > 0} {
       set x [expr {[tcl::mathop::+ {*}[lmap reg $registers { um [lindex [center $reg] 0] }]] / [llength $registers]}]
       set y [expr {[tcl::mathop::+ {*}[lmap reg $registers { um [lindex [center $reg] 1] }]] / [llength $registers]}]
+      lassign [outside_srams $x $y] clear_x clear_y
+      if {$clear_x != $x || $clear_y != $y} { incr gates_off_srams }
+      set x $clear_x
+      set y $clear_y
       $inst setLocation [dbu [expr {$x - [um [[$inst getMaster] getWidth]] / 2}]] [dbu $y]
       incr gates_moved
     }
@@ -144,7 +183,7 @@ foreach iterm [$upper_clock_net getITerms] {
   }
   dict lappend tap_loads $best [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
 }
-puts "upper tree: $gates_moved clock gates moved to their registers"
+puts "upper tree: $gates_moved clock gates moved to their registers, $gates_off_srams of them off an SRAM"
 
 # BUILD
 # Bottom up: each tap takes its loads from the port net, and each level above takes the
@@ -165,16 +204,21 @@ proc build_planned {name loads} {
   $net setSigType CLOCK
   dict set upper_insts $name $inst
 }
+# A tap whose part of a band holds only gated registers, whose gates sit at their registers'
+# middle elsewhere, gets no loads and is left out, and so is a level with no child left.
+set empty_taps [lmap tap $upper_taps { if {[dict exists $tap_loads $tap]} continue else { set tap } }]
+set upper_taps [lmap tap $upper_taps { if {[dict exists $tap_loads $tap]} { set tap } else continue }]
 foreach tap $upper_taps {
-  if {![dict exists $tap_loads $tap]} { error "tap $tap has no loads" }
   build_planned $tap [dict get $tap_loads $tap]
 }
+if {[llength $empty_taps]} { puts "upper tree: taps without loads left out: $empty_taps" }
 foreach level {quarter half hub entry west root} {
   foreach name [dict keys $upper_plan] {
     if {![string match "*_$level*" $name] || [dict exists $upper_insts $name]} { continue }
     set children [lmap child [dict keys $upper_plan] {
-      if {[lindex [dict get $upper_plan $child] 2] eq $name} { set child } else continue
+      if {[lindex [dict get $upper_plan $child] 2] eq $name && [dict exists $upper_insts $child]} { set child } else continue
     }]
+    if {[llength $children] == 0} { continue }
     build_planned $name [lmap child $children { get_pins $child/A }]
   }
 }
