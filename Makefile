@@ -1,11 +1,25 @@
 include tools/tools.mk
 
 DESIGN := nyanza_pfb
-# One layout, closed at the fast grade (160 MHz, the func_sdc of flow/config.tcl) and signed
-# off at both grades, the standard one at 140.8 MHz
+# LAYOUTS
+# The full-size block (nyanza_pfb) is closed at the fast grade and signed off at both grades,
+# the standard one at 140.8 MHz. The compact derivative (nyanza_pfb_compact) is closed and
+# signed off at the standard grade. Both share the RTL, synthesis, constraints and stage
+# scripts, and each layout's figures stand in flow/layouts.
+LAYOUTS := nyanza_pfb nyanza_pfb_compact
+LAYOUT ?= nyanza_pfb
+export LAYOUT
+LAYOUT_CONFIG := flow/layouts/$(LAYOUT).tcl
+ifeq ($(LAYOUT),nyanza_pfb_compact)
+GRADES := standard
+LAYOUT_GRADE := standard
+LAYOUT_TAG := compact_
+else
 GRADES := standard fast
 LAYOUT_GRADE := fast
-export BUILD_DIR ?= build/$(DESIGN)
+LAYOUT_TAG :=
+endif
+export BUILD_DIR ?= build/$(LAYOUT)
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.func_fast.sdc constraints/nyanza_pfb.func_common.sdc \
   constraints/nyanza_pfb.shift.sdc constraints/nyanza_pfb.common.sdc
@@ -16,7 +30,7 @@ LOGS := $(BUILD_DIR)/logs
 ECO_ACTIVE := $(wildcard eco/design.json)
 ECO_DIR := build/$(DESIGN)_eco
 
-.PHONY: check signoff all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
+.PHONY: check signoff signoff_layout pin_order pin_order_swapped all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
   check_floorplan_without_group spares spares_picture upper_tree_picture cts repair global_route route mend_plan clock_mend trim_plan eco \
   gds picture extracted view_files views handoff handoff_files records clean FORCE \
   eco_sources eco_synth eco eco_gds eco_picture eco_view_files eco_handoff \
@@ -52,7 +66,7 @@ synth: $(BUILD_DIR)/synth/$(DESIGN).v
 # stage, the result it starts from, and the scripts it sources besides its own
 define stage
 $(BUILD_DIR)/$(1).sha256: FORCE $(2)
-	$$(call fingerprint,$$(call layout,flow/$(1).tcl),$(2) flow/$(1).tcl $(3) flow/config.tcl $(SDC_FILES) tools/stage.tcl)
+	$$(call fingerprint,$$(call layout,flow/$(1).tcl),$(2) flow/$(1).tcl $(3) flow/config.tcl $(LAYOUT_CONFIG) $(SDC_FILES) tools/stage.tcl)
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).sha256
 	$$(call run,$$(call layout,flow/$(1).tcl),$(1))
@@ -84,7 +98,7 @@ $(eval $(call stage,route,$(BUILD_DIR)/global_route.odb,flow/open_corners.tcl fl
 # ECO.
 define clock_plan
 $(BUILD_DIR)/$(1)_plan.sha256: FORCE $(BUILD_DIR)/$(2).odb
-	$$(call fingerprint,clock_plan $(1),$(BUILD_DIR)/$(2).def flow/skew_plan.tcl flow/config.tcl $(SDC_FILES))
+	$$(call fingerprint,clock_plan $(1),$(BUILD_DIR)/$(2).def flow/skew_plan.tcl flow/config.tcl $(LAYOUT_CONFIG) $(SDC_FILES))
 
 $(BUILD_DIR)/$(1)_plan/plan.tcl: $(BUILD_DIR)/$(1)_plan.sha256
 	$$(call run,CLOCK_PLAN=$(1) openroad -exit -no_init -no_splash -threads 4 flow/skew_plan.tcl,$(1)_plan)
@@ -105,27 +119,27 @@ $(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/eco.odb flow/stream.py
 
 gds: $(BUILD_DIR)/final/$(DESIGN).gds
 
-doc/layout.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/picture.tcl
-	$(call run,QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl,picture)
+doc/$(LAYOUT_TAG)layout.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/picture.tcl
+	$(call run,LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl,picture)
 
-picture: doc/layout.png
+picture: doc/$(LAYOUT_TAG)layout.png
 
-doc/spares.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/spares_picture.py
+doc/$(LAYOUT_TAG)spares.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/spares_picture.py
 	python3 flow/spares_picture.py --def $(BUILD_DIR)/final/$(DESIGN).def --out $@
 
-spares_picture: doc/spares.png
+spares_picture: doc/$(LAYOUT_TAG)spares.png
 
-doc/upper_tree.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/upper_tree_picture.py flow/spares_picture.py flow/eco_picture.py
+doc/$(LAYOUT_TAG)upper_tree.png: $(BUILD_DIR)/final/$(DESIGN).gds flow/upper_tree_picture.py flow/spares_picture.py flow/eco_picture.py
 	python3 flow/upper_tree_picture.py --def $(BUILD_DIR)/final/$(DESIGN).def --out $@
 
-upper_tree_picture: doc/upper_tree.png
+upper_tree_picture: doc/$(LAYOUT_TAG)upper_tree.png
 
 # FINAL EXTRACTION
 # The views and the hand-off parasitics are extracted again from the routed DEF in OpenROAD.
 EXTRACTED := $(BUILD_DIR)/extracted/$(DESIGN).spef $(BUILD_DIR)/extracted/$(DESIGN)_slow.spef \
   $(BUILD_DIR)/extracted/$(DESIGN)_fast.spef
 
-$(EXTRACTED) &: $(BUILD_DIR)/eco.odb flow/extract_final.tcl flow/config.tcl
+$(EXTRACTED) &: $(BUILD_DIR)/eco.odb flow/extract_final.tcl flow/config.tcl $(LAYOUT_CONFIG)
 	$(call run,openroad -exit -no_init -no_splash -threads 4 flow/extract_final.tcl,extract_final)
 
 extracted: $(EXTRACTED)
@@ -144,7 +158,7 @@ VIEW_MODES := func shift
 # grade's SDC gives the same files byte for byte), so the check times them with each grade's
 # own SDC.
 MODEL_GRADE := $(LAYOUT_GRADE)
-VIEW_INPUTS := $(BUILD_DIR)/eco.odb $(EXTRACTED) flow/view_setup.tcl flow/config.tcl $(SDC_FILES)
+VIEW_INPUTS := $(BUILD_DIR)/eco.odb $(EXTRACTED) flow/view_setup.tcl flow/config.tcl $(LAYOUT_CONFIG) $(SDC_FILES)
 grade_cases = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)_grade_$(mode)_$(corner)))
 VIEW_CASES := $(foreach grade,$(GRADES),$(call grade_cases,$(grade)))
 VIEW_FILES := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.txt \
@@ -178,7 +192,11 @@ view_files: $(VIEW_FILES) $(foreach case,$(VIEW_CASES),$(VIEWS_WORK)/$(case)_han
 # build/signoff/nyanza_pfb and the fast grade with signoff/nyanza_pfb_fast.toml into
 # build/signoff/nyanza_pfb_fast.
 SIGNOFF_DIR := build/signoff
+ifeq ($(LAYOUT),nyanza_pfb_compact)
+signoff_name = $(LAYOUT)
+else
 signoff_name = $(DESIGN)$(if $(filter-out standard,$(1)),_$(1))
+endif
 signoff_config = signoff/$(call signoff_name,$(1)).toml
 signoff_run = $(SIGNOFF_DIR)/$(call signoff_name,$(1))
 
@@ -224,10 +242,33 @@ views_reference_moved_pin: $(VIEWS_DIR)/$(DESIGN).lef
 	  status=$$?; cat $(VIEWS_WORK)/reference_moved_pin.out; \
 	  test $$status -ne 0 && grep -q '^CHECK VIEWS_REFERENCE: FAIL (pin ' $(VIEWS_WORK)/reference_moved_pin.out
 
+# PIN ORDER
+# The compact derivative keeps release 1.4's pins in release 1.4's order on each side. The
+# check must fail on a copy of the pin order with two pins of one side swapped.
+PIN_ORDER_SOURCE ?= $(VIEWS_DIR)/pin_order.txt
+PIN_ORDER ?= $(PIN_ORDER_SOURCE)
+
+pin_order: $(PIN_ORDER_SOURCE)
+	@scripts/run_check.sh PIN_ORDER 60 $(VIEWS_WORK)/pin_order.log \
+	  python3 scripts/check_pin_order.py --reference $(REFERENCE_VIEWS)/pin_order.txt --built $(PIN_ORDER)
+
+pin_order_swapped: $(PIN_ORDER_SOURCE)
+	@mkdir -p $(VIEWS_WORK)
+	awk '$$1 == "west" && ++seen <= 2 { name[seen] = $$2; line[seen] = NR } { text[NR] = $$0 } \
+	  END { for (i = 1; i <= NR; i++) { if (i == line[1]) sub(name[1], name[2], text[i]); \
+	  else if (i == line[2]) sub(name[2], name[1], text[i]); print text[i] } }' $< > $(VIEWS_WORK)/pin_order_swapped.txt
+	@$(MAKE) --no-print-directory pin_order PIN_ORDER=$(VIEWS_WORK)/pin_order_swapped.txt \
+	  > $(VIEWS_WORK)/pin_order_swapped.out 2>&1; status=$$?; cat $(VIEWS_WORK)/pin_order_swapped.out; \
+	  test $$status -ne 0 && grep -q '^CHECK PIN_ORDER: FAIL' $(VIEWS_WORK)/pin_order_swapped.out
+
 # The views of the routed block are copied into views/, which is committed, or into
 # views/base/ while an ECO on it holds views/. Each sign-off run holds them equal to the ones
 # just built, and make signoff then checks each grade's views against its run.
+ifeq ($(LAYOUT),nyanza_pfb_compact)
+HANDOFF_DIR ?= views/compact
+else
 HANDOFF_DIR ?= $(if $(ECO_ACTIVE),views/base,views)
+endif
 
 handoff: view_files
 	mkdir -p $(HANDOFF_DIR)
@@ -259,9 +300,12 @@ check_floorplan_without_group: spares
 check:
 	bash scripts/ci_check.sh
 
+# Seven threads a sign-off run, since the two layouts' runs go side by side.
+SIGNOFF_THREADS ?= 7
+
 define grade_signoff
 signoff_$(1):
-	signoff run $(call signoff_config,$(1)) -j 8 --out $(call signoff_run,$(1)) $$(SIGNOFF_FLAGS)
+	signoff run $(call signoff_config,$(1)) -j $(SIGNOFF_THREADS) --out $(call signoff_run,$(1)) $$(SIGNOFF_FLAGS)
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_signoff,$(grade))))
 
@@ -273,11 +317,25 @@ own_checks_routed:
 
 # A change made as an ECO (eco/design.json present) is built on this database and signed
 # off after it, with its own configurations (see FUNCTIONAL ECO).
-SIGNOFF_STEPS = $(addprefix signoff_,$(GRADES)) views views_reference own_checks_routed compare_ports \
+# The full-size block keeps release 1.4's pins and views, and its ports are compared with
+# release 1.4's RTL once for both layouts. The compact derivative keeps release 1.4's pin order.
+ifeq ($(LAYOUT),nyanza_pfb_compact)
+LAYOUT_STEPS := pin_order pin_order_swapped
+else
+LAYOUT_STEPS := views_reference compare_ports
+endif
+SIGNOFF_STEPS = $(addprefix signoff_,$(GRADES)) views $(LAYOUT_STEPS) own_checks_routed \
   $(if $(ECO_ACTIVE),$(ECO_SIGNOFF_STEPS))
 
-signoff: gds view_files picture upper_tree_picture $(if $(ECO_ACTIVE),eco_synth eco_picture eco_view_files eco_sources)
+signoff_layout: gds view_files picture upper_tree_picture $(if $(ECO_ACTIVE),eco_synth eco_picture eco_view_files eco_sources)
 	$(MAKE) --no-print-directory -k -j 1 $(SIGNOFF_STEPS)
+
+# The two layouts are built and signed off side by side.
+signoff:
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff_layout_,$(LAYOUTS))
+
+signoff_layout_%:
+	$(MAKE) --no-print-directory LAYOUT=$* BUILD_DIR=build/$* signoff_layout
 
 # RUN RECORD TABLES
 # The stage slack and register clone tables of the run record, one of each per grade, from
@@ -287,11 +345,11 @@ RECORD_DIR ?= runs/tables
 define grade_records
 records_$(1):
 	@mkdir -p $(RECORD_DIR)
-	python3 scripts/stage_slack.py $(call signoff_run,$(1)) --grade $(1) --out $(RECORD_DIR)/stage_slack_$(1).rst
+	python3 scripts/stage_slack.py $(call signoff_run,$(1)) --grade $(1) --out $(RECORD_DIR)/$(LAYOUT_TAG)stage_slack_$(1).rst
 	python3 scripts/clone_table.py --clones $(BUILD_DIR)/reports/clones.txt \
 	  --routed $(BUILD_DIR)/reports/clones_routed.txt --def $(BUILD_DIR)/final/$(DESIGN).def \
 	  --signoff-run $(call signoff_run,$(1)) --grade $(1) --flow-grade $(LAYOUT_GRADE) \
-	  --work $(BUILD_DIR)/checks/clones_$(1) --out $(RECORD_DIR)/clones_$(1).rst
+	  --work $(BUILD_DIR)/checks/clones_$(1) --out $(RECORD_DIR)/$(LAYOUT_TAG)clones_$(1).rst
 endef
 $(foreach grade,$(GRADES),$(eval $(call grade_records,$(grade))))
 

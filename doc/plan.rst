@@ -971,6 +971,108 @@ macro blocks the west to east flow.
 
 Placed density is about 40% in each band, under the 60% that routes clean.
 
+Compact outline
+---------------
+
+The compact derivative (``nyanza_pfb_compact``) is the same netlist in a
+1.6:1 die of at most 2,300,000 um2 for the SoC's cost-reduced variant,
+closed and signed off at the standard grade's 140.8 MHz. It keeps the four
+SRAM rows, the two bands, the openings, the pin sides and release 1.4's pin
+order, and the same stage scripts build it. Its figures stand in
+``flow/layouts/nyanza_pfb_compact.tcl``, as the full-size block's stand in
+``flow/layouts/nyanza_pfb.tcl``.
+
+The die is set by the slot. The margins stay 25.44 um (53 sites) and
+26.46 um (7 rows) for the ring, so a die of ``r`` rows and ``s`` sites is
+``52.92 + 3.78 r`` um tall and ``50.88 + 0.48 s`` um wide. At 1.6:1 the slot
+allows a height of ``sqrt(2,300,000 / 1.6) = 1,199.0`` um, which is 303 rows,
+and 1.6 times that height is 3,888 sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - full-size
+     - compact
+   * - die
+     - 2,098.56 x 1,311.66 um
+     - 1,917.12 x 1,198.26 um (1.59991:1)
+   * - die area
+     - 2,752,600 um2
+     - 2,297,208 um2
+   * - core
+     - 2,047.68 x 1,258.74 um, 333 rows
+     - 1,866.24 x 1,145.34 um, 303 rows
+   * - utilization at the floorplan
+     - 55.1%
+     - 66.4%
+   * - each logic band
+     - 349.41 um
+     - 292.71 um
+   * - west opening
+     - 472.80 um
+     - 330.24 um
+   * - east opening
+     - 189.12 um
+     - 150.24 um
+   * - pin pitch west, east, north
+     - release 1.4's
+     - 7.56, 5.04, 2.88 um
+
+The rows and bands follow from the SRAM sizes. Every SRAM is 118.78 um tall,
+a 256x48 one 596.48 um wide and a 256x64 one 784.48 um.
+
+- The history row is three 256x48 macros and two 4.8 um gaps, 1,799.04 um,
+  which leaves 33.6 um at each end of the 1,866.24 um core. This row sets the
+  narrowest core, 1,808.6 um with its side keep-outs, and so the narrowest
+  1.6:1 die, about 2.16 mm2.
+- Four rows of 118.78 um with a 20 um halo on each pin face and 4.8 um between
+  the middle rows take 560.1 um, and the two bands share the rest of the
+  1,145.34 um core, 292.6 um each. The macro stage puts the middle row on
+  the row grid, so the bands are 292.71 um.
+- The middle row, 596.48 + 4.8 + 784.48 = 1,385.76 um, leaves 480.48 um for
+  the openings. Shared 100 to 40 by what crosses them the east opening would
+  get 137 um, so it takes the minimum of 150 um and the west one the rest.
+- Each side keeps release 1.4's pins in release 1.4's order, south to north
+  or west to east, spread evenly over what the side faces: the 37 west pins
+  over band S, the 57 east pins over band N and the 101 north pins over the
+  292.5 um of the host corner west of the quality row. The pitch is the span
+  over the pin count, down to whole tracks (0.42 um on Metal3, 0.48 um on
+  Metal2).
+
+The cells fill the core, not the history row, so the slot is used whole. The
+free core for cells, without the SRAMs, their halos and keep-outs, is
+1,342,059 um2. The synthesized cells at scan size (763,420 um2) fill 57% of
+it, the stitched placement 60%, and the tree, repairs and hold buffers bring
+the cells to about 871,000 um2, 65%, at global routing. A die one step of
+100,000 um2 smaller loses about 95,000 um2 of free core and would put the
+bands at about 70%, above what the full-size block's bands hold with
+margin, so the compact die stays at the slot's 2,297,208 um2. The placer
+aims at a density of 0.66, and the floorplan check holds each band under
+70% of its free area after the spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - free area
+     - placed density with spares
+   * - band S
+     - 560,094 um2
+     - 60.3%
+   * - middle rows and openings
+     - 186,473 um2
+     - 58.3%
+   * - band N
+     - 607,145 um2
+     - 60.7%
+
+The grid, the planned upper tree and the spare groups are drawn by the same
+rules and found by query. The compact's supply pins are its pin straps as
+drawn. The spare group levels stand 60 um inside each band, where the
+full-size block's stand 70 um, so that a cell against an SRAM halo, 75 um
+below a level, stays within 150 um of a group half a pitch away.
+
 Power grid
 ----------
 

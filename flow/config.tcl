@@ -13,9 +13,9 @@ set slow_libs [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # The kit's SRAM views have no fast corner at -40 C, so the -55 C one stands in for it.
 set fast_libs [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   [lmap name $sram_names { string cat $sram_dir/lib/${name}_fast_1p32V_m55C.lib }]]
-# The layout is closed at the fast grade's 160 MHz, and the standard grade's 140.8 MHz is signed
-# off on the same layout.
-set func_sdc constraints/nyanza_pfb.func_fast.sdc
+# Synthesis is timed at the fast grade's 160 MHz, and both layouts start from its netlist. Each
+# layout closes at the grade that its file in flow/layouts names (func_sdc).
+set synth_sdc constraints/nyanza_pfb.func_fast.sdc
 set grade_sdcs {standard constraints/nyanza_pfb.func.sdc fast constraints/nyanza_pfb.func_fast.sdc}
 set thread_count 4
 
@@ -29,10 +29,6 @@ set synth_dont_use [concat $dont_use_cells {sg13g2_sdf* sg13g2_dlygate4sd*}]
 # FLOORPLAN
 set die_aspect 1.6
 set core_utilization 0.54
-# Outline frozen at RTL freeze: core of 333 rows of 3.78 um and 4,266 sites of
-# 0.48 um, die 2,098.56 x 1,311.66 um.
-set frozen_rows 333
-set frozen_sites 4266
 set core_margin 25.0           ;# ring of 16.5 um and its clearance
 set site_name CoreSite
 set macro_halo 20.0
@@ -65,9 +61,6 @@ set north_pins {hclk hresetn ahb_* irq}
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
 set pin_size {0.20 0.72}       ;# width and height on the vertical layer
-# The pins of release 1.1 are kept from release 1.3 on, whatever the netlist. Release 1.4's
-# views are the reference of the outline, pins and pin order.
-set frozen_pin_order views/release_1_4/pin_order.txt
 
 # POWER GRID
 set ring_width 5.0
@@ -84,8 +77,6 @@ set inner_strap_gap 5.0
 set macro_strap_width 2.0
 set macro_strap_pitch 15.0
 
-# PLACEMENT
-set place_density 0.60
 
 # CLONING
 set clone_load_limit 24
@@ -109,7 +100,6 @@ set spare_tie_high sg13g2_tiehi
 set spare_tie_loads 8          ;# the kit's default max_fanout
 set spare_rows 2
 set spare_pitch 145.0
-set spare_edge 70.0
 set spare_reach 150.0          ;# from any logic cell to the nearest group
 # Every spare flop has a leaf of the free-running clk_core tree with a free load within
 # spare_reach, for the clock of a later metal fix.
@@ -203,3 +193,9 @@ set rc_rules $platform_dir/rcx_patterns.rules
 # Extraction is nominal, so the corners scale its capacitance by the spread of the kit's
 # other rule sets.
 set corner_capacitance {slow 1.12 fast 0.88}
+
+# LAYOUT
+# The full-size block (nyanza_pfb) and the compact derivative (nyanza_pfb_compact) are built by
+# these stages. Each layout's outline, pins and closing grade stand in flow/layouts.
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : "nyanza_pfb"}]
+source flow/layouts/$layout.tcl

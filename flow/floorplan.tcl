@@ -65,8 +65,14 @@ set die_height [expr {$core_height + 2.0 * $margin_y}]
 set core_width [expr {$site_count * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set utilization [expr {($cell_area + $macro_area) / $core_width / $core_height}]
-if {$utilization > $core_utilization + 0.02} {
-  error "the netlist fills [format %.1f [expr {100.0 * $utilization}]]% of the frozen core"
+if {$utilization > $utilization_limit} {
+  error "the netlist fills [format %.1f [expr {100.0 * $utilization}]]% of the core, at most [format %.0f [expr {100.0 * $utilization_limit}]]%"
+}
+if {$die_width * $die_height > $die_area_limit} {
+  error "the die of [format %.0f [expr {$die_width * $die_height}]] um2 exceeds $die_area_limit um2"
+}
+if {abs($die_width / $die_height / $die_aspect - 1.0) > 0.005} {
+  error "the die's aspect [format %.4f [expr {$die_width / $die_height}]] is not $die_aspect"
 }
 
 # MACRO ROWS

@@ -44,7 +44,8 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # PINS
-# Only the straps at the pin pitch stay pins: the supply pins are release 1.4's, box for box.
+# Only the straps at the pin pitch stay pins, and each inner strap is taken out of them. The
+# full-size block's supply pins must be release 1.4's, box for box.
 proc lef_pin_boxes {path pin} {
   set file [open $path]
   set lines [split [read $file] \n]
@@ -65,16 +66,34 @@ proc box_text {box} {
     expr {double($v) / $::dbu}
   }]]
 }
-set reference_pins views/release_1_4/nyanza_pfb.lef
+
+# A strap is an inner one if a strap of the other net ends the inner gap west of it.
+set strap_width [expr {round($top_strap_width * $dbu)}]
+set beside_step [expr {round(($top_strap_width + $inner_strap_gap) * $dbu)}]
+set strap_left [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getDX] == $strap_width && [$box getDY] > [$box getDX]} { dict lappend strap_left $net [$box xMin] }
+      }
+    }
+  }
+}
+proc inner_strap {net box} {
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  expr {[$box getDX] == $::strap_width && [$box getDY] > [$box getDX]
+    && ([$box xMin] - $::beside_step) in [dict get $::strap_left $other]}
+}
+
 set inner_boxes 0
 foreach net {VDD VSS} {
-  set reference [lef_pin_boxes $reference_pins $net]
   set boxes {}
   foreach bterm [[$block findNet $net] getBTerms] {
     foreach bpin [$bterm getBPins] {
       set kept {}
       foreach box [$bpin getBoxes] {
-        if {[box_text $box] ni $reference} { incr inner_boxes; continue }
+        if {[inner_strap $net $box]} { incr inner_boxes; continue }
         lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         lappend boxes [box_text $box]
       }
@@ -86,8 +105,8 @@ foreach net {VDD VSS} {
       $pin setPlacementStatus $status
     }
   }
-  if {[lsort $boxes] ne $reference} {
-    error "the $net pins differ from release 1.4's: [llength $boxes] boxes against [llength $reference]"
+  if {$reference_supply_pins ne "" && [lsort $boxes] ne [lef_pin_boxes $reference_supply_pins $net]} {
+    error "the $net pins differ from $reference_supply_pins: [llength $boxes] boxes"
   }
 }
 puts "inner straps: $inner_boxes boxes taken out of the pins"

@@ -13,18 +13,71 @@ set north_left [[[lindex [dict get $rows north] 0] getBBox] xMin]
 set core [$block getCoreArea]
 set halo [expr {round($macro_halo * $dbu)}]
 
-proc microns {value} { format %.2f [expr {double($value) / $::dbu}] }
 proc port_names {patterns} { lmap port [get_ports $patterns] { get_name $port } }
 
-if {$frozen_pin_order eq ""} {
-  set_io_pin_constraint -pin_names [port_names $west_pins] \
-    -region left:[microns [expr {$south_top + $halo}]]-[microns [expr {$middle_bottom - $halo}]]
-  set_io_pin_constraint -pin_names [port_names $east_pins] \
-    -region right:[microns [expr {$upper_top + $halo}]]-[microns [expr {$north_bottom - $halo}]]
-  set_io_pin_constraint -pin_names [port_names $north_pins] \
-    -region top:[microns [$core xMin]]-[microns $north_left]
+# Each pin faces the band or corner that its logic sits in: the west pins band S, the east pins
+# band N, and the north pins the host corner west of the north row.
+set spans [dict create \
+  west [list $pin_hor_layer [expr {$south_top + $halo}] [expr {$middle_bottom - $halo}]] \
+  east [list $pin_hor_layer [expr {$upper_top + $halo}] [expr {$north_bottom - $halo}]] \
+  north [list $pin_ver_layer [$core xMin] $north_left]]
 
-  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+proc reference_order {path} {
+  set order [dict create west {} east {} north {}]
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(west|east|north)\s+(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(\S+)$} $line -> edge name x y]} {
+      dict lappend order $edge [list $name [expr {$edge eq "north" ? $x : $y}]]
+    }
+  }
+  close $file
+  dict for {edge pins} $order {
+    dict set order $edge [lmap pin [lsort -real -index 1 $pins] { lindex $pin 0 }]
+  }
+  return $order
+}
+
+if {$frozen_pin_order eq ""} {
+  # DERIVED PINS
+  # Each side keeps the reference order from south to north or west to east. The pitch is the
+  # span shared out among the pins, down to whole tracks, and the pins stand centred in it.
+  set order [reference_order $pin_order_reference]
+  set die [$block getDieArea]
+  set placed {}
+  set pitch_report {}
+  dict for {edge names} $order {
+    lassign [dict get $spans $edge] layer low high
+    set grid [expr {$layer eq $pin_hor_layer ? 0.42 : 0.48}]
+    set span [expr {double($high - $low) / $dbu}]
+    set pitch [expr {floor($span / [llength $names] / $grid) * $grid}]
+    if {$pitch < 2 * $grid} { error "$edge: [llength $names] pins do not fit in [format %.1f $span] um" }
+    set first [expr {double($low) / $dbu + ($span - ([llength $names] - 1) * $pitch) / 2.0}]
+    set first [expr {round($first / $grid) * $grid}]
+    set size [expr {$layer eq $pin_hor_layer ? [lreverse $pin_size] : $pin_size}]
+    foreach name $names {
+      set along [format %.2f $first]
+      if {$edge eq "west"} {
+        set location [list [expr {double([$die xMin]) / $dbu}] $along]
+      } elseif {$edge eq "east"} {
+        set location [list [expr {double([$die xMax]) / $dbu}] $along]
+      } else {
+        set location [list $along [expr {double([$die yMax]) / $dbu}]]
+      }
+      place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+      lappend placed $name
+      set first [expr {$first + $pitch}]
+    }
+    lappend pitch_report [format "%s %d pins at %.2f um from %.2f to %.2f um" $edge [llength $names] $pitch \
+      [expr {$first - [llength $names] * $pitch}] [expr {$first - $pitch}]]
+  }
+  set ports [port_names [concat $west_pins $east_pins $north_pins]]
+  if {[lsort $placed] ne [lsort $ports]} {
+    error "$pin_order_reference orders [llength $placed] pins, the design has [llength $ports] signal ports"
+  }
+  file mkdir $build_dir/reports
+  set report [open $build_dir/reports/pins.txt w]
+  puts $report [join $pitch_report "\n"]
+  close $report
 } else {
   # FROZEN PINS
   # Every pin keeps the centre and layer of the hand-off pin order, so that the chip's

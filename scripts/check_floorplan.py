@@ -141,7 +141,10 @@ def check_outline(report, settings, placed):
     x1, y1, x2, y2 = placed["die"]
     aspect = (x2 - x1) / (y2 - y1)
     target = float(settings["die_aspect"])
-    report.check("die_aspect", abs(aspect / target - 1.0) <= 0.01, "%.4f against %.2f" % (aspect, target))
+    report.check("die_aspect", abs(aspect / target - 1.0) <= 0.005, "%.4f against %.2f" % (aspect, target))
+    area = (x2 - x1) * (y2 - y1)
+    limit = float(settings["die_area_limit"])
+    report.check("die_area", area <= limit, "%.0f um2, at most %.0f" % (area, limit))
 
 
 def check_utilization(report, settings, masters, floorplan):
@@ -153,16 +156,10 @@ def check_utilization(report, settings, masters, floorplan):
         area += width * height
     x1, y1, x2, y2 = core_box(floorplan)
     utilization = area / ((x2 - x1) * (y2 - y1))
-    target = float(settings["core_utilization"])
-    # Once the outline is frozen the netlist need only fit it, with the margin that the
-    # floorplan stage allows, since later RTL changes move the area but not the core.
-    if "frozen_rows" in settings:
-        report.check("utilization", utilization <= target + 0.02,
-                     "%.4f of the frozen core at the floorplan, flops at scan size, at most %.2f"
-                     % (utilization, target + 0.02))
-    else:
-        report.check("utilization", abs(utilization - target) <= 0.005,
-                     "%.4f of the core at the floorplan, flops at scan size, against %.2f" % (utilization, target))
+    # The outline is the layout's own, so the netlist need only fit it within its limit.
+    limit = float(settings["utilization_limit"])
+    report.check("utilization", utilization <= limit,
+                 "%.4f of the core at the floorplan, flops at scan size, at most %.2f" % (utilization, limit))
 
 
 def check_macros(report, settings, masters, placed):
@@ -212,6 +209,31 @@ def check_pins(report, settings, placed):
         if len(side) != 1 or found != side[0]:
             wrong.append("%s on the %s edge" % (name, found))
     report.check("pin_sides", not wrong, "%d of %d signal pins off their planned edge %s" % (len(wrong), len(signal), " ".join(wrong[:5])))
+
+
+# Pins of each side in the order of the reference pin order, south to north or west to east.
+def check_pin_order(report, settings, placed):
+    reference = {}
+    for line in open(settings["pin_order_reference"]):
+        words = line.split()
+        if len(words) == 5 and words[0] in SIDES:
+            along = float(words[2]) if words[0] == "north" else float(words[3])
+            reference.setdefault(words[0], []).append((along, words[1]))
+    x1, y1, x2, y2 = placed["die"]
+    built = {}
+    for name, pin in placed["pins"].items():
+        if pin["special"]:
+            continue
+        x, y = pin["point"]
+        edges = {"west": x - x1, "east": x2 - x, "north": y2 - y, "south": y - y1}
+        side = min(edges, key=edges.get)
+        built.setdefault(side, []).append((x if side in ("north", "south") else y, name))
+    for side in sorted(set(reference) | set(built)):
+        want = [name for _, name in sorted(reference.get(side, []))]
+        have = [name for _, name in sorted(built.get(side, []))]
+        swapped = [index for index, (a, b) in enumerate(zip(want, have)) if a != b]
+        report.check("pin_order", want == have, "%s %d pins against %d in the reference, %d out of order"
+                     % (side, len(have), len(want), len(swapped) + abs(len(want) - len(have))))
 
 
 def check_layers(report, settings, placed):
@@ -322,7 +344,8 @@ def check_bands(report, settings, masters, placed, rows):
             width, height = master["size"]
             used += overlap(region, (item["x"], item["y"], item["x"] + width, item["y"] + height))
         density = used / free
-        report.check("density", density < 0.60, "%s %.1f%% of %.0f um2 free" % (name, 100.0 * density, free))
+        limit = float(settings["band_density_limit"])
+        report.check("density", density < limit, "%s %.1f%% of %.0f um2 free, under %.0f%%" % (name, 100.0 * density, free, 100.0 * limit))
 
 
 # SPARE CELLS
@@ -656,6 +679,7 @@ def main():
     check_utilization(report, settings, masters, floorplan)
     rows = check_macros(report, settings, masters, placed)
     check_pins(report, settings, placed)
+    check_pin_order(report, settings, placed)
     check_layers(report, settings, placed)
     check_chains(report, settings, masters, placed)
     if rows:
