@@ -30,7 +30,7 @@ link_design $design
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # CONSTRAINTS
-read_sdc -read_dir constraints -read_dir /opt/signoff $func_sdc
+read_sdc -read_dir constraints -read_dir /opt/signoff $synth_sdc
 
 synthesize
 write_netlist -flat -paths $out_dir/$design.v
