@@ -7,7 +7,8 @@ source flow/eco_common.tcl
 
 # REPEATERS
 # The repeaters planned on the extracted route go in with their nets rerouted. Every other
-# cell stays locked where it is.
+# cell stays locked where it is. The plan may also take out a buffer that it bypasses, so
+# the locked cells are kept by name.
 remove_fillers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -17,14 +18,17 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 global_route -start_incremental
 source $build_dir/mend_plan/plan.tcl
 source flow/spare_clocks.tcl
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
 check_placement
 set changed [unroute_changed $block $before]
 puts "nets changed: $changed"
