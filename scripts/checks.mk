@@ -27,7 +27,7 @@ SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-.PHONY: ir_estimate ir_summary_check open_values own_checks scan_sim xcheck compare_ports port_logs equivalence fanout_check tm2_check clock_slew_check sram_pins_check \
+.PHONY: decap_check decap_gaps_cases ir_estimate ir_summary_check open_values own_checks scan_sim xcheck compare_ports port_logs equivalence fanout_check tm2_check clock_slew_check sram_pins_check \
   spares_check power_breakdown_check power_estimate fir_unit gds_xor gds_xor_cases
 
 # OPEN VALUES
@@ -61,7 +61,7 @@ fir_unit:
 # Every check runs, and the summary counts the failures.
 own_checks:
 	@passed=0; failed=0; \
-	for check in scan_sim xcheck fanout_check tm2_check clock_slew_check sram_pins_check spares_check equivalence; do \
+	for check in scan_sim xcheck fanout_check tm2_check clock_slew_check sram_pins_check spares_check decap_check equivalence; do \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "own_checks: $$passed passed, $$failed failed"; \
@@ -209,6 +209,20 @@ gds_xor_cases:
 spares_check:
 	@scripts/run_check.sh SPARES 300 $(CHECKS_DIR)/spares.log \
 	  python3 scripts/check_spares.py --def $(CHECK_DEF) --record $(SPARE_RECORD) $(if $(SPARE_USED),--used $(SPARE_USED))
+
+# DECAP
+# Every gap in the rows wide enough for the smallest decap cell holds decap. The check must
+# pass on the filled case and fail on the case with a gap of plain fill.
+decap_check:
+	@scripts/run_check.sh DECAP_GAPS 120 $(CHECKS_DIR)/decap_gaps.log \
+	  python3 scripts/check_decap_gaps.py --def $(CHECK_DEF)
+
+decap_gaps_cases:
+	@scripts/run_check.sh DECAP_GAPS 60 $(CHECKS_DIR)/decap_gaps_filled.log \
+	  python3 scripts/check_decap_gaps.py --def tests/cases/decap_gaps/filled.def
+	@! scripts/run_check.sh DECAP_GAPS 60 $(CHECKS_DIR)/decap_gaps_plain.log \
+	  python3 scripts/check_decap_gaps.py --def tests/cases/decap_gaps/plain.def
+	@grep -q '^CHECK DECAP_GAPS: FAIL (1 gaps' $(CHECKS_DIR)/decap_gaps_plain.log
 
 # POWER BREAKDOWN
 # The breakdown script must read the small cases and stop on each bad copy of them with
