@@ -254,9 +254,10 @@ pin_order: $(PIN_ORDER_SOURCE)
 
 pin_order_swapped: $(PIN_ORDER_SOURCE)
 	@mkdir -p $(VIEWS_WORK)
-	awk '$$1 == "west" && ++seen <= 2 { name[seen] = $$2; line[seen] = NR } { text[NR] = $$0 } \
-	  END { for (i = 1; i <= NR; i++) { if (i == line[1]) sub(name[1], name[2], text[i]); \
-	  else if (i == line[2]) sub(name[2], name[1], text[i]); print text[i] } }' $< > $(VIEWS_WORK)/pin_order_swapped.txt
+	awk '$$1 == "west" && ++seen <= 2 { name[seen] = $$2; line[seen] = NR } { row[NR] = $$0; field[NR] = $$2 } \
+	  END { for (i = 1; i <= NR; i++) { if (i == line[1] || i == line[2]) { $$0 = row[i]; \
+	  $$2 = (i == line[1]) ? name[2] : name[1]; row[i] = $$0 } print row[i] } }' $< > $(VIEWS_WORK)/pin_order_swapped.txt
+	@! cmp -s $< $(VIEWS_WORK)/pin_order_swapped.txt
 	@$(MAKE) --no-print-directory pin_order PIN_ORDER=$(VIEWS_WORK)/pin_order_swapped.txt \
 	  > $(VIEWS_WORK)/pin_order_swapped.out 2>&1; status=$$?; cat $(VIEWS_WORK)/pin_order_swapped.out; \
 	  test $$status -ne 0 && grep -q '^CHECK PIN_ORDER: FAIL' $(VIEWS_WORK)/pin_order_swapped.out

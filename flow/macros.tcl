@@ -96,7 +96,13 @@ foreach inst $placed {
 
 # REPORT
 set report [open $build_dir/reports/macros.txt w]
-puts $report [format "band_um %.2f" [expr {double($band) / $dbu}]]
+# Each band between the placed rows' pin-face halos.
+set south_top [[[lindex $south 0] getBBox] yMax]
+set middle_bottom [[[lindex $middle 0] getBBox] yMin]
+set upper_top [[[lindex $upper 0] getBBox] yMax]
+set north_bottom [[[lindex $north 0] getBBox] yMin]
+puts $report [format "band_s_um %.2f" [expr {double($middle_bottom - $south_top - 2 * $halo) / $dbu}]]
+puts $report [format "band_n_um %.2f" [expr {double($north_bottom - $upper_top - 2 * $halo) / $dbu}]]
 puts $report [format "west_opening_um %.2f" [expr {double($west) / $dbu}]]
 puts $report [format "east_opening_um %.2f" [expr {double($free - $west) / $dbu}]]
 foreach inst $placed {

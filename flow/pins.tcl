@@ -54,14 +54,16 @@ if {$frozen_pin_order eq ""} {
     set first [expr {double($low) / $dbu + ($span - ([llength $names] - 1) * $pitch) / 2.0}]
     set first [expr {round($first / $grid) * $grid}]
     set size [expr {$layer eq $pin_hor_layer ? [lreverse $pin_size] : $pin_size}]
+    # A pin's centre stands half its length inside the die edge, as release 1.4's do.
+    set inset [expr {[lindex $pin_size 1] / 2.0}]
     foreach name $names {
       set along [format %.2f $first]
       if {$edge eq "west"} {
-        set location [list [expr {double([$die xMin]) / $dbu}] $along]
+        set location [list [expr {double([$die xMin]) / $dbu + $inset}] $along]
       } elseif {$edge eq "east"} {
-        set location [list [expr {double([$die xMax]) / $dbu}] $along]
+        set location [list [expr {double([$die xMax]) / $dbu - $inset}] $along]
       } else {
-        set location [list $along [expr {double([$die yMax]) / $dbu}]]
+        set location [list $along [expr {double([$die yMax]) / $dbu - $inset}]]
       }
       place_pin -pin_name $name -layer $layer -location $location -pin_size $size
       lappend placed $name

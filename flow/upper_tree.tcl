@@ -41,6 +41,8 @@ lassign $macro_rows bottom_row middle_row top_row
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_x1 [um [$core xMax]]
+set core_y0 [um [$core yMin]]
+set core_y1 [um [$core yMax]]
 set band_y [dict create \
   lower [expr {([um [lindex $bottom_row 1]] + [um [lindex $middle_row 0]]) / 2.0}] \
   upper [expr {([um [lindex $middle_row 1]] + [um [lindex $top_row 0]]) / 2.0}]]
@@ -145,6 +147,7 @@ proc outside_srams {x y} {
     foreach point [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
       lassign $point px py
       if {[in_keepout $px $py]} { continue }
+      if {$px < $::core_x0 || $px > $::core_x1 || $py < $::core_y0 || $py > $::core_y1} { continue }
       set distance [expr {abs($px - $x) + abs($py - $y)}]
       if {$best eq "" || $distance < $best_distance} { set best $point; set best_distance $distance }
     }

@@ -58,6 +58,7 @@ step signoff_early_fast signoff_step nyanza_pfb_fast build/signoff_early_fast --
 # COMPACT DERIVATIVE THROUGH GLOBAL PLACEMENT AND SPARE CELLS AT 140.8 MHZ
 compact=(LAYOUT=nyanza_pfb_compact BUILD_DIR=build/nyanza_pfb_compact)
 step flow_compact make "${compact[@]}" all
+step equivalence_compact make "${compact[@]}" equivalence
 step signoff_early_compact signoff_step nyanza_pfb_compact build/signoff_early_compact --early build/nyanza_pfb_compact/spares.def
 step pin_order_compact make "${compact[@]}" pin_order pin_order_swapped PIN_ORDER_SOURCE=views/compact/pin_order.txt
 step decap_gaps make decap_gaps_cases
