@@ -811,14 +811,13 @@ more of setup at 6.25 ns on the global routes.
        layout tool prices clock trunks by their routing layers anyway
        (EST-0326).
      - serious
-     - Open in release 2.1. Without the line (trial 9) the routed hold is
-       +0.215 ns slow and +0.078 ns fast and the skew 0.193 ns at sign-off,
-       but the layout moved and the own estimate of the static drop rose to
-       0.825 mV at ``clock_lower_half_0``, over release 1.4's 0.73 mV, and
-       decap fell to 2.31 nF. Release 2.1 keeps the line: the timing ECO
-       mends the SRAM hold that the estimate misses, and sign-off's fast
-       hold is +0.107 ns. The plan says so.
-     - Trial 9 of the run record "Clock tree and grid".
+     - Open in release 2.1, which kept the line because without it (trial
+       9) the own estimate of the static drop rose to 0.825 mV, over
+       release 1.4's 0.73 mV. Fixed in release 3.0: the line is gone, the
+       routed fast hold before the timing ECO is +0.087 ns and the own
+       estimate of the drop 0.869 mV (0.072%), under the 3% per rail that
+       is the block's limit.
+     - Run record "Stage estimates".
    * - K2
      - Nothing held the rule that detailed routing starts only with every
        tree pin under the limit. The raise ran once, before the trim and
@@ -856,9 +855,10 @@ more of setup at 6.25 ns on the global routes.
        legalized 226 um away; its 48 registers span both sides of the middle
        row. No timing fails from it.
      - minor
-     - Open: the gate's place is not yet snapped outside the macros before
-       its tap is chosen.
-     - None.
+     - Fixed in release 3.0: the gate's place moves to the nearest edge of
+       the SRAM's halo, inside the core, before its tap is chosen. Four of
+       the full-size block's 59 gates and two of the compact's move.
+     - The tree stage's log line of gates moved off an SRAM.
    * - K6
      - The grid stage reads release 1.4's LEF for its pin check, but its
        fingerprint did not list it, so a change of that LEF did not rerun
@@ -866,3 +866,91 @@ more of setup at 6.25 ns on the global routes.
      - minor
      - Fixed: the LEF is an input of the grid stage.
      - None.
+
+Review of release 3.0
+---------------------
+
+The compact derivative's floorplan, pins, grid and upper tree, the K1 and K5
+fixes and the decap check (commits 2e0f964 to 1d8ab97) were reviewed against
+the requirements and the plan by a reviewer who had no part in them. The
+compact build was read from its floorplan to its clock mend, and the
+full-size build's routed layout; the outline and pin arithmetic was worked
+again from the SRAM LEF sizes, the pin order check, the decap check and the
+gate move were run on changed inputs, and the grid's pins and the spare reach
+were measured. Not run by the review: sign-off, DRC, LVS and the views.
+
+These held. The outline is 303 rows by 3,888 sites, 2,297,208 um2 at
+1.59991:1, and the openings are 330.24 and 150.24 um. The pins stand at
+7.56, 5.04 and 2.88 um on the track grid in release 1.4's order. VDD and VSS
+each have 27 TopMetal1 pin boxes, the inner straps are no pins and nothing is
+drawn on TopMetal2. No cell is more than 149.5 um from a spare group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The pin order check's failing case swapped nothing: the copy passed
+       pin names to awk's ``sub`` as patterns, and ``in_i[10]`` matches no
+       text, so the copy equalled its source and the check passed on it.
+     - serious
+     - Fixed: the copy swaps the name field, and the rule fails if the copy
+       equals its source.
+     - ``make pin_order_swapped`` ends in ``FAIL (west pin 1 is in_i[1], the
+       reference has in_i[10])``.
+   * - L2
+     - CI's pin order step names ``views/compact/pin_order.txt``, which was
+       not yet committed.
+     - serious
+     - Fixed: the compact's views are committed with release 3.0.
+     - CI on the landing.
+   * - L3
+     - Every compact pin was centred on the die edge, so half of each pin
+       shape stood 0.36 um outside the die, where release 1.4's pins stand
+       inside it.
+     - serious
+     - Fixed: each pin's centre stands half its length inside the edge.
+     - The views check and the reference pin order of the compact's views.
+   * - L4
+     - The plan still said that the stages set the clock wire value and that
+       the drop stays under release 1.4's 0.73 mV, and the K1 and K5 rows
+       were open, while the full-size build's own estimate is 0.869 mV.
+     - serious
+     - Fixed in the plan and these rows. The drop is held to the
+       specification's 3% per rail, and each layout's figure is recorded
+       beside release 2.1's with its cause.
+     - ``make ir_estimate`` and sign-off's IR check on both layouts.
+   * - L5
+     - The decap check reads only runs of filler cells, so a gap of four
+       sites or more that holds no filler at all passes.
+     - minor
+     - Open: the check does not yet take its gaps from the rows and every
+       placed cell. The flow's fill step leaves no empty gap in a row.
+     - None yet.
+   * - L6
+     - The gate move could put a gate outside the core, for a middle on the
+       history or quality row, and a gate moved to a halo's lower edge
+       stands one row inside the halo until legalization.
+     - minor
+     - Fixed for the core: a place outside it is not taken. The lower edge
+       is left to legalization, which moves the gate by one row.
+     - None; no gate of either layout meets the case.
+   * - L7
+     - The plan gave both compact bands as 292.71 um, a figure from before
+       the middle row is put on the row grid; placed, band S is 291.04 um
+       and band N 292.20 um.
+     - minor
+     - Fixed: the macro stage reports each band from the placed rows, and
+       the plan gives those figures.
+     - ``reports/macros.txt``.
+   * - L8
+     - CI proved only the full-size netlist equal to the RTL, though the
+       compact's placed netlist has its own clones and chains.
+     - minor
+     - Fixed: CI runs the equivalence check on the compact too.
+     - CI.

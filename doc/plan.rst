@@ -769,7 +769,10 @@ each other in the placement estimate. Each sink of the port net goes to its near
 clock gate counts at the middle of the registers behind it and is placed
 there, since the builder draws a gate toward its registers anyway. The
 detector's slot gate had stood 620 um from its registers and hung from a far
-tap.
+tap. A middle that lies on an SRAM or its halo moves to the halo's nearest
+edge inside the core first (review K5). A tap whose part of a band holds
+only gated registers gets no load and is left out, with any level above
+that has no child left; the compact layout's upper band has seven taps.
 
 The builder keeps cells that it did not make only while they are held. With
 the planned buffers and their nets held, it balanced nothing below the taps
@@ -799,13 +802,11 @@ keeps to Metal4 and Metal5 every clock net that reaches no clock pin of a
 register or SRAM (``set_routing_layers -clock``). It counts a clock gate's
 pin as a register's, so a few short nets from a tree buffer to gates or to
 a gate's first buffer, up to about 60 um, stay on Metal2 and Metal3 (review
-K3). The stages set Metal5's and Metal4's values for all clock wires
-(``set_wire_rc -clock``), and the layout tool prices a clock trunk by the
-layers of its global route. That setting also puts every signal net's
-estimate back on the platform's wire values, which miss the routed hold at
-the SRAM pins, so the timing ECO mends that hold after routing (review K1).
-Without it the layout moved and the static drop rose over release 1.4's, so
-release 2.1 keeps it (run record "Clock tree and grid", trial 9).
+K3). The layout tool prices a clock trunk by the layers of its global route,
+and every estimate follows the extraction rules. Up to release 2.1 the
+stages also set one wire value for clock wires, which put every net's
+estimate on the platform's values and hid a routed hold miss at the SRAM
+pins until the timing ECO (review K1, run record "Stage estimates").
 
 The rule comes from the longest trunk, entry to hub, 786 um with one
 ``sg13g2_buf_16`` input (16 fF) at its end. The far-end slew is about
@@ -1007,8 +1008,8 @@ and 1.6 times that height is 3,888 sites.
      - 55.1%
      - 66.4%
    * - each logic band
-     - 349.41 um
-     - 292.71 um
+     - about 350 um
+     - 291.04 um (S), 292.20 um (N)
    * - west opening
      - 472.80 um
      - 330.24 um
@@ -1027,9 +1028,9 @@ a 256x48 one 596.48 um wide and a 256x64 one 784.48 um.
   narrowest core, 1,808.6 um with its side keep-outs, and so the narrowest
   1.6:1 die, about 2.16 mm2.
 - Four rows of 118.78 um with a 20 um halo on each pin face and 4.8 um between
-  the middle rows take 560.1 um, and the two bands share the rest of the
-  1,145.34 um core, 292.6 um each. The macro stage puts the middle row on
-  the row grid, so the bands are 292.71 um.
+  the middle rows take 559.92 um, and the two bands share the rest of the
+  1,145.34 um core, 292.7 um each. The macro stage puts the middle and north
+  rows on the row grid, so band S is 291.04 um and band N 292.20 um.
 - The middle row, 596.48 + 4.8 + 784.48 = 1,385.76 um, leaves 480.48 um for
   the openings. Shared 100 to 40 by what crosses them the east opening would
   get 137 um, so it takes the minimum of 150 um and the west one the rest.
@@ -1091,7 +1092,8 @@ Power grid
 Signals route on Metal2 to Metal5, and Metal1 is left to the cells. The chip
 feeds the block over its TopMetal1 straps and carries its own part of the
 drop, so the block keeps its static drop well under the 3% per rail of its
-limits, and no worse than release 1.4's 0.73 mV.
+limits. Each release records the drop of each layout beside the last
+release's, with its cause.
 
 The pin straps alternate, VSS at 13.6 um and VDD 37.8 um further, so with
 pin straps alone a rail meets a stack of its own net every 75.6 um, and a
@@ -1112,7 +1114,9 @@ came in, so the straps go in at the grid stage and the clock tree is built
 on that placement.
 
 The rows are filled with decap (``sg13g2_decap_8`` and ``sg13g2_decap_4``)
-wherever four sites or more are free, and with plain fill in smaller gaps.
+wherever four sites or more are free, and with plain fill in smaller gaps,
+since the kit has no decap cell narrower than four sites. The own decap
+check fails on any run of fill cells with four sites of plain fill.
 Fill is placed before detailed routing. On the routed block of commit d8e1639
 the rows hold 64,296 ``sg13g2_decap_8`` and 8,489 ``sg13g2_decap_4``, which
 is 2.43 nF between the rails at the typical corner (2.32 nF slow, 2.53 nF
