@@ -929,9 +929,11 @@ drawn on TopMetal2. No cell is more than 149.5 um from a spare group.
      - The decap check reads only runs of filler cells, so a gap of four
        sites or more that holds no filler at all passes.
      - minor
-     - Open: the check does not yet take its gaps from the rows and every
-       placed cell. The flow's fill step leaves no empty gap in a row.
-     - None yet.
+     - Fixed: the check takes its gaps from the rows, every placed cell at
+       its LEF width, the SRAMs and the placement blockages. It also had
+       counted ``sg13g2_decap_8`` as eight sites, where the cell is seven.
+     - ``make decap_gaps_cases``: the check must fail on an empty five-site
+       gap and on one of plain fill.
    * - L6
      - The gate move could put a gate outside the core, for a middle on the
        history or quality row, and a gate moved to a halo's lower edge

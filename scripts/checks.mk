@@ -212,17 +212,21 @@ spares_check:
 
 # DECAP
 # Every gap in the rows wide enough for the smallest decap cell holds decap. The check must
-# pass on the filled case and fail on the case with a gap of plain fill.
+# pass on the filled case and fail on a gap of plain fill and on an empty gap.
+CELL_LEFS = $(shell echo 'source flow/config.tcl; puts "$$cell_lef $$macro_lefs"' | tclsh)
+
 decap_check:
 	@scripts/run_check.sh DECAP_GAPS 120 $(CHECKS_DIR)/decap_gaps.log \
-	  python3 scripts/check_decap_gaps.py --def $(CHECK_DEF)
+	  python3 scripts/check_decap_gaps.py --def $(CHECK_DEF) --lef $(CELL_LEFS)
 
 decap_gaps_cases:
 	@scripts/run_check.sh DECAP_GAPS 60 $(CHECKS_DIR)/decap_gaps_filled.log \
-	  python3 scripts/check_decap_gaps.py --def tests/cases/decap_gaps/filled.def
-	@! scripts/run_check.sh DECAP_GAPS 60 $(CHECKS_DIR)/decap_gaps_plain.log \
-	  python3 scripts/check_decap_gaps.py --def tests/cases/decap_gaps/plain.def
-	@grep -q '^CHECK DECAP_GAPS: FAIL (1 gaps' $(CHECKS_DIR)/decap_gaps_plain.log
+	  python3 scripts/check_decap_gaps.py --def tests/cases/decap_gaps/filled.def --lef $(CELL_LEFS)
+	@for case in plain empty; do \
+	  ! scripts/run_check.sh DECAP_GAPS 60 $(CHECKS_DIR)/decap_gaps_$$case.log \
+	    python3 scripts/check_decap_gaps.py --def tests/cases/decap_gaps/$$case.def --lef $(CELL_LEFS) || exit 1; \
+	  grep -q '^CHECK DECAP_GAPS: FAIL (1 gaps' $(CHECKS_DIR)/decap_gaps_$$case.log || exit 1; \
+	done
 
 # POWER BREAKDOWN
 # The breakdown script must read the small cases and stop on each bad copy of them with
