@@ -976,18 +976,39 @@ Compact outline
 ---------------
 
 The compact derivative (``nyanza_pfb_compact``) is the same netlist in a
-1.6:1 die of at most 2,300,000 um2 for the SoC's cost-reduced variant,
-closed and signed off at the standard grade's 140.8 MHz. It keeps the four
-SRAM rows, the two bands, the openings, the pin sides and release 1.4's pin
-order, and the same stage scripts build it. Its figures stand in
-``flow/layouts/nyanza_pfb_compact.tcl``, as the full-size block's stand in
-``flow/layouts/nyanza_pfb.tcl``.
+1.6:1 die for the SoC's cost-reduced variant, whose slot is at most
+2,300,000 um2. It is closed and signed off at the standard grade's
+140.8 MHz. It keeps the four SRAM rows, the two bands, the openings, the pin
+sides and release 1.4's pin order, and the same stage scripts build it. Its
+figures stand in ``flow/layouts/nyanza_pfb_compact.tcl``, as the full-size
+block's stand in ``flow/layouts/nyanza_pfb.tcl``.
 
-The die is set by the slot. The margins stay 25.44 um (53 sites) and
-26.46 um (7 rows) for the ring, so a die of ``r`` rows and ``s`` sites is
-``52.92 + 3.78 r`` um tall and ``50.88 + 0.48 s`` um wide. At 1.6:1 the slot
-allows a height of ``sqrt(2,300,000 / 1.6) = 1,199.0`` um, which is 303 rows,
-and 1.6 times that height is 3,888 sites.
+The margins stay 25.44 um (53 sites) and 26.46 um (7 rows) for the ring, so
+a die of ``r`` rows and ``s`` sites is ``52.92 + 3.78 r`` um tall and
+``50.88 + 0.48 s`` um wide, with ``s`` the nearest whole number to 1.6 times
+the height. Every SRAM is 118.78 um tall, a 256x48 one 596.48 um wide and a
+256x64 one 784.48 um.
+
+- The history row, three 256x48 macros with two 4.8 um gaps and a 4.8 um
+  keep-out at each end, needs a core 1,808.64 um wide. At 293 rows the core
+  is 1,805.76 um wide, so 294 rows and 3,775 sites give the smallest 1.6:1
+  die on the grid, 1,862.88 x 1,164.24 um (2,168,839 um2, 1.60009:1). The
+  slot would allow 303 rows (2,297,208 um2).
+- Four rows of 118.78 um, a 20 um halo on each pin face and 4.8 um between
+  the middle rows take 559.92 um of the 1,111.32 um core. The macro stage
+  puts the middle and north rows on the row grid, so band S is 272.14 um and
+  band N 277.08 um.
+- The middle row's two SRAMs stand 20.16 um apart, a routing channel
+  (below). The row is then 1,401.12 um wide and leaves 410.88 um for the
+  openings. Shared 100 to 40 by what crosses them the east opening would get
+  117 um, so it takes the minimum of 150 um (150.24 um on the site grid) and
+  the west one the rest, 260.64 um.
+- Each side keeps release 1.4's pins in release 1.4's order, south to north
+  or west to east, spread evenly over what it faces: the 37 west pins over
+  band S, the 57 east pins over band N and the 101 north pins over the
+  238.2 um of the host corner west of the quality row. The pitch is the span
+  over the pin count, down to whole tracks (0.42 um on Metal3, 0.48 um on
+  Metal2): 7.14 um west, 4.62 um east and 1.92 um north.
 
 .. list-table::
    :header-rows: 1
@@ -997,60 +1018,33 @@ and 1.6 times that height is 3,888 sites.
      - compact
    * - die
      - 2,098.56 x 1,311.66 um
-     - 1,917.12 x 1,198.26 um (1.59991:1)
+     - 1,862.88 x 1,164.24 um
    * - die area
      - 2,752,600 um2
-     - 2,297,208 um2
+     - 2,168,839 um2
    * - core
      - 2,047.68 x 1,258.74 um, 333 rows
-     - 1,866.24 x 1,145.34 um, 303 rows
+     - 1,812.00 x 1,111.32 um, 294 rows
    * - utilization at the floorplan
      - 55.1%
-     - 66.4%
-   * - each logic band
+     - 70.5%
+   * - logic bands
      - about 350 um
-     - 291.04 um (S), 292.20 um (N)
-   * - west opening
-     - 472.80 um
-     - 330.24 um
-   * - east opening
-     - 189.12 um
-     - 150.24 um
+     - 272.14 um (S), 277.08 um (N)
+   * - west opening, channel, east opening
+     - 472.80, 4.8 (closed), 189.12 um
+     - 260.64, 20.16, 150.24 um
    * - pin pitch west, east, north
      - release 1.4's
-     - 7.56, 5.04, 2.88 um
+     - 7.14, 4.62, 1.92 um
 
-The rows and bands follow from the SRAM sizes. Every SRAM is 118.78 um tall,
-a 256x48 one 596.48 um wide and a 256x64 one 784.48 um.
-
-- The history row is three 256x48 macros and two 4.8 um gaps, 1,799.04 um,
-  which leaves 33.6 um at each end of the 1,866.24 um core. This row sets the
-  narrowest core, 1,808.6 um with its side keep-outs, and so the narrowest
-  1.6:1 die, about 2.16 mm2.
-- Four rows of 118.78 um with a 20 um halo on each pin face and 4.8 um between
-  the middle rows take 559.92 um, and the two bands share the rest of the
-  1,145.34 um core, 292.7 um each. The macro stage puts the middle and north
-  rows on the row grid, so band S is 291.04 um and band N 292.20 um.
-- The middle row, 596.48 + 4.8 + 784.48 = 1,385.76 um, leaves 480.48 um for
-  the openings. Shared 100 to 40 by what crosses them the east opening would
-  get 137 um, so it takes the minimum of 150 um and the west one the rest.
-- Each side keeps release 1.4's pins in release 1.4's order, south to north
-  or west to east, spread evenly over what the side faces: the 37 west pins
-  over band S, the 57 east pins over band N and the 101 north pins over the
-  292.5 um of the host corner west of the quality row. The pitch is the span
-  over the pin count, down to whole tracks (0.42 um on Metal3, 0.48 um on
-  Metal2).
-
-The cells fill the core, not the history row, so the slot is used whole. The
-free core for cells, without the SRAMs, their halos and keep-outs, is
-1,342,059 um2. The synthesized cells at scan size (763,420 um2) fill 57% of
-it, the stitched placement 60%, and the tree, repairs and hold buffers bring
-the cells to about 871,000 um2, 65%, at global routing. A die one step of
-100,000 um2 smaller loses about 95,000 um2 of free core and would put the
-bands at about 70%, above what the full-size block's bands hold with
-margin, so the compact die stays at the slot's 2,297,208 um2. The placer
-aims at a density of 0.66, and the floorplan check holds each band under
-70% of its free area after the spare cells.
+The cells, not the slot, set the density. The free core for cells, without
+the SRAMs, their halos and keep-outs, is 1,216,029 um2. The synthesized cells
+at scan size (763,420 um2) fill 62.8% of it, the stitched placement 66.0%,
+and the tree, repairs and hold buffers bring the cells to about 873,000 um2,
+72%, at global routing. The placer aims at a density of 0.72, and the
+floorplan check holds each band under 70% of its free area after the spare
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -1059,14 +1053,26 @@ aims at a density of 0.66, and the floorplan check holds each band under
      - free area
      - placed density with spares
    * - band S
-     - 560,094 um2
-     - 60.3%
-   * - middle rows and openings
-     - 186,473 um2
-     - 58.3%
+     - 501,448 um2
+     - 66.6%
+   * - middle rows, channel and openings
+     - 170,933 um2
+     - 63.5%
    * - band N
-     - 607,145 um2
-     - 60.7%
+     - 555,168 um2
+     - 66.7%
+
+At this density the placer puts some registers of the FFT stages, and the
+clock branches that feed them, on both sides of the middle row. A net from
+band S to band N has only the openings, or a gap between the middle row's
+SRAMs. The 4.8 um gap held about ten tracks on Metal2 and Metal4 for the
+nets that the global router sent through it, and the detailed router took
+some of them round through an opening: one net ran at 2.3 ns of slew and
+a stage 5 clock branch at 0.26 ns (run record "Compact outline"). So a gap
+between SRAMs narrower than 10 um is closed to routing below Metal5 in both
+layouts, so that the global routes and the repairs timed on them go the way
+the wires will, and the compact's middle row keeps a 20.16 um channel, about
+40 tracks on each vertical layer, free of cells.
 
 The grid, the planned upper tree and the spare groups are drawn by the same
 rules and found by query. The compact's supply pins are its pin straps as

@@ -39,6 +39,7 @@ set macro_spacing 4.8
 # broke the kit's 1.8 um well spacing (NW.b1). Cells keep this distance there.
 set macro_keepout 2.4
 set min_opening 150.0
+set min_channel 10.0           ;# a narrower gap between SRAMs is closed to routing
 set west_crossing 100          ;# host accesses through the west opening
 set east_crossing 40           ;# FFT stream through the east opening
 

@@ -82,7 +82,7 @@ set rows [macro_rows $block]
 set macro_height 0.0
 dict for {row insts} $rows {
   set width [expr {double([row_width $insts [expr {round($macro_spacing * $dbu)}]]) / $dbu}]
-  if {$row eq "middle"} { set width [expr {$width + 2.0 * $min_opening}] }
+  if {$row eq "middle"} { set width [expr {$width + $middle_channel - $macro_spacing + 2.0 * $min_opening}] }
   if {$width > $core_width} {
     error "macro row $row needs [format %.1f $width] um, the core is [format %.1f $core_width] um wide"
   }

@@ -31,10 +31,12 @@ raise_slow_clock_drivers global_routing $clock_route_slew
 trim_clock_branches global_routing
 
 # REPAIR ON ROUTES
-# As in the repair stage, scan enable is left free and no logic is copied or rebuilt.
+# As in the repair stage, scan enable is left free and no logic is copied or rebuilt. A net
+# that the routes take round an SRAM row gets its slew and load repaired here.
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_remap
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -30,7 +30,11 @@ set north_y [expr {$core_bottom + ($core_top - $macro_height - $core_bottom) / $
 # The free width beside the middle row is shared by what crosses each opening: the host's
 # accesses to the coefficient and history memories in the west, the FFT stream in the east.
 set middle [dict get $rows middle]
-set free [expr {[$core dx] - [row_width $middle $spacing]}]
+# CHANNEL
+# The middle row's two SRAMs stand middle_channel apart, a channel for the few nets that
+# go from band S to band N between the openings.
+set channel [expr {round($middle_channel * $dbu) / $site_width * $site_width}]
+set free [expr {[$core dx] - [row_width $middle $channel]}]
 set west [expr {$free * $west_crossing / ($west_crossing + $east_crossing)}]
 set west [expr {max($west, round($min_opening * $dbu))}]
 set west [expr {min($west, $free - round($min_opening * $dbu))}]
@@ -38,13 +42,14 @@ set west [expr {$west / $site_width * $site_width}]
 
 # PLACEMENT
 # The SRAM pins do not fall on the track grid whatever the shift, so positions stay exact.
-proc place_row {insts x y orientation} {
+proc place_row {insts x y orientation {gap ""}} {
   global dbu spacing
+  if {$gap eq ""} { set gap $spacing }
   foreach inst $insts {
     place_macro -macro_name [$inst getName] -orientation $orientation -exact \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     $inst setPlacementStatus FIRM
-    incr x [expr {[[$inst getMaster] getWidth] + $spacing}]
+    incr x [expr {[[$inst getMaster] getWidth] + $gap}]
   }
 }
 
@@ -53,9 +58,9 @@ proc place_row {insts x y orientation} {
 set south [dict get $rows south]
 set south_x [expr {$core_left + ([$core dx] - [row_width $south $spacing]) / 2 / $site_width * $site_width}]
 place_row $south $south_x $south_y MX
-place_row $middle [expr {$core_left + $west}] $middle_y R0
+place_row $middle [expr {$core_left + $west}] $middle_y R0 $channel
 set upper [dict get $rows upper]
-set upper_x [expr {$core_left + $west + [row_width $middle $spacing] - [row_width $upper $spacing]}]
+set upper_x [expr {$core_left + $west + [row_width $middle $channel] - [row_width $upper $spacing]}]
 place_row $upper $upper_x $upper_y MX
 set north [dict get $rows north]
 place_row $north [expr {$core_right - [row_width $north $spacing]}] $north_y R0
@@ -93,6 +98,35 @@ foreach inst $placed {
   odb::dbBlockage_create $block [expr {[$box xMin] - $spacing}] [$box yMin] [$box xMin] [$box yMax]
   odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $spacing}] [$box yMax]
 }
+
+# GAPS BETWEEN SRAMS
+# A 4.8 um gap between two SRAMs of a row holds too few tracks on Metal2 and Metal4 for
+# the nets that the global router sent through it, and the detailed router took some of
+# them round through an opening, a millimetre on. Gaps narrower than min_channel are closed
+# to routing below Metal5, so that the global routes, and the repairs timed on them, go the
+# way the wires will. A wider channel is kept free of cells.
+set routing_gaps 0
+set channels 0
+foreach row [dict values $rows] {
+  set ordered [lsort -integer -index 0 [lmap inst $row { list [[$inst getBBox] xMin] $inst }]]
+  foreach left [lrange $ordered 0 end-1] right [lrange $ordered 1 end] {
+    set left_box [[lindex $left 1] getBBox]
+    set right_box [[lindex $right 1] getBBox]
+    set y_low [expr {max([$left_box yMin], [$right_box yMin])}]
+    set y_high [expr {min([$left_box yMax], [$right_box yMax])}]
+    if {[$right_box xMin] - [$left_box xMax] >= round($min_channel * $dbu)} {
+      odb::dbBlockage_create $block [$left_box xMax] $y_low [$right_box xMin] $y_high
+      incr channels
+      continue
+    }
+    foreach layer {Metal1 Metal2 Metal3 Metal4} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [$left_box xMax] $y_low [$right_box xMin] $y_high
+    }
+    incr routing_gaps
+  }
+}
+puts "gaps between SRAMs closed to routing: $routing_gaps, channels: $channels"
 
 # REPORT
 set report [open $build_dir/reports/macros.txt w]

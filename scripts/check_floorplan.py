@@ -110,6 +110,8 @@ def read_def(path):
 
 
 def core_box(design):
+    if "core" in design:
+        return design["core"]
     rows = design["rows"]
     height = min(y2 - y1 for y1, y2 in zip(sorted({r[1] for r in rows}), sorted({r[1] for r in rows})[1:]))
     return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + height)
@@ -672,6 +674,9 @@ def main():
     masters = read_lef(lefs)
     floorplan = read_def(arguments.floorplan or os.path.join(arguments.build, "floorplan.def"))
     placed = read_def(arguments.placed or os.path.join(arguments.build, "spares.def"))
+    # Rows under and beside the SRAMs are cut after the floorplan, so the core is the
+    # floorplan's.
+    placed["core"] = core_box(floorplan)
     record = read_spare_record(arguments.spare_record or os.path.join(arguments.build, "reports", "spares.txt"))
 
     report = Report()

@@ -7,6 +7,10 @@ set die_area_limit 2752600
 set utilization_limit 0.56         ;# 54% at RTL freeze and what later RTL may add
 set band_density_limit 0.60
 
+# MIDDLE ROW
+# The middle row's SRAMs stand the row spacing apart.
+set middle_channel 4.8
+
 # PLACEMENT
 set place_density 0.60
 

@@ -1,17 +1,22 @@
 # OUTLINE
-# The largest 1.6:1 die on the row and site grid within the 2.3 mm2 slot: 303 rows and
-# 3,888 sites, die 1,917.12 x 1,198.26 um (2,297,208 um2, aspect 1.59991). The plan's section
-# "Compact outline" derives it and the band densities.
-set frozen_rows 303
-set frozen_sites 3888
+# The smallest 1.6:1 die on the row and site grid that the history row fits across: 294 rows
+# and 3,775 sites, die 1,862.88 x 1,164.24 um (2,168,839 um2, aspect 1.60009), within the
+# 2.3 mm2 slot. The plan's section "Compact outline" derives it and the band densities.
+set frozen_rows 294
+set frozen_sites 3775
 set die_area_limit 2300000
-set utilization_limit 0.68
+set utilization_limit 0.72
 set band_density_limit 0.70
 
+# MIDDLE ROW
+# The middle row's SRAMs stand a routing channel apart: in the compact's bands some FFT
+# stages' registers and their clock branches are placed on both sides of the middle row.
+set middle_channel 20.16
+
 # PLACEMENT
-# The cells fill 60% of the free core once the chains are stitched, so the placer needs room
+# The cells fill 66% of the free core once the chains are stitched, so the placer needs room
 # above that.
-set place_density 0.66
+set place_density 0.72
 
 # SPARE CELLS
 # A level of spare groups stands this far inside each band, so that a cell against an SRAM
