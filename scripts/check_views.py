@@ -22,6 +22,10 @@ TIMED_CORNERS = ("slow", "fast")
 SDC_SLACK_NS = 0.001
 MODEL_SLACK_NS = 0.05
 LATENCY_SHARE = 0.02
+# The model's early insertion delay is its earliest clock pin, an SRAM's, which the SRAM clock
+# plan puts ahead of the registers by up to two tree levels (0.28 ns of 2.27 ns on the compact
+# layout). Sign-off lists the registers' arrivals only.
+SRAM_LEAD_SHARE = 0.15
 CAPACITANCE_SHARE = 0.10
 CAPACITANCE_PF = 0.001
 EXCEPTION = re.compile(r"^\s*set_(max_delay|min_delay|false_path|multicycle_path)\b.*")
@@ -456,15 +460,16 @@ def check_against_signoff(corner, result, top_slacks, latencies, signoff, block_
     compare_slacks("the routed block", corner, top_slacks, block_slacks, ports, left_out, False)
     compare_slacks("sign-off", corner, top_slacks, figures, ports, left_out, True)
 
-    # Insertion delay: the model's, midway between early and late, within the spread of the
-    # registers' clock arrivals at sign-off.
+    # Insertion delay: the model's late one at the registers' latest arrival at sign-off, and
+    # its early one no later than their earliest and no further ahead than an SRAM may be.
     for clock, values in sorted(sinks.items()):
         if clock not in latencies:
             fail("the top has no latency of %s" % clock)
         early, late = latencies[clock]
         mean = sum(values) / len(values)
         margin = LATENCY_SHARE * mean
-        if not min(values) - margin <= (early + late) / 2 <= max(values) + margin:
+        if abs(late - max(values)) > margin or \
+                not min(values) - SRAM_LEAD_SHARE * mean - margin <= early <= min(values) + margin:
             fail("%s insertion delay at the %s corner: %.4f to %.4f ns through the model, registers at "
                  "%.4f to %.4f ns at sign-off" % (clock, corner, early, late, min(values), max(values)))
         print("%s insertion delay at the %s corner: %.4f to %.4f ns through the model, sign-off registers "
