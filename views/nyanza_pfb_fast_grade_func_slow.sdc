@@ -32,22 +32,22 @@ set_load 0.05 [all_outputs]
 # The budgets count from the clock arrival at a register near the mean of its tree, so
 # every value below holds that arrival at the slow corner, the late one for -max and
 # the early one for -min, as sign-off times a port on a reference register.
-# clk_core reaches u_detector.u_average.square_high[14]$_DFF_P_/CLK after 2.182133 ns early and 2.411831 ns late.
-# hclk reaches u_host.u_ahb.address[8]$_DFFE_PP_/CLK after 0.391849 ns early and 0.433096 ns late.
+# clk_core reaches u_input.g_history[0].u_memory.g_mask.pin_mask[47]$_DFF_P_/CLK after 2.065964 ns early and 2.283433 ns late.
+# hclk reaches u_host.u_ahb.ahb_hrdata[6]$_DFFE_PN0P_/CLK after 0.398416 ns early and 0.440354 ns late.
 
 # WEST SAMPLE STREAM
-set_input_delay -clock clk_core -max 5.2118 [get_ports {in_valid in_i[*] in_q[*]}]
-set_input_delay -clock clk_core -min 2.1821 [get_ports {in_valid in_i[*] in_q[*]}]
+set_input_delay -clock clk_core -max 5.0834 [get_ports {in_valid in_i[*] in_q[*]}]
+set_input_delay -clock clk_core -min 2.066 [get_ports {in_valid in_i[*] in_q[*]}]
 
 # EAST RECORDS
-set_output_delay -clock clk_core -max 0.7882 [get_ports {out_valid out_record[*]}]
-set_output_delay -clock clk_core -min -2.1821 [get_ports {out_valid out_record[*]}]
+set_output_delay -clock clk_core -max 0.9166 [get_ports {out_valid out_record[*]}]
+set_output_delay -clock clk_core -min -2.066 [get_ports {out_valid out_record[*]}]
 
 # NORTH AHB-LITE
-set_input_delay -clock hclk -max 5.6331 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock hclk -min 0.3918 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock hclk -max 4.7669 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
-set_output_delay -clock hclk -min -0.3918 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_input_delay -clock hclk -max 5.6404 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock hclk -min 0.3984 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock hclk -max 4.7596 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_output_delay -clock hclk -min -0.3984 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
 
 # CORE RESET
 # rst_core_n is asynchronous and enters through the reset synchronizer, or straight to the flops
@@ -69,11 +69,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # SCAN PORTS
 # The scan inputs reach the flops' SCD pins and the scan outputs leave from functional flops
 # in operation too, so they take the budgets of the west and east pins beside them.
-set_input_delay -clock clk_core -max 5.2118 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_core -min 2.1821 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_core -max 0.7882 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_core -min -2.1821 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock hclk -max 3.2331 [get_ports {scan_in[7]}]
-set_input_delay -clock hclk -min 0.3918 [get_ports {scan_in[7]}]
-set_output_delay -clock hclk -max 2.7669 [get_ports {scan_out[7]}]
-set_output_delay -clock hclk -min -0.3918 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -max 5.0834 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_core -min 2.066 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_core -max 0.9166 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_core -min -2.066 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock hclk -max 3.2404 [get_ports {scan_in[7]}]
+set_input_delay -clock hclk -min 0.3984 [get_ports {scan_in[7]}]
+set_output_delay -clock hclk -max 2.7596 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk -min -0.3984 [get_ports {scan_out[7]}]

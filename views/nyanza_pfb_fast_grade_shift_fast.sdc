@@ -32,22 +32,22 @@ set_load 0.05 [all_outputs]
 # The budgets count from the clock arrival at a register near the mean of its tree, so
 # every value below holds that arrival at the fast corner, the late one for -max and
 # the early one for -min, as sign-off times a port on a reference register.
-# clk_core reaches u_detector.u_average.square_low[13]$_DFF_P_/CLK after 0.959111 ns early and 1.060070 ns late.
-# hclk reaches u_host.u_ahb.request_wdata[2]$_DFFE_PP_/CLK after 0.171911 ns early and 0.190007 ns late.
+# clk_core reaches u_detector.line_q[4][9]$_DFF_P_/CLK after 0.907429 ns early and 1.002947 ns late.
+# hclk reaches u_host.u_ahb.u_irq_sync.first_stage$_DFF_PN0_/CLK after 0.170424 ns early and 0.188363 ns late.
 
 # WEST SAMPLE STREAM
-set_input_delay -clock clk_core -max 3.8601 [get_ports {in_valid in_i[*] in_q[*]}]
-set_input_delay -clock clk_core -min 0.9591 [get_ports {in_valid in_i[*] in_q[*]}]
+set_input_delay -clock clk_core -max 3.8029 [get_ports {in_valid in_i[*] in_q[*]}]
+set_input_delay -clock clk_core -min 0.9074 [get_ports {in_valid in_i[*] in_q[*]}]
 
 # EAST RECORDS
-set_output_delay -clock clk_core -max 2.1399 [get_ports {out_valid out_record[*]}]
-set_output_delay -clock clk_core -min -0.9591 [get_ports {out_valid out_record[*]}]
+set_output_delay -clock clk_core -max 2.1971 [get_ports {out_valid out_record[*]}]
+set_output_delay -clock clk_core -min -0.9074 [get_ports {out_valid out_record[*]}]
 
 # NORTH AHB-LITE
-set_input_delay -clock hclk -max 5.39 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock hclk -min 0.1719 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock hclk -max 5.01 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
-set_output_delay -clock hclk -min -0.1719 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_input_delay -clock hclk -max 5.3884 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock hclk -min 0.1704 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock hclk -max 5.0116 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_output_delay -clock hclk -min -0.1704 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
 
 # CORE RESET
 # rst_core_n is asynchronous and enters through the reset synchronizer, or straight to the flops
@@ -68,11 +68,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # SCAN PORTS
 # The tester takes a quarter of the shift period at either end.
-set_input_delay -clock clk_core -max 11.0601 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_core -min 0.9591 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_core -max 8.9399 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_core -min -0.9591 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock hclk -max 10.19 [get_ports {scan_in[7]}]
-set_input_delay -clock hclk -min 0.1719 [get_ports {scan_in[7]}]
-set_output_delay -clock hclk -max 9.81 [get_ports {scan_out[7]}]
-set_output_delay -clock hclk -min -0.1719 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -max 11.0029 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_core -min 0.9074 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_core -max 8.9971 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_core -min -0.9074 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock hclk -max 10.1884 [get_ports {scan_in[7]}]
+set_input_delay -clock hclk -min 0.1704 [get_ports {scan_in[7]}]
+set_output_delay -clock hclk -max 9.8116 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk -min -0.1704 [get_ports {scan_out[7]}]

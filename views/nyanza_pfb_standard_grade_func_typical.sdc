@@ -32,22 +32,22 @@ set_load 0.05 [all_outputs]
 # The budgets count from the clock arrival at a register near the mean of its tree, so
 # every value below holds that arrival at the typical corner, the late one for -max and
 # the early one for -min, as sign-off times a port on a reference register.
-# clk_core reaches u_fft.u_stage_5.position[3]$_DFFE_PP0P__clone2/CLK after 1.398185 ns early and 1.545362 ns late.
-# hclk reaches u_host.u_ahb.address[5]$_DFFE_PP_/CLK after 0.249786 ns early and 0.276080 ns late.
+# clk_core reaches u_fft.u_stage_4.g_register_file.u_delay.words[390]$_DFF_P_/CLK after 1.323521 ns early and 1.462839 ns late.
+# hclk reaches u_host.u_ahb.ahb_hrdata[22]$_DFFE_PN0P_/CLK after 0.251158 ns early and 0.277596 ns late.
 
 # WEST SAMPLE STREAM
-set_input_delay -clock clk_core -max 4.3454 [get_ports {in_valid in_i[*] in_q[*]}]
-set_input_delay -clock clk_core -min 1.3982 [get_ports {in_valid in_i[*] in_q[*]}]
+set_input_delay -clock clk_core -max 4.2628 [get_ports {in_valid in_i[*] in_q[*]}]
+set_input_delay -clock clk_core -min 1.3235 [get_ports {in_valid in_i[*] in_q[*]}]
 
 # EAST RECORDS
-set_output_delay -clock clk_core -max 1.6546 [get_ports {out_valid out_record[*]}]
-set_output_delay -clock clk_core -min -1.3982 [get_ports {out_valid out_record[*]}]
+set_output_delay -clock clk_core -max 1.7372 [get_ports {out_valid out_record[*]}]
+set_output_delay -clock clk_core -min -1.3235 [get_ports {out_valid out_record[*]}]
 
 # NORTH AHB-LITE
-set_input_delay -clock hclk -max 5.4761 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock hclk -min 0.2498 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock hclk -max 4.9239 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
-set_output_delay -clock hclk -min -0.2498 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_input_delay -clock hclk -max 5.4776 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock hclk -min 0.2512 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock hclk -max 4.9224 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
+set_output_delay -clock hclk -min -0.2512 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
 
 # CORE RESET
 # rst_core_n is asynchronous and enters through the reset synchronizer, or straight to the flops
@@ -69,11 +69,11 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # SCAN PORTS
 # The scan inputs reach the flops' SCD pins and the scan outputs leave from functional flops
 # in operation too, so they take the budgets of the west and east pins beside them.
-set_input_delay -clock clk_core -max 4.3454 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock clk_core -min 1.3982 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk_core -max 1.6546 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock clk_core -min -1.3982 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock hclk -max 3.0761 [get_ports {scan_in[7]}]
-set_input_delay -clock hclk -min 0.2498 [get_ports {scan_in[7]}]
-set_output_delay -clock hclk -max 2.9239 [get_ports {scan_out[7]}]
-set_output_delay -clock hclk -min -0.2498 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -max 4.2628 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk_core -min 1.3235 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay -clock clk_core -max 1.7372 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk_core -min -1.3235 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay -clock hclk -max 3.0776 [get_ports {scan_in[7]}]
+set_input_delay -clock hclk -min 0.2512 [get_ports {scan_in[7]}]
+set_output_delay -clock hclk -max 2.9224 [get_ports {scan_out[7]}]
+set_output_delay -clock hclk -min -0.2512 [get_ports {scan_out[7]}]
