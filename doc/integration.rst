@@ -1,21 +1,63 @@
 Nyanza-PFB integration notes
 ============================
 
-The block is handed to the chip as a hard macro of 2,098.56 x 1,311.66 um on
-IHP SG13G2. Every view comes from the same routed database as the GDS, so the
+The block is handed to the chip as a hard macro on IHP SG13G2, in one of two
+outlines: the full-size block of 2,098.56 x 1,311.66 um and, from release
+3.0, the compact derivative of 1,862.88 x 1,164.24 um. Every view comes from the same routed database as the GDS, so the
 abstract, the timing models, the constraints and the parasitics describe one
 layout. ``make views`` writes them to ``build/nyanza_pfb/views/`` and checks
 them, and ``make handoff`` copies the checked abstract, models, constraints
 and pin order into ``views/``, which is committed. The sign-off run holds the
 committed files equal to the ones it has just built.
 
-The current release is 2.1, a new layout of release 2.0's RTL in release
-1.4's outline, pins and pin order, with a planned upper clock tree and a
-denser TopMetal1 grid. Its views are in ``views/``, and those of release 1.4
-in ``views/release_1_4/``. Unless a figure names another run, the figures
+The current release is 3.0: a new full-size layout of release 2.0's RTL in
+release 1.4's outline, pins and pin order, and the compact derivative. The
+full-size views are in ``views/``, the compact's in ``views/compact/``, and
+those of release 1.4 in ``views/release_1_4/``. Unless a figure names another run, the figures
 below are those of release 1.1, from the clean sign-off run of commit d8e1639
 (run record "Release 1.1"), and from ``make views`` on that same database.
-The next sections give what releases 1.2 to 2.1 changed.
+The next sections give what releases 1.2 to 3.0 changed.
+
+Release 3.0
+-----------
+
+The function, registers, grades and latency are release 2.0's, and both
+layouts come from the one netlist of release 2.0's RTL. Each outline has its
+own views, and no view of one serves the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - outline
+     - grades
+     - sign-off configuration
+     - views
+   * - full-size block
+     - 2,098.56 x 1,311.66 um
+     - standard (140.8 MHz) and fast (160 MHz)
+     - ``signoff/nyanza_pfb.toml``, ``signoff/nyanza_pfb_fast.toml``
+     - ``views/``
+   * - compact derivative
+     - 1,862.88 x 1,164.24 um
+     - standard (140.8 MHz) only
+     - ``signoff/nyanza_pfb_compact.toml``
+     - ``views/compact/``
+
+The full-size block keeps release 1.4's outline, pins, pin order and supply
+pins. Its layout is new, since the stages now estimate every net by the
+extraction rules, gaps between SRAMs are closed to routing below Metal5 and
+clock gates stay off the SRAMs. An integrator of release 2.1 takes again
+every view but the pin order: the GDS, netlist and SPEF of a new placement
+and routing, the Liberty models and both grades' hand-off SDCs, and the LEF,
+whose outline and pins equal release 1.4's while its antenna data changed.
+
+The compact derivative has the same pins on the same sides in the same
+order, at new positions (pitch 7.14 um west, 4.62 um east, 1.92 um north),
+and its supply pins are its own TopMetal1 pin straps. It is signed off at
+140.8 MHz only and has hand-off SDCs of the standard grade alone. The chip
+takes its LEF, pin order, Liberty at the three corners, SDCs, GDS, netlist
+and SPEF from its own build.
 
 Release 2.1
 -----------
