@@ -5,9 +5,10 @@ The sign-off command judges timing, layout, function and the layout rules.
 It does not trace the scan chains, run the RTL in four states, hold register
 loads to the cloning target or look for TopMetal2, and the proof that the last
 netlist of the flow equals the RTL has to run in CI, ahead of any layout
-sign-off. Nor does it know the spare cells. We keep eight short checks of
-our own for these. Each is a make target, and ``make own_checks`` runs all
-eight, goes on past a failure and ends with a count.
+sign-off. Nor does it know the spare cells or the decap in the rows. We keep
+nine short checks of our own for these. Each is a make target, and ``make
+own_checks`` runs all nine on either layout (``LAYOUT=nyanza_pfb_compact``
+for the compact), goes on past a failure and ends with a count.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +49,9 @@ eight, goes on past a failure and ends with a count.
      - every spare cell has the master, place and orientation of its
        insertion, the groups keep their mix, ties and reach, and no spare
        flop is on a clock or chain net
+   * - ``decap_check``
+     - last DEF of the flow, cell and SRAM LEFs
+     - no gap in the rows has four sites or more without decap
 
 Every check ends with one verdict line, ``CHECK NAME: PASS`` or
 ``CHECK NAME: FAIL (reason)``, and exits non-zero on a failure. A missing
@@ -1344,6 +1348,14 @@ The tolerances and the figures of the last run are in the integration notes
      - ``CHECK VIEWS: FAIL (no file
        build/signoff/nyanza_pfb/timing/func/slow_1p08V_125C/sta.tsv)``
 
+The insertion delay rule holds the model's late clock tree path to the
+latest register arrival at sign-off within 2% of the mean, and its early one
+between the earliest register and 15% of the mean ahead of it, since the
+earliest clock pin is an SRAM's. A copy of the compact's slow model with the
+``clk_core`` late clock tree path 0.2 ns later failed with ``CHECK VIEWS:
+FAIL (clk_core insertion delay at the slow corner: 1.9109 to 2.5587 ns
+through the model, registers at 2.1916 to 2.3544 ns at sign-off)``.
+
 Taking out only the first of the two clock-to-output groups of
 ``ahb_hrdata[0]`` passed, because the second, which the model writes for
 early times, has the same delays within 1 ps.
@@ -1398,3 +1410,39 @@ temperature of each corner. It fails when ngspice is missing or prints no
 capacitance, and when the DEF holds no decap cell. It was seen to fail on the
 routed DEF of commit e69c50d, which has plain fill only:
 ``decap capacitance: FAIL (no decap cell in build/nyanza_pfb/final/nyanza_pfb.def)``.
+
+Decap gaps
+----------
+
+The specification asks for decap wherever the fill rules allow it, and the
+kit's narrowest decap cell, ``sg13g2_decap_4``, is four sites wide.
+``scripts/check_decap_gaps.py`` (``make decap_check``) takes each row of the
+DEF, takes out every placed cell but the fill and decap cells at its LEF
+width, every SRAM and every placement blockage, and counts each free stretch
+left as a gap. A gap fails when four of its sites or more hold no decap, as
+plain fill or as nothing. The last line is ``CHECK DECAP_GAPS``.
+
+- It does not: judge whether a decap cell under a blockage would be legal,
+  or count decap by capacitance, which ``scripts/decap_capacitance.py``
+  gives.
+- Seen to fail: ``make decap_gaps_cases`` runs it on three one-row cases in
+  ``tests/cases/decap_gaps/``. It passes on a five-site gap of one fill and
+  one ``sg13g2_decap_4`` and must fail on a gap of fill cells alone and on an
+  empty gap, each with ``CHECK DECAP_GAPS: FAIL (1 gaps could hold a decap
+  cell, first 5 of 5 sites without decap at (1.44, 0.00))``.
+
+Pin order of the compact
+------------------------
+
+The compact derivative keeps release 1.4's pins on each side in release
+1.4's order at new positions. ``scripts/check_pin_order.py`` (``make
+LAYOUT=nyanza_pfb_compact pin_order``) reads both pin order files, sorts each
+side's pins along the edge, south to north or west to east, and fails where a
+side holds other pins or another order. The floorplan check holds the placed
+pins to the same order.
+
+- It does not: judge positions, which are the compact's own, or layers.
+- Seen to fail: ``make LAYOUT=nyanza_pfb_compact pin_order_swapped`` swaps
+  the names of the first two west pins in a copy, fails if the copy equals
+  its source, and must see ``CHECK PIN_ORDER: FAIL (west pin 1 is in_i[1],
+  the reference has in_i[10])``.
