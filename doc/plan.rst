@@ -7,8 +7,10 @@ digitizer's complex baseband stream, splits it into 256 bins with a
 frame to the RDS demodulator on the east edge. The host loads coefficients,
 sets the scanner up and reads the quality history over AHB-Lite on the north
 edge. The block is one flat hard macro, ``nyanza_pfb``, on IHP SG13G2. From
-release 2.0 one layout is closed at 160 MHz at the slow corner and signed off
-in two grades, the standard grade at 140.8 MHz and the fast grade at 160 MHz.
+release 2.0 the full-size layout is closed at 160 MHz at the slow corner and
+signed off in two grades, the standard grade at 140.8 MHz and the fast grade
+at 160 MHz. From release 3.0 a compact derivative of the same netlist, in a
+smaller 1.6:1 die, is closed and signed off at 140.8 MHz (Compact outline).
 
 The ports, registers and host-visible ordering rules are in the interface
 specification (``doc/interface.rst``). This document gives the function, the
