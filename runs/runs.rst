@@ -647,3 +647,135 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 48,511
      - 885,333
      - Release 2.1
+   * - stage estimates, full-size build without the clock wire value
+     - 2e0f964
+     - timing ECO
+     - +0.092 (fast grade)
+     - 0
+     - +0.277 (fast +0.090)
+     - 1 edge, free tracks
+     - 0
+     - 47,893
+     - 879,518
+     - Stage estimates
+   * - compact, 2,297,208 um2, pins on the die edge
+     - 1d8ab97
+     - timing ECO, sign-off timing
+     - +0.875 (sign-off +0.969)
+     - 0
+     - +0.287 (fast +0.108)
+     - 22 edges, free tracks
+     - 0
+     - 48,156
+     - 876,945
+     - Compact outline
+   * - compact, 2,297,208 um2, pins inside the die
+     - 952cce1
+     - timing ECO
+     - 0.000 (routed -0.014)
+     - 0
+     - +0.312 (fast +0.109)
+     - 19 edges, free tracks
+     - 0
+     - 48,285
+     - 878,525
+     - Compact outline
+   * - compact, 2,168,839 um2, 4.8 um gap
+     - 952cce1 with the smaller outline
+     - timing ECO, sign-off timing
+     - +0.575 (sign-off +0.643, 8 slew failures)
+     - 0
+     - +0.313 (fast +0.109)
+     - 22 edges, free tracks
+     - 0
+     - 48,077
+     - 873,501
+     - Compact outline
+   * - compact, 2,168,839 um2, gaps closed
+     - f2abc47 without the channel
+     - global route, stopped on a 0.202 ns tree pin
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Compact outline
+   * - compact, 2,168,839 um2, 20.16 um channel
+     - f2abc47
+     - timing ECO, sign-off timing
+     - +0.584 (sign-off +0.637)
+     - 0
+     - +0.319 (fast +0.112)
+     - 76 edges, free tracks
+     - 0
+     - 48,948
+     - 880,918
+     - Compact outline
+   * - full-size, gaps closed
+     - f2abc47
+     - timing ECO, sign-off timing
+     - +0.013 (fast grade, sign-off +0.067)
+     - 0
+     - +0.277 (fast +0.107)
+     - 5 edges, free tracks
+     - 0
+     - 48,189
+     - 883,001
+     - Compact outline
+   * - release 3.0, ``make signoff SIGNOFF_FLAGS=--record``, full-size
+     - 63f36f9
+     - full sign-off of both grades
+     - +0.919 (fast grade +0.067)
+     - 0
+     - +0.270 (fast +0.105)
+     - none after rerouting
+     - 0
+     - 48,189
+     - 883,001
+     - Release 3.0
+   * - release 3.0, ``make signoff SIGNOFF_FLAGS=--record``, compact
+     - 63f36f9
+     - full sign-off
+     - +0.637
+     - 0
+     - +0.313 (fast +0.110)
+     - none after rerouting
+     - 0
+     - 48,948
+     - 880,918
+     - Release 3.0
+   * - release 3.0, ``signoff run signoff/nyanza_pfb.toml --release``
+     - 63f36f9
+     - release bars on the clean build
+     - +0.919
+     - 0
+     - +0.270 (fast +0.105)
+     - none after rerouting
+     - 0
+     - 48,189
+     - 883,001
+     - Release 3.0
+   * - release 3.0, ``signoff run signoff/nyanza_pfb_fast.toml --release``
+     - 63f36f9
+     - release bars on the clean build
+     - +0.067
+     - 0
+     - +0.270 (fast +0.105)
+     - none after rerouting
+     - 0
+     - 48,189
+     - 883,001
+     - Release 3.0
+   * - release 3.0, ``signoff run signoff/nyanza_pfb_compact.toml --release``
+     - 63f36f9
+     - release bars on the clean build
+     - +0.637
+     - 0
+     - +0.313 (fast +0.110)
+     - none after rerouting
+     - 0
+     - 48,948
+     - 880,918
+     - Release 3.0

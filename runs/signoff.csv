@@ -4,34 +4,52 @@ nyanza_pfb,bench_latency_cycles,1067
 nyanza_pfb,bench_latency_spread_cycles,0
 nyanza_pfb,bench_sustained_from_ns,142807
 nyanza_pfb,bench_sustained_until_ns,265580
-nyanza_pfb,cell_area_um2,885333
+nyanza_pfb,cell_area_um2,883001
 nyanza_pfb,core_area_um2,2.5775e+06
 nyanza_pfb,die_area_um2,2.7526e+06
 nyanza_pfb,excepted_endpoints,1482
 nyanza_pfb,exceptions,10
-nyanza_pfb,hold_slack_ns,0.102795
+nyanza_pfb,hold_slack_ns,0.104619
 nyanza_pfb,max_delays_ns,57.518
 nyanza_pfb,period_ns,7.102
-nyanza_pfb,power_mw,37.0018
-nyanza_pfb,setup_slack_ns,1.05845
+nyanza_pfb,power_mw,37.0192
+nyanza_pfb,setup_slack_ns,0.919281
 nyanza_pfb,synth_cells,37408
 nyanza_pfb,timed_endpoints,33619
-nyanza_pfb,wire_length_um,2.43353e+06
+nyanza_pfb,wire_length_um,2.45787e+06
+nyanza_pfb_compact,bench_cycles_per_frame,704
+nyanza_pfb_compact,bench_latency_cycles,1067
+nyanza_pfb_compact,bench_latency_spread_cycles,0
+nyanza_pfb_compact,bench_sustained_from_ns,142807
+nyanza_pfb_compact,bench_sustained_until_ns,265580
+nyanza_pfb_compact,cell_area_um2,880918
+nyanza_pfb_compact,core_area_um2,1.79453e+06
+nyanza_pfb_compact,die_area_um2,2.16884e+06
+nyanza_pfb_compact,excepted_endpoints,1482
+nyanza_pfb_compact,exceptions,10
+nyanza_pfb_compact,hold_slack_ns,0.110025
+nyanza_pfb_compact,max_delays_ns,57.518
+nyanza_pfb_compact,period_ns,7.102
+nyanza_pfb_compact,power_mw,36.6039
+nyanza_pfb_compact,setup_slack_ns,0.637237
+nyanza_pfb_compact,synth_cells,37408
+nyanza_pfb_compact,timed_endpoints,33619
+nyanza_pfb_compact,wire_length_um,2.26605e+06
 nyanza_pfb_fast,bench_cycles_per_frame,704
 nyanza_pfb_fast,bench_latency_cycles,1067
 nyanza_pfb_fast,bench_latency_spread_cycles,0
 nyanza_pfb_fast,bench_sustained_from_ns,135219
 nyanza_pfb_fast,bench_sustained_until_ns,243289
-nyanza_pfb_fast,cell_area_um2,885333
+nyanza_pfb_fast,cell_area_um2,883001
 nyanza_pfb_fast,core_area_um2,2.5775e+06
 nyanza_pfb_fast,die_area_um2,2.7526e+06
 nyanza_pfb_fast,excepted_endpoints,1482
 nyanza_pfb_fast,exceptions,10
-nyanza_pfb_fast,hold_slack_ns,0.102795
+nyanza_pfb_fast,hold_slack_ns,0.104619
 nyanza_pfb_fast,max_delays_ns,56.666
 nyanza_pfb_fast,period_ns,6.25
-nyanza_pfb_fast,power_mw,40.7252
-nyanza_pfb_fast,setup_slack_ns,0.206453
+nyanza_pfb_fast,power_mw,40.7364
+nyanza_pfb_fast,setup_slack_ns,0.06728
 nyanza_pfb_fast,synth_cells,37408
 nyanza_pfb_fast,timed_endpoints,33619
-nyanza_pfb_fast,wire_length_um,2.43353e+06
+nyanza_pfb_fast,wire_length_um,2.45787e+06
