@@ -856,8 +856,9 @@ more of setup at 6.25 ns on the global routes.
        row. No timing fails from it.
      - minor
      - Fixed in release 3.0: the gate's place moves to the nearest edge of
-       the SRAM's halo, inside the core, before its tap is chosen. Four of
-       the full-size block's 59 gates and two of the compact's move.
+       the SRAM's halo, inside the core, before its tap is chosen. On the
+       release 3.0 layouts three of the full-size block's 59 gates and one
+       of the compact's move.
      - The tree stage's log line of gates moved off an SRAM.
    * - K6
      - The grid stage reads release 1.4's LEF for its pin check, but its
