@@ -164,7 +164,8 @@ accepted.
      - r, w1c
      - 0
      - 0 ``OVERRUN`` (sticky, write 1 to clear); 1 ``CAPTURING`` (read-only,
-       release 1.4); 31:16 ``FRAME_COUNT``
+       release 1.4); 2 ``CLIPPED`` (sticky, write 1 to clear, release 3.1);
+       31:16 ``FRAME_COUNT``
    * - 0x0010
      - ``IRQ_ENABLE``
      - rw
@@ -255,6 +256,50 @@ within one access.
 bit 2. ``hresetn`` alone clears none of them. In release 1.3 and earlier
 these bits read 0 and ignore writes.
 
+Clip status (release 3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.CLIPPED`` tells the host's AGC that the filter bank clipped. A FIR
+result is clipped when the round-and-saturate step of the FIR changed its
+``I`` or its ``Q``, that is when ``(acc + 256) >> 9`` lies outside -32,768 to
+32,767 (specification, section FIR). A result that reaches 32,767 or -32,768
+without being clamped is not clipped. Saturation in the FFT, the odd-frame
+correction and the field-strength clamp does not set the bit.
+
+A clipped result sets ``CLIPPED`` at the end of the ``clk_core`` cycle in
+which that result enters the FFT. Counted as for ``LATENCY``, from the cycle
+in which ``in_valid`` carries the frame's hop-completing sample as cycle 0,
+FIR result ``j`` of the frame (``j = 0..255``, bin ``255 - j``) enters the
+FFT in cycle ``12 + 2 j``. The last one enters in cycle 522, so the clip of
+any result of a frame is in the bit by the end of cycle 522. That is 545
+cycles before the end of cycle 1,067, in which the frame's last record is at
+the east port (3.87 us in the standard grade, 3.41 us in the fast grade).
+The core samples a register read after the request has crossed, so a
+``STATUS`` read whose address phase starts after the end of cycle 522
+returns the frame's clip.
+
+The bit then stays 1 until it is cleared. It covers every FIR result since
+the last clear, whichever frame it belongs to. The next frame's first result
+enters the FFT 12 cycles after its own hop, in cycle 716 when hops are 704
+cycles apart, so a read near the last record can also carry a clip from the
+first 176 results of the next frame. From cycle 523 until the next frame's
+first result no result enters the FFT. A host that wants each frame's clip
+on its own reads the bit and then clears it within that window, and loses
+no clip between the two transfers.
+
+As for ``OVERRUN``, a write of 1 to bit 2 clears ``CLIPPED``, and a clipped
+result in the same ``clk_core`` cycle as that write wins, so the bit stays
+1. The two sticky bits are cleared separately. A write of 1 to bit 0 alone
+leaves ``CLIPPED`` as it was, and a write of 1 to bit 2 alone leaves
+``OVERRUN``.
+
+``CLIPPED`` raises no interrupt and has no bit in ``IRQ_STATUS`` or
+``IRQ_ENABLE``. Records, ``LATENCY`` (1,067 cycles), the frame period (704
+cycles) and ``FRAME_COUNT`` are those of release 3.0, with or without clips.
+Starting or stopping a session leaves the bit as it is. ``rst_core_n``
+clears it, and ``hresetn`` alone does not. In release 3.0 and earlier bit 2
+reads 0 and ignores writes.
+
 A record and a snapshot carry the field strength with the offset of the
 frame's band added and clamped to 0 to 255. A snapshot holds it in 15:8, the
 multipath indicator in 7:4 and the noise indicator in 3:0. ``FS_OFFSET`` came
@@ -314,6 +359,12 @@ Where requests meet
    * - write of 1 to an ``IRQ_STATUS`` or ``STATUS.OVERRUN`` bit in the cycle
        its event occurs
      - the event wins; the bit stays set
+   * - write of 1 to ``STATUS`` bit 2 in the ``clk_core`` cycle in which a
+       clipped FIR result enters the FFT (release 3.1)
+     - the set wins, and ``CLIPPED`` stays 1
+   * - write to ``STATUS`` with bit 0 or bit 2 set alone
+     - only that bit is cleared. ``OVERRUN`` and ``CLIPPED`` are cleared
+       separately, and a write with both bits set clears both
    * - interrupt clear
      - ``irq`` falls a few ``hclk`` cycles after the write completes; the
        handler reads ``IRQ_STATUS`` back before it returns, and ``irq`` is

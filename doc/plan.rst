@@ -79,6 +79,11 @@ bits and the sum of six fits 28 bits. The shift of 9 gives a gain of 16 for a
 branch whose six taps sum to 8192, so a full-scale input reaches full scale at
 the FIR output. The FIR computes bins in descending order, 255 first.
 
+A result is clipped when ``sat16`` changes its ``u_i`` or its ``u_q``. From
+release 3.1 every clipped result sets ``STATUS.CLIPPED`` (interface
+specification, section Clip status). Saturation later in the chain does
+not.
+
 FFT
 ~~~
 
@@ -346,6 +351,16 @@ cycles from its first input to its first output (510 of them waiting for the
 last input), and the detector 15. That leaves 33 cycles of the 1,100-cycle
 limit unused.
 
+A clipped FIR result sets ``STATUS.CLIPPED`` at the end of the cycle in which
+it enters the FFT. The sequencer sees the hop in cycle 1 and starts the frame
+in cycle 2, the FIR reads the history for bin ``255 - j`` in cycle ``3 + 2 j``,
+and its output register holds that result nine cycles later, with a clip
+register beside it that is loaded from the same sum. The last result (bin 0,
+``j`` = 255) therefore enters the FFT in cycle 522, and every clip of a frame
+is in ``STATUS`` by the end of cycle 522. That is 545 cycles before the end of
+cycle 1,067, in which the frame's last record is at the east port. Records,
+the latency and the frame period stay as they were.
+
 The schedule needs hops at least 704 cycles apart and samples at least five
 cycles apart. A hop that completes less than 704 cycles after the hop that
 started the previous frame is an overrun: its frame is skipped and
@@ -427,7 +442,8 @@ FIR (``u_fir``)
   is the tap index 0 to 767) are not taken from ``frame_start`` (cycle 2) to
   the pass's last coefficient read (cycle 514), so they wait for the end of a
   running pass. A write taken before ``frame_start`` is used by that pass. ``FIR_LANES`` (3 to 6)
-  sets the number of lanes.
+  sets the number of lanes. From release 3.1 ``out_clipped`` is 1 beside a
+  result whose ``I`` or ``Q`` was saturated.
 
 FFT (``u_fft``)
   Takes the FIR stream and sends the transform in position order on
@@ -452,7 +468,8 @@ Quality writer (``u_quality``)
 Host (``u_host``)
   AHB-Lite slave on ``hclk``, the crossing to ``clk_core``, the register file
   on ``clk_core`` and ``irq``. It decodes host accesses to the three memory
-  ports above.
+  ports above. From release 3.1 a FIR result with ``out_valid`` and
+  ``out_clipped`` both 1 sets ``STATUS.CLIPPED``.
 
 Size
 ----
@@ -1343,6 +1360,84 @@ keeps them and gets its branch on whatever layer the router picks, so such
 nets are avoided where a lower equivalent exists or repeated once by a spare
 near their low wires.
 
+Clip flag ECO
+~~~~~~~~~~~~~
+
+Release 3.1 adds ``STATUS.CLIPPED`` (interface specification, section Clip
+status) to both release 3.0 databases in spare cells. The patched RTL has
+two new registers, and the ECO makes each from a spare flop:
+
+- ``u_fir.out_clipped`` is loaded in every cycle with "either channel's sum
+  leaves 16 bits". It sits in the group nearest to the FIR's saturate nets.
+- ``u_host.u_regs.clipped`` is the sticky bit. It sits in the group nearest
+  to ``STATUS.OVERRUN``, whose clear it shares in form.
+
+``scripts/eco_clip_map.py`` writes each layout's map (``eco/LAYOUT/spare_map.txt``)
+from the base netlist and placement and the patched synthesis, so that the
+one RTL patch serves both layouts. It finds its sources by function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - found as
+   * - saturate of I and of Q
+     - nets equal to ``total[27:24]`` not all equal, computed from the pair
+       registers on 8,192 random patterns
+   * - FIR result valid
+     - nets equal to ``read_pipe[9]``, by truth table
+   * - register write, write data bit 2
+     - nets equal to ``state == ACCESS & target == REGISTER & write`` and to
+       ``wdata[2]``, by truth table
+   * - ``STATUS`` read select
+     - nets equal to ``target == REGISTER & index == 3``, by truth table
+   * - response load
+     - the net of the response register's cone whose complement, ANDed with
+       the select and the flag and ORed into the old next state, gives the
+       patched synthesis's next state on the random patterns
+
+Of equal nets it takes one without wires above Metal3, then the nearest. The
+spares are taken by their name pattern from the group nearest to the point
+that they serve, and the script checks the patched layout netlist against
+the patched synthesis at the D pins of both new registers and of
+``response_rdata[2]`` before it writes the map. Sign-off's equivalence check
+and the project's own then prove the routed netlist.
+
+The saturate nets are among the deepest of the FIR at 160 MHz. The clip gate
+is one ``nor2`` input on each of them, and its group is the one nearest to
+the midpoint of their drivers, so each tap carries one gate load and a short
+wire. Release 3.0's sign-off gives the FIR's output registers about 0.6 ns of
+setup slack at 160 MHz, against the fast grade's worst of 0.067 ns elsewhere,
+so neither tap is buffered. The new path (saturate net, ``nor2``, inverter,
+flop) is no deeper than the output register's own (saturate net, select,
+flop).
+
+The clip event (``out_clipped & read_pipe[9]``) is made beside the clip flop
+and travels to the sticky flop in band N. The SRAM rows block Metal1 to
+Metal4, so the wire goes through the west opening, about 1.4 mm. It is
+repeated by inverter pairs of the spare groups on the way, at most 320 um
+apart (Manhattan, on an L-shaped path clear of every SRAM), which keeps each
+stage's wire within what a ``sg13g2_inv_1`` drives at the slow corner. The
+event is a register output, so the wire has a full cycle.
+
+Each spare flop takes the ``clk_core`` leaf that ``reports/spare_clocks.txt``
+names for it, the core reset from a reset buffer with fewer than eight
+loads, and a place in a ``clk_core`` scan chain in front of the nearest flop
+on the same leaf, so that the new link has no skew of its own. Both flops
+are therefore in the chains and no scan coverage is lost. The chains that
+take them grow by one flop.
+
+The read joins ``response_rdata[2]``'s next state as
+``next | (load & select & CLIPPED)``, so that the old next-state net loses
+only the register's D pin. The clearing write of bit 2 is
+``register write & wdata[2] & select``, and the sticky bit's next state is
+``event | (CLIPPED & ~clear)``, so a set in the cycle of the clear wins.
+
+The new nets are held to Metal2 and Metal3 (``flow/eco_config.tcl``). A source
+net that already has wires on Metal4 or Metal5, such as a clock leaf, takes
+its branch there, so the change may touch Metal1 to Metal5 and Via1 to Via4.
+The grid's layers from TopVia1 up and every cell stay release 3.0's.
+
 Power
 -----
 
@@ -1407,3 +1502,7 @@ Release 2.0 folded the capture-start patch of release 1.4 into the RTL
 first full pass at 160 MHz met every timing group at both grades with no
 RTL change, so the RTL is frozen for release 2.0 at 35fbb93. The latency
 stays 1,067 cycles.
+
+Release 3.1 keeps the frozen RTL. Its clip flag is a patch applied to a copy
+of the RTL and made in the metal layers of both release 3.0 databases, and
+the latency stays 1,067 cycles.
