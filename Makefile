@@ -25,10 +25,12 @@ SDC_FILES := constraints/nyanza_pfb.func.sdc constraints/nyanza_pfb.func_fast.sd
   constraints/nyanza_pfb.shift.sdc constraints/nyanza_pfb.common.sdc
 LOGS := $(BUILD_DIR)/logs
 
-# A functional ECO on the routed database is active while eco/design.json exists (see
-# FUNCTIONAL ECO). Rules above that section test it as they are read.
+# A functional ECO on the routed databases is active while eco/design.json exists (see
+# FUNCTIONAL ECO). Rules above that section test it as they are read. The patched sources and
+# their synthesis serve both layouts, and each layout's ECO has a folder of its own.
 ECO_ACTIVE := $(wildcard eco/design.json)
-ECO_DIR := build/$(DESIGN)_eco
+ECO_SOURCE_DIR := build/eco
+ECO_DIR := build/$(LAYOUT)_eco
 
 .PHONY: check signoff signoff_layout pin_order pin_order_swapped all synth floorplan macros pins taps grid scan_swap place clone scan_stitch place_stitched check_floorplan \
   check_floorplan_without_group spares spares_picture upper_tree_picture cts repair global_route route mend_plan clock_mend trim_plan eco \
@@ -43,10 +45,12 @@ all: spares check_floorplan
 # FINGERPRINTS
 # A stage runs again only when the content of its inputs or its command changes: the
 # fingerprint file is rewritten, and so looks newer, only when the hash differs.
+# The new fingerprint is written under the shell's process number, so that two makes that
+# check the same fingerprint at once (the layouts' makes on the patched sources) do not meet.
 define fingerprint
 	@mkdir -p $(@D) $(LOGS)
-	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 define run
@@ -268,7 +272,7 @@ pin_order_swapped: $(PIN_ORDER_SOURCE)
 ifeq ($(LAYOUT),nyanza_pfb_compact)
 HANDOFF_DIR ?= views/compact
 else
-HANDOFF_DIR ?= $(if $(ECO_ACTIVE),views/base,views)
+HANDOFF_DIR ?= views
 endif
 
 handoff: view_files
@@ -301,8 +305,9 @@ check_floorplan_without_group: spares
 check:
 	bash scripts/ci_check.sh
 
-# Seven threads a sign-off run, since the two layouts' runs go side by side.
-SIGNOFF_THREADS ?= 7
+# Three threads a sign-off run while the ECO is active, since the six runs of both layouts go
+# side by side, and seven otherwise.
+SIGNOFF_THREADS ?= $(if $(ECO_ACTIVE),3,7)
 
 define grade_signoff
 signoff_$(1):
@@ -328,12 +333,21 @@ endif
 SIGNOFF_STEPS = $(addprefix signoff_,$(GRADES)) views $(LAYOUT_STEPS) own_checks_routed \
   $(if $(ECO_ACTIVE),$(ECO_SIGNOFF_STEPS))
 
-signoff_layout: gds view_files picture upper_tree_picture $(if $(ECO_ACTIVE),eco_synth eco_picture eco_view_files eco_sources)
-	$(MAKE) --no-print-directory -k -j 1 $(SIGNOFF_STEPS)
+# The sign-off runs of a layout go side by side (SIGNOFF_JOBS), and the checks that read
+# them follow one at a time.
+SIGNOFF_RUNS = $(addprefix signoff_,$(GRADES)) $(if $(ECO_ACTIVE),$(addprefix eco_signoff_,$(GRADES)))
+SIGNOFF_JOBS ?= $(words $(SIGNOFF_RUNS))
 
-# The two layouts are built and signed off side by side.
+signoff_layout: gds view_files picture upper_tree_picture $(if $(ECO_ACTIVE),eco_synth eco_picture eco_view_files eco_sources)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS); runs=$$?; \
+	  $(MAKE) --no-print-directory -k -j 1 $(filter-out $(SIGNOFF_RUNS),$(SIGNOFF_STEPS)); checks=$$?; \
+	  test $$runs -eq 0 -a $$checks -eq 0
+
+# The two layouts are built and signed off side by side, after the patched sources and
+# their synthesis, which both take.
 signoff:
-	$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff_layout_,$(LAYOUTS))
+	$(if $(ECO_ACTIVE),$(MAKE) --no-print-directory eco_sources eco_synth)
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff_layout_,$(LAYOUTS))
 
 signoff_layout_%:
 	$(MAKE) --no-print-directory LAYOUT=$* BUILD_DIR=build/$* signoff_layout
@@ -364,52 +378,67 @@ handoff_files:
 	@python3 scripts/handoff_files.py --root $(BUILD_DIR) $(HANDOFF_FILES)
 
 # FUNCTIONAL ECO
-# A change after tape-out is an ECO on this layout. The RTL and testbench stay as they are,
-# and the patches in eco/ (rtl.patch, tb.patch and design.json naming the patched copies)
-# are applied to copies in the ECO's build folder. Release 1.2 was made so with new cells
-# (runs/12_offset_eco.rst) and builds from its own commit; release 1.4 is made in spare
-# cells and metal.
+# A change after tape-out is an ECO on the routed layouts. The RTL, model and testbench stay
+# as they are, and the patches in eco/ (rtl.patch, model.patch, tb.patch, and design.json and
+# design_fast.json naming the patched copies) are applied to copies in build/eco, which both
+# layouts take. Release 1.2 was made with new cells (runs/12_offset_eco.rst) and release 1.4
+# in spare cells and metal, each from its own commit; release 3.1 is made in spare cells and
+# metal on both layouts of release 3.0.
 ifneq ($(ECO_ACTIVE),)
 ECO_DESIGN := python3 -c "import json, sys; design = json.load(open('eco/design.json')); print(' '.join(eval(sys.argv[1])))"
 ECO_RTL := $(shell $(ECO_DESIGN) "design['files']")
 ECO_BENCH := $(shell $(ECO_DESIGN) "design['bench']['files']")
+ECO_MODEL_PATCH := $(wildcard eco/model.patch)
 
-$(ECO_DIR)/rtl.sha256: FORCE
+$(ECO_SOURCE_DIR)/rtl.sha256: FORCE
 	$(call fingerprint,patch rtl,eco/rtl.patch rtl/*.sv)
 
-$(ECO_RTL) &: $(ECO_DIR)/rtl.sha256
-	rm -rf $(ECO_DIR)/rtl
-	cp -r rtl $(ECO_DIR)/
-	patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch < eco/rtl.patch
+$(ECO_RTL) &: $(ECO_SOURCE_DIR)/rtl.sha256
+	rm -rf $(ECO_SOURCE_DIR)/rtl
+	cp -r rtl $(ECO_SOURCE_DIR)/
+	patch -s -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch < eco/rtl.patch
 
-$(ECO_DIR)/tb.sha256: FORCE
+$(ECO_SOURCE_DIR)/tb.sha256: FORCE eco/tb.patch
 	$(call fingerprint,patch tb,eco/tb.patch tb/nyanza_pfb_tb.sv)
 
-$(ECO_BENCH) &: $(ECO_DIR)/tb.sha256
-	rm -rf $(ECO_DIR)/tb
-	mkdir -p $(ECO_DIR)/tb
-	cp tb/nyanza_pfb_tb.sv $(ECO_DIR)/tb/
-	patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch < eco/tb.patch
+$(ECO_BENCH) &: $(ECO_SOURCE_DIR)/tb.sha256
+	rm -rf $(ECO_SOURCE_DIR)/tb
+	mkdir -p $(ECO_SOURCE_DIR)/tb
+	cp tb/nyanza_pfb_tb.sv $(ECO_SOURCE_DIR)/tb/
+	patch -s -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch < eco/tb.patch
 
-eco_sources: $(ECO_RTL) $(ECO_BENCH)
+ifneq ($(ECO_MODEL_PATCH),)
+$(ECO_SOURCE_DIR)/model.sha256: FORCE
+	$(call fingerprint,patch model,eco/model.patch model/*.py)
 
-# ECO SYNTHESIS
-ifneq ($(BUILD_DIR),$(ECO_DIR))
-$(ECO_DIR)/synth.sha256: FORCE
-	$(call fingerprint,$(call synthesize,OUT,RTL),eco/rtl.patch $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/config.tcl)
+$(ECO_SOURCE_DIR)/model/nyanza_model.py: $(ECO_SOURCE_DIR)/model.sha256
+	rm -rf $(ECO_SOURCE_DIR)/model
+	cp -r model $(ECO_SOURCE_DIR)/
+	patch -s -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch < eco/model.patch
 
-$(ECO_DIR)/synth/$(DESIGN).v: $(ECO_DIR)/synth.sha256 $(ECO_RTL)
-	$(call run,$(call synthesize,$(ECO_DIR)/synth,$(ECO_RTL)),eco_synth)
+ECO_MODEL := $(ECO_SOURCE_DIR)/model/nyanza_model.py
 endif
 
-eco_synth: $(ECO_DIR)/synth/$(DESIGN).v
+eco_sources: $(ECO_RTL) $(ECO_BENCH) $(ECO_MODEL)
+
+# ECO SYNTHESIS
+$(ECO_SOURCE_DIR)/synth.sha256: FORCE
+	$(call fingerprint,$(call synthesize,OUT,RTL),eco/rtl.patch $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/config.tcl)
+
+$(ECO_SOURCE_DIR)/synth/$(DESIGN).v: $(ECO_SOURCE_DIR)/synth.sha256 $(ECO_RTL)
+	$(call run,$(call synthesize,$(ECO_SOURCE_DIR)/synth,$(ECO_RTL)),eco_synth)
+
+eco_synth: $(ECO_SOURCE_DIR)/synth/$(DESIGN).v
 
 # METAL-ONLY ECO
-# The change is made in the spare cells of the routed base database and in the signal
-# layers alone. eco/spare_map.txt joins each spare pin that the change uses to its net, and
-# the stage reroutes only the nets whose pins changed.
+# The change is made in the spare cells of each routed base database and in the signal
+# layers alone. Each layout has its own spare map (eco/LAYOUT/spare_map.txt), written by
+# scripts/eco_clip_map.py from the base netlist and placement, which joins each spare pin
+# that the change uses to its net; the stage reroutes only the nets whose pins changed.
 ECO_BASE := $(BUILD_DIR)/final/$(DESIGN)
-ECO_SPARE_MAP := eco/spare_map.txt
+ECO_MAP_DIR := eco/$(LAYOUT)
+ECO_SPARE_MAP := $(ECO_MAP_DIR)/spare_map.txt
+ECO_SPARE_REGISTERS := $(ECO_MAP_DIR)/spare_registers.txt
 
 ifneq ($(BUILD_DIR),$(ECO_DIR))
 eco_layout = BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/eco.odb ECO_SPARE_MAP=$(ECO_SPARE_MAP) \
@@ -417,25 +446,56 @@ eco_layout = BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/eco.odb ECO_SPARE_MAP=$
 
 $(ECO_DIR)/eco.sha256: FORCE $(BUILD_DIR)/eco.odb
 	$(call fingerprint,$(call eco_layout,flow/eco_spares.tcl),$(ECO_BASE).def $(ECO_SPARE_MAP) flow/eco_spares.tcl \
-	  flow/eco_config.tcl flow/eco_common.tcl flow/report_timing.tcl flow/extract.tcl flow/config.tcl $(SDC_FILES) \
-	  tools/stage.tcl tools/eco_stage.tcl)
+	  flow/eco_config.tcl flow/eco_common.tcl flow/report_timing.tcl flow/extract.tcl flow/config.tcl $(LAYOUT_CONFIG) \
+	  $(SDC_FILES) tools/stage.tcl tools/eco_stage.tcl)
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sha256
 	@mkdir -p $(ECO_DIR)/logs
 	$(call run,$(call eco_layout,flow/eco_spares.tcl),eco_spares)
 
-# The patch finder of release 1.2 lists the registers whose next state differs between the
-# base layout and the patched synthesis, on random patterns and small cones. It is a cross-check
-# of the spare map: a change too rare for its patterns in a wide cone goes unlisted.
+# The spare map is written from the base layout's netlist and placement and the patched
+# synthesis, and committed. eco_map writes it again into the ECO folder, and
+# eco_map_check fails where the committed one differs.
 ECO_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+ECO_MACRO_LEFS := $(foreach macro,256x48 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(macro)_c2_bm_bist.lef)
+ECO_MAP_COMMAND = python3 scripts/eco_clip_map.py $(addprefix --lib ,$(ECO_LIBS)) $(addprefix --macro-lef ,$(ECO_MACRO_LEFS)) \
+  --layout $(ECO_BASE).v --def $(ECO_BASE).def --synth $(ECO_SOURCE_DIR)/synth/$(DESIGN).v \
+  --spares $(BUILD_DIR)/reports/spares.txt --spare-clocks $(BUILD_DIR)/reports/spare_clocks.txt --spare-prefix $(SPARE_PREFIX)
 
-$(ECO_DIR)/reports/eco_changes.txt: $(ECO_DIR)/synth/$(DESIGN).v $(ECO_BASE).v scripts/eco_patch.py
+$(ECO_DIR)/map/spare_map.txt: $(ECO_BASE).v $(ECO_SOURCE_DIR)/synth/$(DESIGN).v scripts/eco_clip_map.py scripts/eco_patch.py
+	@mkdir -p $(@D) $(LOGS)
+	$(call run,$(ECO_MAP_COMMAND) --map $@ --registers $(@D)/spare_registers.txt --report $(@D)/map_report.txt,eco_map)
+
+eco_map: $(ECO_DIR)/map/spare_map.txt
+
+eco_map_check: $(ECO_DIR)/map/spare_map.txt
+	@scripts/run_check.sh ECO_MAP 60 $(ECO_DIR)/map/check.log \
+	  sh -c 'cmp $(ECO_SPARE_MAP) $< && cmp $(ECO_SPARE_REGISTERS) $(<D)/spare_registers.txt && echo "CHECK ECO_MAP: PASS"'
+
+# The map's own check on random patterns passes on the committed map and must fail on a copy
+# whose clip gate takes the I channel's saturate twice.
+eco_map_cases: $(ECO_SOURCE_DIR)/synth/$(DESIGN).v
+	@mkdir -p $(ECO_DIR)/map
+	awk 'NR == FNR { if ($$2 == "A" && $$1 ~ /nor2/ && !a) { a = $$3; gate = $$1 } next } \
+	  $$1 == gate && $$2 == "B" { $$3 = a } { print }' $(ECO_SPARE_MAP) $(ECO_SPARE_MAP) > $(ECO_DIR)/map/wrong_map.txt
+	@! cmp -s $(ECO_SPARE_MAP) $(ECO_DIR)/map/wrong_map.txt
+	@scripts/run_check.sh ECO_MAP_CASES 300 $(ECO_DIR)/map/cases.log sh -c '\
+	  $(ECO_MAP_COMMAND) --map /dev/null --registers $(ECO_SPARE_REGISTERS) --report $(ECO_DIR)/map/verify_committed.txt \
+	    --verify $(ECO_SPARE_MAP) && \
+	  ! $(ECO_MAP_COMMAND) --map /dev/null --registers $(ECO_SPARE_REGISTERS) --report $(ECO_DIR)/map/verify_wrong.txt \
+	    --verify $(ECO_DIR)/map/wrong_map.txt && grep -q DIFFERENT $(ECO_DIR)/map/verify_wrong.txt && \
+	  echo "CHECK ECO_MAP_CASES: PASS"'
+
+# The patch finder of release 1.2 lists the registers whose next state differs between the
+# base layout and the patched synthesis, on random patterns and small cones. It is a cross-check
+# of the spare map: a change too rare for its patterns in a wide cone goes unlisted.
+$(ECO_DIR)/reports/eco_changes.txt: $(ECO_SOURCE_DIR)/synth/$(DESIGN).v $(ECO_BASE).v scripts/eco_patch.py
 	@mkdir -p $(@D)
 	$(call run,python3 scripts/eco_patch.py $(addprefix --lib ,$(ECO_LIBS)) --hold scan_en \
 	  $(foreach chain,0 1 2 3 4 5 6 7,--inserted scan_out[$(chain)]) --layout $(ECO_BASE).v \
-	  --synth $(ECO_DIR)/synth/$(DESIGN).v --out $(@D)/eco_changes.tcl --report $@,eco_changes)
+	  --synth $(ECO_SOURCE_DIR)/synth/$(DESIGN).v --out $(@D)/eco_changes.tcl --report $@,eco_changes)
 
 eco_changes: $(ECO_DIR)/reports/eco_changes.txt
 	@grep -E '^(changed|new) ' $<
@@ -457,38 +517,50 @@ eco_gds: $(ECO_DIR)/eco.odb
 	$(eco_make) gds
 
 # The whole layout, and a close view of the wires that the ECO draws and the cells of its map.
-doc/eco.png: $(ECO_DIR)/eco.odb $(ECO_BASE).def $(ECO_SPARE_MAP) flow/eco_picture.py flow/spares_picture.py
+doc/$(LAYOUT_TAG)eco.png: $(ECO_DIR)/eco.odb $(ECO_BASE).def $(ECO_SPARE_MAP) flow/eco_picture.py flow/spares_picture.py
 	python3 flow/eco_picture.py --base $(ECO_BASE).def --def $(ECO_DIR)/final/$(DESIGN).def --map $(ECO_SPARE_MAP) --out $@
 
-eco_picture: eco_gds doc/eco.png
-	$(eco_make) picture
+eco_picture: eco_gds doc/$(LAYOUT_TAG)eco.png
 
 eco_view_files: eco_gds
 	$(eco_make) view_files
 
+# The ECO's views are the hand-off of release 3.1, in views/eco and views/compact/eco. The
+# views of release 3.0 stay in views and views/compact, where the base configurations'
+# rebuilt checks hold them.
+ECO_HANDOFF_DIR := $(HANDOFF_DIR)/eco
+
 eco_handoff: eco_view_files
-	$(eco_make) handoff HANDOFF_DIR=views
+	$(eco_make) handoff HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 
 eco_handoff_files: eco_gds
 	@$(eco_make) handoff_files
 
 # ECO SIGN-OFF
-# The ECO is signed off in both grades, the standard grade with signoff/nyanza_pfb_eco.toml
-# into build/signoff/nyanza_pfb_eco and the fast grade with signoff/nyanza_pfb_eco_fast.toml
-# into build/signoff/nyanza_pfb_eco_fast. Its views keep the pins and outline of the base.
+# The full-size ECO is signed off in both grades, with signoff/nyanza_pfb_eco.toml and
+# signoff/nyanza_pfb_eco_fast.toml, and the compact's with signoff/nyanza_pfb_compact_eco.toml,
+# each into build/signoff under its own name. Its views keep the pins and outline of the base.
+ifeq ($(LAYOUT),nyanza_pfb_compact)
+eco_signoff_name = $(LAYOUT)_eco
+else
 eco_signoff_name = $(DESIGN)_eco$(if $(filter-out standard,$(1)),_$(1))
+endif
 eco_signoff_run = $(SIGNOFF_DIR)/$(call eco_signoff_name,$(1))
 
 define eco_grade_signoff
 eco_signoff_$(1):
-	signoff run signoff/$(call eco_signoff_name,$(1)).toml -j 8 --out $(call eco_signoff_run,$(1)) $$(SIGNOFF_FLAGS)
+	signoff run signoff/$(call eco_signoff_name,$(1)).toml -j $(SIGNOFF_THREADS) --out $(call eco_signoff_run,$(1)) $$(SIGNOFF_FLAGS)
 endef
 $(foreach grade,$(GRADES),$(eval $(call eco_grade_signoff,$(grade))))
 
-eco_views:
-	$(eco_make) views views_reference $(foreach grade,$(GRADES),VIEWS_SIGNOFF_$(grade)=$(call eco_signoff_run,$(grade)))
+# The ECO's abstract must equal its base release's, and the compact's pin order release 1.4's.
+ECO_LAYOUT_STEPS := views_reference $(if $(filter nyanza_pfb_compact,$(LAYOUT)),pin_order)
 
-ECO_SIGNOFF_STEPS := $(addprefix eco_signoff_,$(GRADES)) eco_views eco_own_checks gds_xor
+eco_views:
+	$(eco_make) views $(ECO_LAYOUT_STEPS) REFERENCE_VIEWS=$(HANDOFF_DIR) \
+	  $(foreach grade,$(GRADES),VIEWS_SIGNOFF_$(grade)=$(call eco_signoff_run,$(grade)))
+
+ECO_SIGNOFF_STEPS := $(addprefix eco_signoff_,$(GRADES)) eco_views eco_map_check eco_map_cases eco_own_checks gds_xor
 
 # The project's own checks on the ECO's layout, against the patched RTL. The clone and
 # spare records are the base layout's, since the ECO adds no cell. ECO_SLEW_PARASITICS= takes
@@ -496,7 +568,7 @@ ECO_SIGNOFF_STEPS := $(addprefix eco_signoff_,$(GRADES)) eco_views eco_own_check
 ECO_SLEW_PARASITICS ?= $(call eco_signoff_run,standard)/parasitics
 ECO_CHECKS := CHECK_NETLIST=$(ECO_DIR)/final/$(DESIGN).v CHECK_DEF=$(ECO_DIR)/final/$(DESIGN).def \
   SCAN_REPORT=$(ECO_DIR)/reports/scan_chains.txt CLONE_REPORT=$(BUILD_DIR)/reports/clones.txt \
-  SPARE_RECORD=$(BUILD_DIR)/reports/spares.txt SPARE_USED=$(ECO_SPARE_MAP) SPARE_REGISTERS=eco/spare_registers.txt \
+  SPARE_RECORD=$(BUILD_DIR)/reports/spares.txt SPARE_USED=$(ECO_SPARE_MAP) SPARE_REGISTERS=$(ECO_SPARE_REGISTERS) \
   RTL_FILES="$(ECO_RTL)"
 
 eco_own_checks: eco_gds $(ECO_DIR)/reports/scan_chains.txt $(ECO_RTL)

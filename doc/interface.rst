@@ -285,7 +285,12 @@ cycles apart, so a read near the last record can also carry a clip from the
 first 176 results of the next frame. From cycle 523 until the next frame's
 first result no result enters the FFT. A host that wants each frame's clip
 on its own reads the bit and then clears it within that window, and loses
-no clip between the two transfers.
+no clip between the two transfers. The window is 193 cycles at hops 704
+cycles apart. ``IRQ_STATUS`` bit 1 of the frame is set near cycle 1,067, which
+is cycle 363 of the next frame and after its first 176 results, so a host
+that is woken by the frame-done event cannot use it to bound the window. It
+counts cycles from the hop as it does for AGC steps (section Capture status),
+or it takes the flag as "a clip since the last clear".
 
 As for ``OVERRUN``, a write of 1 to bit 2 clears ``CLIPPED``, and a clipped
 result in the same ``clk_core`` cycle as that write wins, so the bit stays
@@ -365,6 +370,10 @@ Where requests meet
    * - write to ``STATUS`` with bit 0 or bit 2 set alone
      - only that bit is cleared. ``OVERRUN`` and ``CLIPPED`` are cleared
        separately, and a write with both bits set clears both
+   * - read of ``STATUS`` that the core samples in the ``clk_core`` cycle in
+       which a clipped FIR result enters the FFT (release 3.1)
+     - the read returns ``CLIPPED`` as it was before that cycle; a read
+       sampled in the next cycle returns 1
    * - interrupt clear
      - ``irq`` falls a few ``hclk`` cycles after the write completes; the
        handler reads ``IRQ_STATUS`` back before it returns, and ``irq`` is

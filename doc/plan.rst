@@ -1356,9 +1356,12 @@ A spare flop needs three more connections:
 The wires of a fix are held to Metal2 and Metal3 (``flow/eco_config.tcl``),
 and so are the neighbours that the router moves aside, so that the upper
 masks can stay. A source net that already has wires on Metal4 or Metal5
-keeps them and gets its branch on whatever layer the router picks, so such
-nets are avoided where a lower equivalent exists or repeated once by a spare
-near their low wires.
+keeps them and gets its branch on whatever layer the router picks. Release
+1.4 avoided such nets where a lower equivalent existed, or repeated them once
+by a spare near their low wires, and kept Via3 and above. Release 3.1 takes
+its clock leaves, several resets and the write data from nets with upper
+wires, so it lets their branches change Metal4, Metal5, Via3 and Via4, and
+keeps the grid's layers from TopVia1 up.
 
 Clip flag ECO
 ~~~~~~~~~~~~~
@@ -1396,36 +1399,45 @@ one RTL patch serves both layouts. It finds its sources by function:
        the select and the flag and ORed into the old next state, gives the
        patched synthesis's next state on the random patterns
 
-Of equal nets it takes one without wires above Metal3, then the nearest. The
-spares are taken by their name pattern from the group nearest to the point
+Of equal nets it takes one with fewer than eight loads (the kit's fanout
+limit), then one without wires above Metal3, then the nearest. Where no net
+of a channel's saturate condition has a free load, it takes the condition's
+complement and another gate form, and the response load may be taken in
+either polarity. The spares are taken by their name pattern from the group nearest to the point
 that they serve, and the script checks the patched layout netlist against
 the patched synthesis at the D pins of both new registers and of
 ``response_rdata[2]`` before it writes the map. Sign-off's equivalence check
 and the project's own then prove the routed netlist.
 
-The saturate nets are among the deepest of the FIR at 160 MHz. The clip gate
-is one ``nor2`` input on each of them, and its group is the one nearest to
-the midpoint of their drivers, so each tap carries one gate load and a short
-wire. Release 3.0's sign-off gives the FIR's output registers about 0.6 ns of
-setup slack at 160 MHz, against the fast grade's worst of 0.067 ns elsewhere,
-so neither tap is buffered. The new path (saturate net, ``nor2``, inverter,
+The saturate nets are among the deepest of the FIR at 160 MHz. Each tap is
+one gate input, and the clip group is the one nearest to the midpoint of
+the two taps' drivers, so each tap also carries a branch of up to about
+230 um. On the release 3.0 layouts the FIR's output registers have several
+tenths of a nanosecond of setup slack at 160 MHz, well above the fast
+grade's worst path elsewhere, so the taps are not buffered, and the ECO's
+sign-off times them again (run record "Clip flag ECO", with the slack of the
+output registers before and after). The new path (saturate net, gate,
 flop) is no deeper than the output register's own (saturate net, select,
 flop).
 
-The clip event (``out_clipped & read_pipe[9]``) is made beside the clip flop
-and travels to the sticky flop in band N. The SRAM rows block Metal1 to
-Metal4, so the wire goes through the west opening, about 1.4 mm. It is
-repeated by inverter pairs of the spare groups on the way, at most 320 um
-apart (Manhattan, on an L-shaped path clear of every SRAM), which keeps each
-stage's wire within what a ``sg13g2_inv_1`` drives at the slow corner. The
-event is a register output, so the wire has a full cycle.
+The clip event (``out_clipped & read_pipe[9]``) is gated from the two
+register outputs beside the clip flop and travels to the sticky flop in band
+N. The SRAM rows block Metal1 to Metal4, so the wire goes through the west
+opening: 1.73 mm routed in six stages on the full-size layout and about
+1.35 mm in five on the compact. It is repeated by inverter pairs of the
+spare groups on the way, at most 320 um apart (Manhattan, on an L-shaped
+path clear of every SRAM), which keeps each stage's wire within what a
+``sg13g2_inv_1`` drives at the slow corner. The wire starts one gate after
+two registers, so it has nearly a full cycle.
 
 Each spare flop takes the ``clk_core`` leaf that ``reports/spare_clocks.txt``
 names for it, the core reset from a reset buffer with fewer than eight
-loads, and a place in a ``clk_core`` scan chain in front of the nearest flop
-on the same leaf, so that the new link has no skew of its own. Both flops
-are therefore in the chains and no scan coverage is lost. The chains that
-take them grow by one flop.
+loads, a scan-enable net with fewer than eight loads, and a place in a
+``clk_core`` scan chain in front of a chain flop on the same leaf where one
+is near, else in front of the nearest, with a shorter chain preferred. Where
+the neighbour is on another leaf the new link's shift-mode hold is timed by
+sign-off like any other. Both flops are in the chains and no scan coverage
+is lost. The chains that take them grow by one flop.
 
 The read joins ``response_rdata[2]``'s next state as
 ``next | (load & select & CLIPPED)``, so that the old next-state net loses

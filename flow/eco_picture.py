@@ -14,7 +14,8 @@ CELL = (215, 215, 215)
 SPARE = (245, 200, 200)
 USED = (200, 0, 0)
 JOINED = (230, 140, 0)
-LAYERS = {"Metal1": (120, 120, 120), "Metal2": (40, 90, 220), "Metal3": (0, 150, 60)}
+LAYERS = {"Metal1": (120, 120, 120), "Metal2": (40, 90, 220), "Metal3": (0, 150, 60),
+          "Metal4": (150, 60, 180), "Metal5": (200, 120, 0)}
 MARGIN = 40.0
 
 
@@ -111,7 +112,7 @@ def main():
             SPARE if name.startswith(prefix) else CELL
         paint(item["x"] + 0.1, item["y"] + 0.1, item["x"] + width - 0.1, item["y"] + depth - 0.1, colour)
 
-    for layer in ("Metal1", "Metal2", "Metal3"):
+    for layer in LAYERS:
         for segment in segments:
             if segment[0] == layer:
                 paint(*segment[1:], LAYERS[layer], grow=1)

@@ -185,11 +185,12 @@ sram_pins_check:
 # GDS XOR
 # The ECO's GDS against the base release's, layer by layer. Only the layer groups in
 # GDS_XOR_ALLOWED may differ, and no cell instance may. A metal-only ECO may change the
-# signal layers up to Metal5; release 1.4 is routed below Via3, so its check allows the
-# layers up to Metal3 and fails on any upper mask.
+# signal layers up to Metal5. Release 3.1 draws its new nets on Metal2 and Metal3 and the
+# branches of source nets that have upper wires on Metal4 and Metal5, so its check allows the
+# layers up to Metal5 and fails on the grid's and on any cell's.
 GDS_XOR_OLD ?= $(BUILD_DIR)/final/$(DESIGN).gds
 GDS_XOR_NEW ?= $(ECO_DIR)/final/$(DESIGN).gds
-GDS_XOR_ALLOWED ?= Metal1 Via1 Metal2 Via2 Metal3
+GDS_XOR_ALLOWED ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 gds_xor:

@@ -47,6 +47,13 @@ step signoff_function signoff_step nyanza_pfb build/signoff_ci --only lock,desig
 step signoff_function_fast signoff_step nyanza_pfb_fast build/signoff_ci_fast --only lock,design,bench,coverage
 step fir_unit make fir_unit
 
+# CLIP FLAG ECO ON PATCHED COPIES
+step eco_sources make eco_sources
+step eco_model python3 build/eco/model/check_model.py --cases tests/cases
+step signoff_eco_function signoff_step nyanza_pfb_eco build/signoff_ci_eco --only lock,design,bench,coverage,mutants
+step signoff_eco_function_fast signoff_step nyanza_pfb_eco_fast build/signoff_ci_eco_fast --only lock,design,bench
+step signoff_eco_function_compact signoff_step nyanza_pfb_compact_eco build/signoff_ci_eco_compact --only lock,design,bench
+
 step open_values make open_values
 
 # FLOW THROUGH GLOBAL PLACEMENT AND SPARE CELLS AT 160 MHZ
