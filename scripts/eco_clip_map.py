@@ -554,8 +554,9 @@ def main():
                 cost = distance(floor.at(inst), point) + (0 if pins["CLK"] == leaf else 200) + \
                     150 * (chain_length[chain_of[inst]] - min(chain_length.values()))
                 links.append((cost, inst))
-        # A reset net with upper wires takes the new branch there, which costs as much as 150 um.
-        reset = min(resets, key=lambda net: (min(resets[net]) + (150 if net in upper else 0), net))
+        # A reset net with upper wires takes the new branch there, which costs as much as 40 um of
+        # wire: a long branch slows every register and clock gate enable behind that buffer.
+        reset = min(resets, key=lambda net: (min(resets[net]) + (40 if net in upper else 0), net))
         _, following = min(links)
         following_pins = base.instances[following][1]
         spare.join(flop, "CLK", leaf, f"{register_name}: clock leaf, core reset, scan between "

@@ -75,7 +75,7 @@ spare_g04_sdfrbpq_0     Q       eco_clip
 
 # u_fir.out_clipped: clock leaf, core reset, scan between u_fir.block_pipe[3][0]$_DFF_P__clone5.Q and u_fir.block_pipe[3][0]$_DFF_P__clone6
 spare_g04_sdfrbpq_0     CLK     clknet_leaf_9_clock_lower_tap_2_net
-spare_g04_sdfrbpq_0     RESET_B net6514
+spare_g04_sdfrbpq_0     RESET_B net8403
 spare_g04_sdfrbpq_0     SCE     net2582
 spare_g04_sdfrbpq_0     SCD     u_fir.block_pipe[3][0]$_DFF_P__clone5.Q
 u_fir.block_pipe[3][0]$_DFF_P__clone6 SCD     eco_clip
@@ -86,7 +86,7 @@ spare_g38_sdfrbpq_0     Q       eco_clipped
 
 # u_host.u_regs.clipped: clock leaf, core reset, scan between _453_ and u_host.u_regs.snap_period[0]$_DFFE_PP0P_
 spare_g38_sdfrbpq_0     CLK     clknet_leaf_25_clock_upper_tap_2_net
-spare_g38_sdfrbpq_0     RESET_B net5255
+spare_g38_sdfrbpq_0     RESET_B net8413
 spare_g38_sdfrbpq_0     SCE     net3024
 spare_g38_sdfrbpq_0     SCD     _453_
 u_host.u_regs.snap_period[0]$_DFFE_PP0P_ SCD     eco_clipped
