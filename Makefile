@@ -475,11 +475,11 @@ eco_map_check: $(ECO_DIR)/map/spare_map.txt
 	  sh -c 'cmp $(ECO_SPARE_MAP) $< && cmp $(ECO_SPARE_REGISTERS) $(<D)/spare_registers.txt && echo "CHECK ECO_MAP: PASS"'
 
 # The map's own check on random patterns passes on the committed map and must fail on a copy
-# whose clip gate takes the I channel's saturate twice.
+# whose clip flop takes the clip event in place of the saturate of either channel.
 eco_map_cases: $(ECO_SOURCE_DIR)/synth/$(DESIGN).v
 	@mkdir -p $(ECO_DIR)/map
-	awk 'NR == FNR { if ($$2 == "A" && $$1 ~ /nor2/ && !a) { a = $$3; gate = $$1 } next } \
-	  $$1 == gate && $$2 == "B" { $$3 = a } { print }' $(ECO_SPARE_MAP) $(ECO_SPARE_MAP) > $(ECO_DIR)/map/wrong_map.txt
+	awk '$$2 == "D" && $$3 == "eco_clip_any" { $$3 = "eco_clip_event_0" } { print }' $(ECO_SPARE_MAP) \
+	  > $(ECO_DIR)/map/wrong_map.txt
 	@! cmp -s $(ECO_SPARE_MAP) $(ECO_DIR)/map/wrong_map.txt
 	@scripts/run_check.sh ECO_MAP_CASES 300 $(ECO_DIR)/map/cases.log sh -c '\
 	  $(ECO_MAP_COMMAND) --map /dev/null --registers $(ECO_SPARE_REGISTERS) --report $(ECO_DIR)/map/verify_committed.txt \
