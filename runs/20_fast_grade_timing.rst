@@ -5,7 +5,7 @@ Release 2.0 closes the layout at 160 MHz (6.25 ns) and signs it off at that
 rate and at 140.8 MHz. The RTL is release 1.4's, with the capture-start patch
 folded in by ``patch -p1`` (35fbb93). The folded ``rtl/`` is byte-identical
 to release 1.4's patched copy, and ``tools/equivalence.py`` proved the
-160 MHz synthesis of it equal to that copy (eqcheck exit 0, 0.3 min). No
+160 MHz synthesis of it equal to that copy (the equivalence check passed, 0.3 min). No
 stage needed an RTL change, so the latency stays 1,067 cycles.
 
 Measure first

@@ -48,11 +48,10 @@ spare_g48_o21ai_0       B1      u_host.u_core._0175_
 spare_g48_o21ai_0       Y       eco_clipped_keep
 
 # a set wins over the clear
-spare_g48_tiehi_0       L_HI    eco_g48_high
 spare_g48_a22oi_0       A1      eco_clipped
 spare_g48_a22oi_0       A2      eco_clipped_keep
 spare_g48_a22oi_0       B1      eco_clip_event_5
-spare_g48_a22oi_0       B2      eco_g48_high
+spare_g48_a22oi_0       B2      eco_clip_event_5
 spare_g48_a22oi_0       Y       eco_clipped_next_n
 spare_g48_inv_1         A       eco_clipped_next_n
 spare_g48_inv_1         Y       eco_clipped_next
@@ -61,14 +60,13 @@ spare_g48_inv_1         Y       eco_clipped_next
 spare_g47_nand2_0       A       u_host.u_core._0175_
 spare_g47_nand2_0       B       eco_clipped
 spare_g47_nand2_0       Y       eco_status_read_n
-spare_g47_tiehi_0       L_HI    eco_g47_high
 spare_g47_a22oi_0       A1      u_host.u_core._0065_
-spare_g47_a22oi_0       A2      eco_g47_high
+spare_g47_a22oi_0       A2      u_host.u_core._0065_
 spare_g47_nor2_0        A       eco_status_read_n
 spare_g47_nor2_0        B       net4777
 spare_g47_nor2_0        Y       eco_status_read
 spare_g47_a22oi_0       B1      eco_status_read
-spare_g47_a22oi_0       B2      eco_g47_high
+spare_g47_a22oi_0       B2      eco_status_read
 spare_g47_a22oi_0       Y       eco_response_next_n
 spare_g47_inv_0         A       eco_response_next_n
 spare_g47_inv_0         Y       eco_response_next

@@ -44,11 +44,10 @@ spare_g38_o21ai_0       B1      u_host.u_core._0175_
 spare_g38_o21ai_0       Y       eco_clipped_keep
 
 # a set wins over the clear
-spare_g38_tiehi_0       L_HI    eco_g38_high
 spare_g38_a22oi_0       A1      eco_clipped
 spare_g38_a22oi_0       A2      eco_clipped_keep
 spare_g38_a22oi_0       B1      eco_clip_event_4
-spare_g38_a22oi_0       B2      eco_g38_high
+spare_g38_a22oi_0       B2      eco_clip_event_4
 spare_g38_a22oi_0       Y       eco_clipped_next_n
 spare_g38_inv_1         A       eco_clipped_next_n
 spare_g38_inv_1         Y       eco_clipped_next
@@ -57,9 +56,8 @@ spare_g38_inv_1         Y       eco_clipped_next
 spare_g51_nand2_0       A       net4188
 spare_g51_nand2_0       B       eco_clipped
 spare_g51_nand2_0       Y       eco_status_read_n
-spare_g51_tiehi_0       L_HI    eco_g51_high
 spare_g51_a22oi_0       A1      u_host.u_core._0065_
-spare_g51_a22oi_0       A2      eco_g51_high
+spare_g51_a22oi_0       A2      u_host.u_core._0065_
 spare_g51_inv_1         A       eco_status_read_n
 spare_g51_inv_1         Y       eco_status_read
 spare_g51_a22oi_0       B1      u_host.u_core._0035_
