@@ -709,6 +709,30 @@ Sign-off's ``equiv`` had found the same fault, and the map of 0f5d16b takes
 checks pass, the equivalence job in 0.8 min; the figures of the release run
 are in the record "Release 1.4".
 
+Spare map of release 3.1
+------------------------
+
+``scripts/eco_clip_map.py`` writes each layout's spare map of release 3.1
+and checks it before it writes it: it applies the map to the base layout's
+netlist in memory, names the two used spare flops as their RTL registers
+(``eco/LAYOUT/spare_registers.txt``), and compares the next state of both
+new registers and of ``response_rdata[2]`` with the patched synthesis on
+8,192 random patterns. It also fails where a net that gains a load has more
+than eight. It is a screen before the router runs, not a proof: sign-off's
+equivalence and the project's own prove the routed netlist.
+
+- ``make eco_map`` writes the map again into the ECO folder, and ``make
+  eco_map_check`` fails where it differs from the committed one, so that a
+  committed map always comes from the committed script and base.
+- ``make eco_map_cases`` runs the check on the committed map, which must
+  pass, and on a copy whose clip flop takes the clip event in place of the
+  saturate of either channel, which must fail with ``DIFFERENT`` at
+  ``u_fir.out_clipped``. Both layouts' cases pass (38 s each).
+- Seen to fail while the script was written: on a first map with
+  ``u_fir._2552_`` and a response load net at nine loads (the fanout line
+  was added after sign-off's electrical check found them), and on the
+  corrupted copy above.
+
 GDS XOR
 -------
 
@@ -729,8 +753,11 @@ layer properties, read at run time, as ``Group.purpose`` (``Metal2.pin``).
 The group decides whether a layer may change, so the pin, label and text
 datatypes of a metal go with that metal. ``GDS_XOR_ALLOWED`` lists the groups
 that may change. A metal-only ECO may change Metal1 to Metal5 and Via1 to
-Via4. Release 1.4 is routed on Metal2 and Metal3, so its list is Metal1 to
-Metal3 with Via1 and Via2, and the check fails on any upper mask as well.
+Via4. Release 1.4 was routed on Metal2 and Metal3, so its list was Metal1 to
+Metal3 with Via1 and Via2. Release 3.1 takes branches of source nets that
+have upper wires on Metal4 and Metal5, so its list is Metal1 to Metal5 with
+Via1 to Via4, and the check fails on Cont, the base layers, TopVia1 and the
+top metals, and on any cell placement.
 
 The placements in the top cell are compared separately, by instance name:
 master, position and orientation. A master that holds only metal and via

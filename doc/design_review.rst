@@ -957,3 +957,131 @@ drawn on TopMetal2. No cell is more than 149.5 um from a spare group.
      - minor
      - Fixed: CI runs the equivalence check on the compact too.
      - CI.
+
+Review of release 3.1
+---------------------
+
+The clip flag's specification (interface specification, section Clip
+status, and the rows of "Where requests meet") and the ECO plan as built
+(the plan's section "Clip flag ECO", ``scripts/eco_clip_map.py``, both spare
+maps and their reports, the ECO stage and the three ECO sign-off
+configurations) were reviewed against the requirements by a reviewer who had
+no part in them. The reviewer timed the flow's netlists and parasitics of
+both ECO layouts with OpenSTA and the project's SDCs, and worked the cycle
+count and the chain lengths again. Not run by the review: sign-off, DRC, LVS,
+the testbench and the views.
+
+These held. A clipped result's flag is set in cycle ``12 + 2 j`` and the last
+in cycle 522, 545 cycles before the last record (3.87 us at 140.8 MHz, 3.41 us
+at 160 MHz). The clip condition is the FIR's saturate condition, and the taps
+depend only on the pair registers. ``CLIPPED`` reaches read data bit 2 only on
+``STATUS`` reads of the register target, and every other read of bit 2 is
+unchanged. A set wins over the clear, bits 0 and 2 clear apart, both flops
+are on the core reset with positive recovery and removal, and ``hresetn``
+alone keeps the flag. The event wire keeps its polarity through five
+inverter pairs, with a worst slew of 0.40 ns and 1.96 ns of setup slack at
+160 MHz on the first full-size build. Hold on every new ``D`` and ``SCD`` pin
+is at least 0.119 ns at the fast corner, and no scan coverage is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Nets over the kit's fanout limit of eight: the first maps tapped
+       saturate nets and a response load net that had eight loads already
+       (``u_fir._2552_/Y``, ``u_fir._2718_/X``, ``rebuffer4517/X`` at nine),
+       and the scan-enable nets of both flops went to nine.
+     - serious
+     - Fixed: every net that the map adds a load to keeps to eight. A
+       channel without a free saturate net is tapped on its complement, the
+       response load is taken from any net of its function in either
+       polarity, and each flop takes a scan-enable net with a free load. The
+       map's own check fails on a net over eight.
+     - Sign-off's electrical check on the three ECO configurations; the
+       fanout line of each map report.
+   * - M2
+     - No bench patch existed, and the make rule quietly ran the release 3.0
+       bench on the patched RTL, so no check of ``CLIPPED`` ran and no
+       mutant of the new logic could be caught.
+     - serious
+     - Fixed: ``eco/tb.patch`` tests the flag, and the copy's rule fails
+       without the patch.
+     - The bench of the three ECO configurations.
+   * - M3
+     - Nothing at the ports pins down the stated set cycle or the bound of
+       cycle 522.
+     - minor
+     - Fixed in the bench patch: the clears of bit 2 are stepped across the
+       last clip of a frame until the cycle in which the clear stops winning
+       is found, and it must equal the one of ``OVERRUN``'s clear across an
+       overrun; clears placed by that threshold in the cycle of the last
+       clip must read 1 and in the cycle after 0. Only each frame's last
+       clip is pinned to its cycle; earlier clips are shown to be in by the
+       stated bound.
+     - The ``fullscale`` run; a copy that sets the flag one cycle late and a
+       copy in which the clear wins each fail it.
+   * - M4
+     - The plan said each tap adds one gate load and a short wire; the first
+       full-size build added 186 um to the Q tap (out_q[4] at 160 MHz from
+       +0.556 to +0.364 ns) and the compact's taps about 40 fF each.
+     - minor
+     - Fixed in the plan: the branches and the slack of the output registers
+       before and after are given by layout in the run record.
+     - Sign-off timing of the three ECO configurations.
+   * - M5
+     - Upper masks change, against the plan's rule of release 1.4 that
+       sources with upper wires are avoided or repeated.
+     - minor
+     - Fixed in the plan: release 3.1 lets such sources take their branch on
+       Metal4 and Metal5 and keeps the grid layers from TopVia1 up.
+     - ``make gds_xor`` on both layouts; sign-off's frozen check.
+   * - M6
+     - The plan said each spare flop goes in front of a flop on its own
+       leaf; the compact's sticky flop does not.
+     - minor
+     - Fixed in the plan: the same leaf where a chain flop is near, else the
+       nearest, with the new link's shift hold timed by sign-off.
+     - Sign-off's shift-mode hold; the own scan shift simulation.
+   * - M7
+     - The plan gave the event wire as about 1.4 mm and called the event a
+       register output; it is 1.73 mm routed on the full-size layout and is
+       gated from two register outputs.
+     - minor
+     - Fixed in the plan.
+     - Run record "Clip flag ECO".
+   * - M8
+     - "Where requests meet" had no row for a ``STATUS`` read in the cycle
+       of a set.
+     - minor
+     - Fixed: the read returns the flag as it was, and a read in the next
+       cycle returns 1.
+     - Not resolved at the ports: a read's sampling cycle is known only to
+       its transfer. The equivalence of each ECO netlist with the patched
+       RTL covers it.
+   * - M9
+     - The per-frame read-and-clear window had no host anchor, and the
+       frame-done event comes after the next frame's first 176 results.
+     - minor
+     - Fixed in the interface specification: the window is 193 cycles at
+       704-cycle hops and is timed from the hop, or the flag is read as a
+       clip since the last clear.
+     - None.
+   * - M10
+     - The run record "Fast grade timing" named the equivalence tool by its
+       product name outside the tools folder.
+     - minor
+     - Fixed: it says the equivalence check.
+     - None.
+   * - M11
+     - Review L6's remainder (a gate moved to a halo's lower edge stands one
+       row inside it until legalization) is still open.
+     - minor
+     - Open: release 3.1 changes no base stage, so that the release 3.0
+       databases rebuild byte for byte.
+     - None.

@@ -10,13 +10,49 @@ them, and ``make handoff`` copies the checked abstract, models, constraints
 and pin order into ``views/``, which is committed. The sign-off run holds the
 committed files equal to the ones it has just built.
 
-The current release is 3.0: a new full-size layout of release 2.0's RTL in
-release 1.4's outline, pins and pin order, and the compact derivative. The
-full-size views are in ``views/``, the compact's in ``views/compact/``, and
-those of release 1.4 in ``views/release_1_4/``. Unless a figure names another run, the figures
+The current release is 3.1: the clip flag (``STATUS.CLIPPED``), made as a
+metal-only ECO on both layouts of release 3.0. Its views are in
+``views/eco/`` for the full-size block and ``views/compact/eco/`` for the
+compact derivative. Release 3.0's stay in ``views/`` and ``views/compact/``,
+and those of release 1.4 in ``views/release_1_4/``. Unless a figure names another run, the figures
 below are those of release 1.1, from the clean sign-off run of commit d8e1639
 (run record "Release 1.1"), and from ``make views`` on that same database.
-The next sections give what releases 1.2 to 3.0 changed.
+The next sections give what releases 1.2 to 3.1 changed.
+
+Release 3.1
+-----------
+
+``STATUS`` bit 2 is ``CLIPPED``, a sticky flag that a clipped FIR result
+sets and a write of 1 clears (interface specification, section Clip status).
+Records, interrupts, the latency and the frame period are release 3.0's,
+and a host that never reads bit 2 sees no change. The change is made in
+spare cells and in the metal layers of both release 3.0 databases, so every
+cell keeps its master, name and place, and the pins and outline stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - sign-off configuration
+     - views
+   * - full-size block
+     - ``signoff/nyanza_pfb_eco.toml`` (140.8 MHz),
+       ``signoff/nyanza_pfb_eco_fast.toml`` (160 MHz)
+     - ``views/eco/``
+   * - compact derivative
+     - ``signoff/nyanza_pfb_compact_eco.toml``
+     - ``views/compact/eco/``
+
+An integrator of release 3.0 takes again, for each product, the GDS, the
+netlist, the SPEF and the Liberty models at the three corners, since wires
+changed on Metal1 to Metal5 and two spare flops joined the ``clk_core``
+tree and the scan chains. The hand-off SDCs are rebuilt and checked with the
+views, and they differ from release 3.0's only where the resolved clock
+latencies moved. The LEF outline and pins and the pin order are release
+3.0's, which the reference check holds for both products, and the compact's
+pin order check holds against release 1.4's. Two scan chains of each
+product are one flop longer (run record "Clip flag ECO"), so the chip's scan
+patterns are generated again from the new netlist.
 
 Release 3.0
 -----------
