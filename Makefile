@@ -435,6 +435,8 @@ eco_synth: $(ECO_SOURCE_DIR)/synth/$(DESIGN).v
 # layers alone. Each layout has its own spare map (eco/LAYOUT/spare_map.txt), written by
 # scripts/eco_clip_map.py from the base netlist and placement, which joins each spare pin
 # that the change uses to its net; the stage reroutes only the nets whose pins changed.
+# The base layout's final netlist and DEF are written by its timing ECO stage, so rules that
+# read them depend on that stage's database.
 ECO_BASE := $(BUILD_DIR)/final/$(DESIGN)
 ECO_MAP_DIR := eco/$(LAYOUT)
 ECO_SPARE_MAP := $(ECO_MAP_DIR)/spare_map.txt
@@ -464,7 +466,7 @@ ECO_MAP_COMMAND = python3 scripts/eco_clip_map.py $(addprefix --lib ,$(ECO_LIBS)
   --layout $(ECO_BASE).v --def $(ECO_BASE).def --synth $(ECO_SOURCE_DIR)/synth/$(DESIGN).v \
   --spares $(BUILD_DIR)/reports/spares.txt --spare-clocks $(BUILD_DIR)/reports/spare_clocks.txt --spare-prefix $(SPARE_PREFIX)
 
-$(ECO_DIR)/map/spare_map.txt: $(ECO_BASE).v $(ECO_SOURCE_DIR)/synth/$(DESIGN).v scripts/eco_clip_map.py scripts/eco_patch.py
+$(ECO_DIR)/map/spare_map.txt: $(BUILD_DIR)/eco.odb $(ECO_SOURCE_DIR)/synth/$(DESIGN).v scripts/eco_clip_map.py scripts/eco_patch.py
 	@mkdir -p $(@D) $(LOGS)
 	$(call run,$(ECO_MAP_COMMAND) --map $@ --registers $(@D)/spare_registers.txt --report $(@D)/map_report.txt,eco_map)
 
@@ -491,7 +493,7 @@ eco_map_cases: $(ECO_SOURCE_DIR)/synth/$(DESIGN).v
 # The patch finder of release 1.2 lists the registers whose next state differs between the
 # base layout and the patched synthesis, on random patterns and small cones. It is a cross-check
 # of the spare map: a change too rare for its patterns in a wide cone goes unlisted.
-$(ECO_DIR)/reports/eco_changes.txt: $(ECO_SOURCE_DIR)/synth/$(DESIGN).v $(ECO_BASE).v scripts/eco_patch.py
+$(ECO_DIR)/reports/eco_changes.txt: $(ECO_SOURCE_DIR)/synth/$(DESIGN).v $(BUILD_DIR)/eco.odb scripts/eco_patch.py
 	@mkdir -p $(@D)
 	$(call run,python3 scripts/eco_patch.py $(addprefix --lib ,$(ECO_LIBS)) --hold scan_en \
 	  $(foreach chain,0 1 2 3 4 5 6 7,--inserted scan_out[$(chain)]) --layout $(ECO_BASE).v \
@@ -517,7 +519,7 @@ eco_gds: $(ECO_DIR)/eco.odb
 	$(eco_make) gds
 
 # The whole layout, and a close view of the wires that the ECO draws and the cells of its map.
-doc/$(LAYOUT_TAG)eco.png: $(ECO_DIR)/eco.odb $(ECO_BASE).def $(ECO_SPARE_MAP) flow/eco_picture.py flow/spares_picture.py
+doc/$(LAYOUT_TAG)eco.png: $(ECO_DIR)/eco.odb $(ECO_SPARE_MAP) flow/eco_picture.py flow/spares_picture.py
 	python3 flow/eco_picture.py --base $(ECO_BASE).def --def $(ECO_DIR)/final/$(DESIGN).def --map $(ECO_SPARE_MAP) --out $@
 
 eco_picture: eco_gds doc/$(LAYOUT_TAG)eco.png
