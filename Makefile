@@ -305,9 +305,9 @@ check_floorplan_without_group: spares
 check:
 	bash scripts/ci_check.sh
 
-# Three threads a sign-off run while the ECO is active, since the six runs of both layouts go
-# side by side, and seven otherwise.
-SIGNOFF_THREADS ?= $(if $(ECO_ACTIVE),3,7)
+# Four threads a sign-off run while the ECO is active, since four runs of both layouts go side
+# by side, and seven otherwise.
+SIGNOFF_THREADS ?= $(if $(ECO_ACTIVE),4,7)
 
 define grade_signoff
 signoff_$(1):
@@ -333,10 +333,11 @@ endif
 SIGNOFF_STEPS = $(addprefix signoff_,$(GRADES)) views $(LAYOUT_STEPS) own_checks_routed \
   $(if $(ECO_ACTIVE),$(ECO_SIGNOFF_STEPS))
 
-# The sign-off runs of a layout go side by side (SIGNOFF_JOBS), and the checks that read
-# them follow one at a time.
+# The sign-off runs of a layout go two at a time, and the checks that read them follow one at
+# a time. Six runs side by side (both layouts, base and ECO) ran out of the machine's 48 GiB,
+# and the kernel stopped a 5.4 GB job of one of them.
 SIGNOFF_RUNS = $(addprefix signoff_,$(GRADES)) $(if $(ECO_ACTIVE),$(addprefix eco_signoff_,$(GRADES)))
-SIGNOFF_JOBS ?= $(words $(SIGNOFF_RUNS))
+SIGNOFF_JOBS ?= 2
 
 signoff_layout: gds view_files picture upper_tree_picture $(if $(ECO_ACTIVE),eco_synth eco_picture eco_view_files eco_sources)
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS); runs=$$?; \
