@@ -709,6 +709,14 @@ Sign-off's ``equiv`` had found the same fault, and the map of 0f5d16b takes
 checks pass, the equivalence job in 0.8 min; the figures of the release run
 are in the record "Release 1.4".
 
+On release 3.1 the clean run of eadb042 ran ``make eco_own_checks`` on both
+ECO layouts, with the clock slew read on each ECO sign-off run's parasitics,
+and each ended ``own_checks: 9 passed, 0 failed``. The scan shift ran every
+chain at its traced length (chains 0 and 4 of the full-size block and 0 and 5
+of the compact one flop longer), the spare check counted 25 and 23 used
+cells, and the equivalence job proved each ECO netlist equal to the patched
+RTL with the used spare flops named from ``eco/LAYOUT/spare_registers.txt``.
+
 Spare map of release 3.1
 ------------------------
 

@@ -1412,7 +1412,7 @@ and the project's own then prove the routed netlist.
 The saturate nets are among the deepest of the FIR at 160 MHz. Each tap is
 one gate input, and the clip group is the one nearest to the midpoint of
 the two taps' drivers, so each tap also carries a branch of up to about
-230 um. On the release 3.0 layouts the FIR's output registers have several
+290 um. On the release 3.0 layouts the FIR's output registers have several
 tenths of a nanosecond of setup slack at 160 MHz, well above the fast
 grade's worst path elsewhere, so the taps are not buffered, and the ECO's
 sign-off times them again (run record "Clip flag ECO", with the slack of the
@@ -1423,8 +1423,8 @@ flop).
 The clip event (``out_clipped & read_pipe[9]``) is gated from the two
 register outputs beside the clip flop and travels to the sticky flop in band
 N. The SRAM rows block Metal1 to Metal4, so the wire goes through the west
-opening: 1.73 mm routed in six stages on the full-size layout and about
-1.35 mm in five on the compact. It is repeated by inverter pairs of the
+opening: 1.73 mm routed in six stages on the full-size layout and 1.41 mm
+in five on the compact. It is repeated by inverter pairs of the
 spare groups on the way, at most 320 um apart (Manhattan, on an L-shaped
 path clear of every SRAM), which keeps each stage's wire within what a
 ``sg13g2_inv_1`` drives at the slow corner. The wire starts one gate after

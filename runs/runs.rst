@@ -779,3 +779,72 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 48,948
      - 880,918
      - Release 3.0
+   * - clip flag ECO, first maps, both layouts
+     - maps before ef72ad7, not committed
+     - ECO routed, GDS; sign-off ``frozen`` and ``electrical`` failed
+       (Via3 to Metal5 on six source nets, three pins at nine loads)
+     - +0.013 at 160 MHz, compact +0.584 (ECO stage's extraction)
+     - 0
+     - +0.277 (fast +0.107), ECO stage's extraction
+     - none after rerouting
+     - 0
+     - 48,189 / 48,948, no cell added
+     - 883,001 / 880,918
+     - Clip flag ECO
+   * - clip flag ECO, compact, load-checked map
+     - ef72ad7
+     - full ECO sign-off; ``goals`` failed (two tiehi cells counted as
+       added), setup +0.487 from a long reset branch
+     - +0.487
+     - 0
+     - +0.313 (fast +0.110)
+     - none after rerouting
+     - 0
+     - 48,948
+     - 880,918
+     - Clip flag ECO
+   * - release 3.1, ``make signoff`` from a fresh clone, ECO configurations
+     - eadb042
+     - both ECOs routed, GDS, views; ``nyanza_pfb_eco``, ``nyanza_pfb_eco_fast``
+       and ``nyanza_pfb_compact_eco`` open on mutants alone
+     - +0.919 / +0.067, compact +0.637
+     - 0
+     - +0.270 (fast +0.105), compact +0.313 (fast +0.110)
+     - none after rerouting
+     - 0
+     - 48,189 / 48,948, none added, removed, moved or resized
+     - 883,001 / 880,918
+     - Release 3.1
+   * - release 3.1, ``signoff run signoff/nyanza_pfb_eco.toml --release``
+     - eadb042
+     - release bars on the clean build, failed on mutants alone
+     - +0.919
+     - 0
+     - +0.270 (fast +0.105)
+     - none after rerouting
+     - 0
+     - 48,189
+     - 883,001
+     - Release 3.1
+   * - release 3.1, ``signoff run signoff/nyanza_pfb_eco_fast.toml --release``
+     - eadb042
+     - release bars on the clean build, failed on mutants alone
+     - +0.067
+     - 0
+     - +0.270 (fast +0.105)
+     - none after rerouting
+     - 0
+     - 48,189
+     - 883,001
+     - Release 3.1
+   * - release 3.1, ``signoff run signoff/nyanza_pfb_compact_eco.toml --release``
+     - eadb042
+     - release bars on the clean build, failed on mutants alone
+     - +0.637
+     - 0
+     - +0.313 (fast +0.110)
+     - none after rerouting
+     - 0
+     - 48,948
+     - 880,918
+     - Release 3.1
