@@ -224,6 +224,30 @@ compact's clip flop joins the clock leaf ``clknet_leaf_9_clock_lower_tap_2_net``
 whose worst pin in the own check moved from 0.143 to 0.161 ns at the slow
 corner, within 0.20 ns.
 
+Bench and mutants
+-----------------
+
+``eco/tb.patch`` checks every ``STATUS`` read of the twelve runs against the
+flag and ``OVERRUN``, tracked from the model's clip masks (a clip in cycle
+``12 + 2 j``) and from the window in which each clear can land. ``fm`` and
+``am`` read 0 after every frame, ``fullscale`` reads the model's per-frame
+flags and steps clears of bit 2 across the last clip of four frames until
+the clear stops winning, which must happen where the clear of ``OVERRUN``
+stops winning across an overrun, and ``tone`` runs the clip case's frames
+with I-only and Q-only clips. The runs stay bit-exact at 704 cycles per
+frame and a latency of 1,067 with spread 0, in 7.6 s of simulation (9.9 s at
+6.25 ns). Each check was seen to fail on at least one of 21 wrong copies of
+the patched RTL (clear wins, set one cycle late, I or Q only, bit 0 clearing
+bit 2, ``hresetn`` clearing, no core reset, the unclamped -32,768 counted as
+a clip and others); the last of these passed every run until a check of the
+placed clears was added.
+
+The mutants of the three ECO configurations are drawn on the patched RTL:
+25 of 30 over all modules and 18 of 20 in control logic, the same draw and
+the same five survivors as release 2.0 (8, 12, 14, 28 and 29). No mutant of
+the draw falls on the clip logic, so the wrong copies above stand in for
+it.
+
 What failed
 -----------
 
