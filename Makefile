@@ -182,8 +182,8 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_WORK)/%_constraints.tsv: $(VIEW_INPUTS) flo
 $(VIEWS_WORK)/%_handoff.tsv: $(VIEWS_DIR)/$(DESIGN)_%.sdc
 	$(call run,$(call view_timer,slacks,$*),views_slacks_$*)
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_$(MODEL_GRADE)_grade_func_%.sdc flow/views.tcl tools/stage.tcl \
-  tools/views.tcl
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_$(MODEL_GRADE)_grade_func_%.sdc \
+  $(VIEWS_DIR)/$(DESIGN)_$(MODEL_GRADE)_grade_shift_%.sdc flow/views.tcl tools/stage.tcl tools/views.tcl
 	$(call run,$(call view_layout,model,$(MODEL_GRADE),func,$*),views_model_$*)
 
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/pin_order.txt &: $(VIEW_INPUTS) flow/views.tcl tools/stage.tcl tools/views.tcl

@@ -5,8 +5,8 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name hclk -period $host_period [get_ports hclk]
 
 # TEST PINS
-# Shift mode: every flop takes SCD and every clock gate is forced open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: scan_en is 1 through each load and 0 in each capture cycle, and is timed as a port
+# (SCAN PORTS below), so that its switch is checked at every scan enable pin.
 # The tester drives the core reset straight to the flops, bypassing its synchronizer.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -22,3 +22,8 @@ set_input_delay {*}$host_outside -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$host_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$host_outside -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$host_outside -min 0.0 [get_ports {scan_out[7]}]
+# scan_en reaches the flops and clock gates of both clocks, so it is timed against each.
+set_input_delay {*}$core_outside -max 10.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$host_outside -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$host_outside -min 0.0 -add_delay [get_ports scan_en]

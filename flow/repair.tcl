@@ -4,7 +4,9 @@ source flow/open_corners.tcl
 source flow/report_timing.tcl
 
 # Scan enable is left free here so that the shift paths between chained flops get hold
-# repair too. Sign-off holds it by case analysis in each mode.
+# repair too. The port has no input delay in this mode, so its own paths to the scan enable
+# pins are not repaired here; sign-off holds it at 0 in the function mode and times those
+# paths in the shift mode.
 unset_case_analysis [get_ports scan_en]
 
 # Setup repair copies and rebuilds no logic, which would add loads to the registers that

@@ -17,12 +17,21 @@ proc mark_generated {path comment} {
 # TIMING MODEL
 # The model is written from the functional hand-off SDC of one grade without set_driving_cell,
 # because the model would otherwise count the input buffer into every arc and the chip adds
-# its own.
+# its own. In place of the case analysis that holds scan_en at 0 in operation, scan_en takes
+# the input delays of the shift hand-off SDC, so that the model carries the setup and hold
+# arcs that the shift mode times.
 if {$job eq "model"} {
   if {$grade eq {}} { error "the timing model needs a grade" }
   set handoff_text [read_text $views_dir/${design}_${grade}_grade_func_$corner.sdc]
-  set model_text [join [lsearch -all -inline -not -regexp [split $handoff_text \n] {^\s*set_driving_cell\s}] \n]
-  if {$model_text eq $handoff_text} { error "the functional hand-off SDC has no set_driving_cell line" }
+  set lines [split $handoff_text \n]
+  set model_lines [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+  if {[llength $model_lines] == [llength $lines]} { error "the functional hand-off SDC has no set_driving_cell line" }
+  set held [lsearch -regexp $model_lines {^\s*set_case_analysis\s+0\s+\[get_ports\s+scan_en\]\s*$}]
+  if {$held < 0} { error "the functional hand-off SDC has no case analysis line on scan_en" }
+  set shift_lines [split [read_text $views_dir/${design}_${grade}_grade_shift_$corner.sdc] \n]
+  set enable_delays [lsearch -all -inline -regexp $shift_lines {^\s*set_input_delay\s.*\[get_ports\s+scan_en\]\s*$}]
+  if {[llength $enable_delays] != 4} { error "the shift hand-off SDC has [llength $enable_delays] input delays on scan_en, not 4" }
+  set model_text [join [lreplace $model_lines $held $held {*}$enable_delays] \n]
   write_text $work_dir/model_$corner.sdc $model_text
   read_sdc $work_dir/model_$corner.sdc
 

@@ -17,7 +17,10 @@ set mode_sdc [expr {$mode eq "func" ? [dict get $grade_sdcs $grade] : "constrain
 
 # PORT SLACKS
 # Worst setup and hold slack in ns from every input and to every output that is no clock
-# source, or "-" where no path is timed.
+# source, or "-" where no path is timed. The rows max_clock_groups and min_clock_groups leave
+# out the paths under a set_max_delay or set_min_delay, which the timing model does not carry:
+# scan_en, timed against both clocks in the shift mode, reaches the other clock's registers
+# under the crossing bound.
 proc write_port_slacks {path} {
   set sources {}
   foreach clock [all_clocks] {
@@ -30,12 +33,15 @@ proc write_port_slacks {path} {
     set from_or_to [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
     foreach side {max min} {
       set worst -
+      set clocked -
       foreach end [find_timing_paths $from_or_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
         set slack [expr {[$end slack] * 1e9}]
         if {$worst eq "-" || $slack < $worst} { set worst $slack }
+        if {![$end is_path_delay] && ($clocked eq "-" || $slack < $clocked)} { set clocked $slack }
       }
       if {$worst ne "-"} { set worst [format %.4f $worst] }
-      lappend lines [join [list $name $side $worst] \t]
+      if {$clocked ne "-"} { set clocked [format %.4f $clocked] }
+      lappend lines [join [list $name $side $worst] \t] [join [list $name ${side}_clock_groups $clocked] \t]
     }
   }
   write_text $path "[join [lsort $lines] \n]\n"
@@ -127,13 +133,13 @@ if {$job eq "slacks"} {
     set comments {}
 
     # Port budgets on a reference register
-    if {[regexp {^\s*(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(\[get_ports .*\])\s*$} \
-           $line -> command reference side budget ports]} {
+    if {[regexp {^\s*(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+((?:-add_delay\s+)?)(\[get_ports .*\])\s*$} \
+           $line -> command reference side budget add ports]} {
       if {![dict exists $references $reference]} { error "$mode_sdc: $reference comes from no at_mean_arrival" }
       lassign [dict get $references $reference] clock early late
       set arrival [expr {$side eq "max" ? $late : $early}]
       set value [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
-      lappend output "$command -clock $clock -$side [format_ns $value] $ports"
+      lappend output "$command -clock $clock -$side [format_ns $value] $add$ports"
       continue
     }
 

@@ -16,7 +16,7 @@ EXCLUDED_PINS = {
     "CLK": "clock: a net into clock pins belongs to the clock tree, and a copied source would add skew",
     "A_CLK": "clock: SRAM clock pins are clock tree sinks",
     "RESET_B": "reset: the asynchronous clear is buffered as a tree and timed by recovery and removal",
-    "SCE": "scan enable: the shift enable is timed in shift mode at 25 MHz and is buffered as a tree",
+    "SCE": "scan enable: the shift mode times the scan_en port to every SCE pin at 25 MHz, and the net is buffered",
 }
 
 

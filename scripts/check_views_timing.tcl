@@ -15,12 +15,17 @@ foreach port [concat [all_inputs] [all_outputs]] {
   set side_option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
   foreach side {max min} {
     set worst {}
+    set clocked {}
     foreach end [find_timing_paths $side_option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
       set slack [sta::time_sta_ui [$end slack]]
       if {$worst eq {} || $slack < $worst} { set worst $slack }
+      if {![$end is_path_delay] && ($clocked eq {} || $slack < $clocked)} { set clocked $slack }
     }
     if {$worst eq {}} { set worst - } else { set worst [format %.4f $worst] }
+    if {$clocked eq {}} { set clocked - } else { set clocked [format %.4f $clocked] }
     puts "slack $name $side $worst"
+    # Paths under no set_max_delay or set_min_delay, as in the routed block's rows
+    puts "slack $name ${side}_clock_groups $clocked"
   }
 }
 

@@ -52,7 +52,8 @@ modes = ["func"]
 output_ns = [0.0, 3.2]
 
 # Scan shift keeps the functional budgets on the functional pins and gives
-# the scan pins a quarter of the 40 ns shift period at each end.
+# the scan pins, scan_en among them, a quarter of the 40 ns shift period at
+# each end.
 [[timing.port]]
 name = "in_*"
 modes = ["shift"]
@@ -83,6 +84,11 @@ input_ns = [0.0, 10.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
 
 # CROSSINGS
 [[crossing]]
