@@ -528,8 +528,8 @@ eco_picture: eco_gds doc/$(LAYOUT_TAG)eco.png
 eco_view_files: eco_gds
 	$(eco_make) view_files
 
-# The ECO's views are the hand-off of release 3.1, in views/eco and views/compact/eco. The
-# views of release 3.0 stay in views and views/compact, where the base configurations'
+# The ECO's views are the current hand-off, in views/eco and views/compact/eco. The views of
+# release 3.0's layouts stay in views and views/compact, where the base configurations'
 # rebuilt checks hold them.
 ECO_HANDOFF_DIR := $(HANDOFF_DIR)/eco
 

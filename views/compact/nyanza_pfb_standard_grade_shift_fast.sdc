@@ -7,8 +7,8 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
 # TEST PINS
-# Shift mode: every flop takes SCD and every clock gate is forced open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: scan_en is 1 through each load and 0 in each capture cycle, and is timed as a port
+# (SCAN PORTS below), so that its switch is checked at every scan enable pin.
 # The tester drives the core reset straight to the flops, bypassing its synchronizer.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -76,3 +76,8 @@ set_input_delay -clock hclk -max 10.3038 [get_ports {scan_in[7]}]
 set_input_delay -clock hclk -min 0.2749 [get_ports {scan_in[7]}]
 set_output_delay -clock hclk -max 9.6962 [get_ports {scan_out[7]}]
 set_output_delay -clock hclk -min -0.2749 [get_ports {scan_out[7]}]
+# scan_en reaches the flops and clock gates of both clocks, so it is timed against each.
+set_input_delay -clock clk_core -max 11.0341 [get_ports scan_en]
+set_input_delay -clock clk_core -min 0.9356 [get_ports scan_en]
+set_input_delay -clock hclk -max 10.3038 -add_delay [get_ports scan_en]
+set_input_delay -clock hclk -min 0.2749 -add_delay [get_ports scan_en]
