@@ -124,8 +124,9 @@ A write that changes ``CTRL.RUN`` from 0 to 1 starts a session. The scanner
 waits until the last frame of any earlier session has left (at most
 ``LATENCY`` cycles), clears the detector state (256 cycles), and then
 captures samples. A sample that reaches the port 300 or more ``clk_core``
-cycles after the write completes, or after the last record of a frame in
-flight, is captured. The first frame comes
+cycles after the later of the write's completion and the last record of a
+frame in flight is captured. A session started while the clear of a stopped
+session still runs uses that clear and captures from its end. The first frame comes
 from the session's 1,536th captured sample, and then one from every 128th
 sample. Clearing ``RUN`` stops capture at once. A frame whose hop has
 completed is finished, and no later hop starts a frame.
@@ -215,14 +216,20 @@ last record has left since the core reset, modulo 65,536.
 ``SNAP_COUNT`` returns to 0 when a session starts capturing; the newest snapshot is in slot
 ``(SNAP_COUNT - 1) mod 8``.
 
+Counted from the hop as for ``LATENCY``, ``OVERRUN`` and ``IRQ_STATUS`` bit 0
+are set at the end of cycle 2 of the overrun hop, ``IRQ_STATUS`` bit 1 and
+``FRAME_COUNT`` change at the end of cycle 1,067, and ``SNAP_COUNT`` counts a
+snapshot at the end of cycle 1,074. A ``QUALITY`` read whose address phase
+starts after that returns the snapshot.
+
 Capture status (release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``STATUS.CAPTURING`` reads 1 in every ``clk_core`` cycle in which a sample
-registered from the port with ``in_valid`` high is captured into the
-history, and 0 otherwise: before a session, while a session waits for the
-last frame of an earlier one and clears the detector state, after ``RUN`` is
-cleared, and while the core is in reset. A sample is captured in the cycle
+``STATUS.CAPTURING`` is 1 from the first capturing cycle of a session until
+``RUN`` is cleared or the core is reset, whether or not a sample arrives. It
+is 0 before a session, while a session waits for the last frame of an
+earlier one and clears the detector state, after ``RUN`` is cleared, and
+while the core is in reset. A sample is captured in the cycle
 after the one in which it is on the port, so a sample that ``in_valid``
 carries in cycle ``t`` is captured if and only if ``CAPTURING`` is 1 in cycle
 ``t + 1``. The first captured sample of a session is therefore the first one
@@ -317,17 +324,23 @@ AHB-Lite
 The slave takes one transfer at a time. An address phase with ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ starts a transfer. IDLE and
 BUSY get a zero-wait OKAY. During the data phase ``ahb_hreadyout`` is low
-until the access is done in the ``clk_core`` domain, which takes a few cycles
-of each clock, and up to 520 ``clk_core`` cycles for a coefficient access that
-meets a FIR pass.
+until the access is done in the ``clk_core`` domain. From the ``hclk`` edge
+that takes the address phase to the one that ends it, a data phase takes at
+most 8 ``hclk`` periods and 17 ``clk_core`` periods: 19 ``hclk`` cycles in the
+standard grade and 18 in the fast grade. A coefficient access that meets a
+FIR pass takes up to 513 ``clk_core`` cycles longer: 369 and 326 ``hclk``
+cycles in all. The bound holds the acknowledge of a previous transfer still
+falling, three edges of its clock for each synchronizer, and the history
+memory's wait for a cycle without FIR read or sample write.
 
 An ERROR response is given for a size other than a word, an unaligned address, an address outside the
 table, a write to a read-only register or window, and any transfer while the
 core domain is in reset or not yet out of it (a data phase that ends more
 than three ``hclk`` periods after ``rst_core_n`` falls, until the core is out
-of reset). It takes three
-cycles: one wait
-state while the registered address is decoded, then the two ERROR cycles.
+of reset). It takes three cycles: one wait state while the registered
+address is decoded, then the two ERROR cycles. A transfer that was waiting
+for the core when ``rst_core_n`` fell ends with the two ERROR cycles after
+its wait states.
 
 Where requests meet
 -------------------
@@ -345,12 +358,14 @@ Where requests meet
        free
    * - coefficient access during a FIR pass
      - the access waits until the pass has ended, then completes; the pass
-       uses the coefficients it started with
+       uses the coefficients it started with. A coefficient write that
+       completes by cycle 514 of a hop is used by that hop's frame, and one
+       that completes later from the next frame
    * - ``RUN`` cleared during a frame
      - the frame finishes with all its records; no later hop starts a frame
    * - ``RUN`` set again before the last frame has left
      - the new session starts after that frame, as described in Sessions
-   * - ``MODE``, shifts or ``FS_OFFSET`` written near a hop
+   * - ``MODE``, ``SNAP_PERIOD``, shifts or ``FS_OFFSET`` written near a hop
      - the sequencer takes the settings at the end of cycle 1, and the
        write reaches the core register about four ``hclk`` cycles before the
        AHB transfer completes; a write that completes by cycle 2 applies to
@@ -377,7 +392,7 @@ Where requests meet
    * - interrupt clear
      - ``irq`` falls a few ``hclk`` cycles after the write completes; the
        handler reads ``IRQ_STATUS`` back before it returns, and ``irq`` is
-       low once that read completes
+       low at the ``hclk`` edge that completes that read
 
 Resets
 ------
@@ -397,10 +412,22 @@ before ``rst_core_n`` rises.
      - all core logic, settings and counters return to their reset values;
        memory contents are kept
      - AHB transfers get ERROR until the core is out of reset; a transfer
-       that was waiting for the core ends with ERROR
+       that was waiting for the core ends with ERROR, and may already have
+       acted: a coefficient write granted just before the reset stays in the
+       memory, which the reset keeps. A transfer whose address phase is taken
+       3 ``clk_core`` periods and 2 ``hclk`` periods after ``rst_core_n``
+       rises, or later, gets OKAY; 4 and 3 where the rise and the ready level
+       meet the synchronizers' clock edges
    * - ``hresetn``
      - the AHB slave and its side of the crossing
      - a core access that was taken completes in the core and its answer is
-       dropped; settings in the core are kept; the first transfer after the
-       reset may wait for that access (up to about 520 ``clk_core`` cycles for
-       a coefficient)
+       dropped, so a transfer whose data phase ``hresetn`` cuts may or may
+       not have acted; settings in the core are kept; the first transfer
+       after the reset may wait for that access, within the bound of a
+       coefficient access that meets a FIR pass (section AHB-Lite).
+       ``hresetn`` holds ``irq`` low, and ``irq`` follows the core's
+       interrupt level again from the second ``hclk`` edge after ``hresetn``
+       rises
+
+Whether a transfer that ``hresetn`` cuts, or that ``rst_core_n`` answers with
+ERROR, has acted in the core is free.
