@@ -103,6 +103,12 @@ modes = ["func"]
 reason = "core reset pin, asserted asynchronously and released through the reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in scan shift scan_mode hands the core reset pin straight to the flops and the clock gate enables, and the tester holds it high through every load and capture, changing it only between patterns"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_host.u_ahb.request_write", "u_host.u_ahb.request_wdata", "u_host.u_ahb.request_target", "u_host.u_ahb.request_index"]
 reason = "request word held stable from before the request rises until the acknowledge is seen, taken by the core when the synchronized request rises"
