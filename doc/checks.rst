@@ -222,7 +222,8 @@ is left out, with the reason printed:
      - the asynchronous clear is buffered as a tree and timed by recovery and
        removal
    * - ``SCE``
-     - the shift enable is timed in shift mode at 25 MHz and buffered as a tree
+     - the shift mode times the ``scan_en`` port to every ``SCE`` pin at
+       25 MHz, and the net is buffered
 
 Every register output and its count go to ``build/nyanza_pfb/checks/fanout.txt``,
 the top 20 to the log, followed by the clone records of the flow when they
@@ -1340,20 +1341,29 @@ own hand-off SDC for every mode and corner. It passes when:
   procedure, and the routed block timed with it gives the same slack at
   every port as timed with the grade's SDC of that mode,
 - each model reads back with every port in its direction, a setup arc to
-  every ``in_*`` port and a clock-to-output arc to every ``out_*`` port,
+  every ``in_*`` port, a clock-to-output arc to every ``out_*`` port, and a
+  setup and a hold arc from both clocks to ``scan_en``,
 - the slow and fast models, in a top with the grade's functional hand-off
   SDC of their corner, give every port's slack, the insertion delay of each
   clock and every pin's capacitance close to the routed block and to the
   grade's sign-off run,
+- the same models, in the top with the shift hand-off SDC of their corner,
+  give every port's slack close to the routed block and to sign-off's shift
+  mode, and time ``scan_en`` on both sides; a side whose worst path at the
+  block lies under a ``set_max_delay`` or ``set_min_delay``, which a model
+  does not carry, is compared by its paths outside them (the clock groups),
+  which in the shift mode is ``scan_en``'s setup where its delay on one
+  clock reaches the other clock's registers under the crossing bound,
 - the fast clock-to-output is below the slow one everywhere.
 
 The tolerances and the figures of the last run are in the integration notes
 (View checks).
 
-- It does not: compare the typical model or the scan shift constraints with
-  sign-off, bound a slack from an input from below by sign-off's (sign-off
-  lists only the worst path of each register), or look at the GDS, the
-  netlist and the SPEF.
+- It does not: compare the typical model with sign-off, compare a side
+  under a path exception through the model (only by its clock groups), bound
+  a slack from an input from below by sign-off's (sign-off lists only the
+  worst path of each register), or look at the GDS, the netlist and the
+  SPEF.
 - Seen to fail, on copies of the views of the routed database of e69c50d,
   each with one fault, against its sign-off run:
 
@@ -1382,6 +1392,29 @@ The tolerances and the figures of the last run are in the integration notes
    * - sign-off run that does not exist
      - ``CHECK VIEWS: FAIL (no file
        build/signoff/nyanza_pfb/timing/func/slow_1p08V_125C/sta.tsv)``
+
+Seen to fail on the rebuilt release 3.0 layout of the full-size block
+(commit ce63b08), against a sign-off run of ``--only timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - verdict
+   * - release 3.0's models, which have no ``scan_en`` arc
+     - ``CHECK VIEWS: FAIL (.../nyanza_pfb_slow.lib has no setup arc from
+       clk_core to scan_en)``
+   * - fast shift hand-off SDC with ``scan_en``'s ``-min`` on ``clk_core``
+       0.1 ns high
+     - ``CHECK VIEWS: FAIL (scan_en min at the fast corner: slack 0.2633 ns
+       through the model, 0.1655 ns at the routed block in the shift mode)``
+
+Before the clock groups were compared, the compact layout failed with
+``CHECK VIEWS: FAIL (scan_en max at the slow corner: slack 17.3526 ns
+through the model, 17.1091 ns at the routed block in the shift mode)``: the
+block's worst ``scan_en`` setup path there starts from its ``hclk`` delay and
+ends at a ``clk_core`` register under the crossing bound, and clk_core's own
+group gives 17.3521 ns.
 
 The insertion delay rule holds the model's late clock tree path to the
 latest register arrival at sign-off within 2% of the mean, and its early one

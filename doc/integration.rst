@@ -10,14 +10,32 @@ them, and ``make handoff`` copies the checked abstract, models, constraints
 and pin order into ``views/``, which is committed. The sign-off run holds the
 committed files equal to the ones it has just built.
 
-The current release is 3.1: the clip flag (``STATUS.CLIPPED``), made as a
-metal-only ECO on both layouts of release 3.0. Its views are in
+The current release is 3.2: the layouts of release 3.1, which adds the clip
+flag (``STATUS.CLIPPED``) as a metal-only ECO on both layouts of release 3.0,
+with ``scan_en`` timed in the scan shift mode. Its views are in
 ``views/eco/`` for the full-size block and ``views/compact/eco/`` for the
-compact derivative. Release 3.0's stay in ``views/`` and ``views/compact/``,
-and those of release 1.4 in ``views/release_1_4/``. Unless a figure names another run, the figures
-below are those of release 1.1, from the clean sign-off run of commit d8e1639
-(run record "Release 1.1"), and from ``make views`` on that same database.
-The next sections give what releases 1.2 to 3.1 changed.
+compact derivative. The views of release 3.0's layouts, made with the same
+constraints, stay in ``views/`` and ``views/compact/``, and those of release
+1.4 in ``views/release_1_4/``. The sections Clocks and insertion delay, Scan
+and Chip constraints give the current hand-off. Elsewhere, unless a figure
+names another run, it is release 1.1's, from the clean sign-off run of commit
+d8e1639 (run record "Release 1.1") and from ``make views`` on that same
+database, and describes that layout. The next sections give what releases 1.2
+to 3.2 changed.
+
+Release 3.2
+-----------
+
+The scan shift mode times ``scan_en`` as an input against both clocks, with
+the scan pins' budget of a quarter of the 40 ns period at each end, where
+release 3.1 held it at 1 by case analysis. Its paths to every scan enable pin
+of the flops and clock gates are checked at sign-off, and the timing models
+carry its setup and hold arcs against ``clk_core`` and ``hclk``. The GDS, the
+netlist, the SPEF, the LEF and the pin order are release 3.1's. An
+integrator of release 3.1 takes again, for each product, the Liberty models
+at the three corners (new arcs of ``scan_en``; every other arc within
+0.35 ps of release 3.1's) and the shift hand-off SDCs (``scan_en`` delays in
+place of its case analysis). The functional hand-off SDCs are unchanged.
 
 Release 3.1
 -----------
@@ -377,7 +395,8 @@ Liberty loaded, because with several corners loaded the fast model takes the
 slow clock-to-output and hides hold misses at the chip. The models are written
 from the functional hand-off SDC of their corner without ``set_driving_cell``,
 so that no arc counts the block's own input buffer where the chip has its real
-driver. Their arcs carry no derate. The 5% early and late derates of the SDC
+driver, and with the shift hand-off SDC's ``scan_en`` delays in place of its
+case analysis, so that they carry its arcs. Their arcs carry no derate. The 5% early and late derates of the SDC
 apply to them at the chip as to any other cell, and the clock tree path arcs
 give the insertion delay of both trees.
 
@@ -479,48 +498,70 @@ Clocks and insertion delay
 The insertion delay is the clock arrival at the block's registers, counted
 from its clock pin. Sign-off gives the spread and the mean of every register
 of the tree. The models give an early and a late value, which the chip's tree
-must allow for, and the middle of the two stands inside the spread of the
-registers at every corner.
+must allow for; ``clk_core``'s early one is an SRAM's clock pin, which the
+tree reaches ahead of the registers. The figures of release 3.2 come from the views
+checks of its clean run (run record "Release 3.2"); both grades of the
+full-size block share one layout and give the same figures.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
+   * - product
+     - clock
      - corner
      - registers at sign-off, least to most (ns)
      - mean at sign-off (ns)
      - model, early to late (ns)
-   * - ``clk_core``
+   * - full-size
+     - ``clk_core``
      - slow
-     - 1.917 to 2.146
-     - 2.012
-     - 1.920 to 2.152
-   * - ``clk_core``
-     - typical
-     - 1.213 to 1.400
-     - 1.282
-     - not checked
-   * - ``clk_core``
+     - 2.090 to 2.284
+     - 2.175
+     - 1.808 to 2.289
+   * - full-size
+     - ``clk_core``
      - fast
-     - 0.801 to 0.970
-     - 0.864
-     - 0.803 to 0.974
-   * - ``hclk``
+     - 0.895 to 1.018
+     - 0.955
+     - 0.794 to 1.021
+   * - full-size
+     - ``hclk``
      - slow
-     - 0.466 to 0.476
-     - 0.471
-     - 0.468 to 0.483
-   * - ``hclk``
-     - typical
-     - 0.287 to 0.294
-     - 0.291
-     - not checked
-   * - ``hclk``
+     - 0.416 to 0.423
+     - 0.419
+     - 0.417 to 0.426
+   * - full-size
+     - ``hclk``
      - fast
-     - 0.183 to 0.187
-     - 0.185
-     - 0.185 to 0.190
+     - 0.177 to 0.184
+     - 0.179
+     - 0.177 to 0.185
+   * - compact
+     - ``clk_core``
+     - slow
+     - 2.192 to 2.354
+     - 2.265
+     - 1.911 to 2.359
+   * - compact
+     - ``clk_core``
+     - fast
+     - 0.937 to 1.031
+     - 0.985
+     - 0.817 to 1.034
+   * - compact
+     - ``hclk``
+     - slow
+     - 0.660 to 0.695
+     - 0.679
+     - 0.661 to 0.697
+   * - compact
+     - ``hclk``
+     - fast
+     - 0.269 to 0.294
+     - 0.283
+     - 0.270 to 0.296
 
+The typical model is not checked against sign-off.
 The model figures include the clock pin itself driven by ``sg13g2_buf_4``, as
 the hand-off SDC sets it.
 
@@ -553,8 +594,10 @@ low.
 Scan
 ----
 
-Scan shifts at 25 MHz, with both clocks at 40 ns, ``scan_en`` and
-``scan_mode`` high and both resets high. No chain crosses a clock domain.
+Scan shifts at 25 MHz, with both clocks at 40 ns, ``scan_mode`` high and
+both resets high. ``scan_en`` is 1 while the chains load and 0 in the
+capture cycle. No chain crosses a clock domain. The chains of release 3.2
+(release 3.1's netlists) are these.
 
 .. list-table::
    :header-rows: 1
@@ -562,20 +605,26 @@ Scan shifts at 25 MHz, with both clocks at 40 ns, ``scan_en`` and
    * - chain
      - ports
      - clock
-     - flops
+     - flops, full-size block
+     - flops, compact derivative
    * - 0 to 6
      - ``scan_in[k]`` to ``scan_out[k]``
      - ``clk_core``
-     - 1,072, 1,072, 1,072, 1,071, 1,072, 1,072, 1,072
+     - 1,077, 1,075, 1,076, 1,076, 1,077, 1,075, 1,076
+     - 1,077, 1,075, 1,076, 1,076, 1,076, 1,076, 1,076
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``hclk``
-     - 91
+     - 93
+     - 93
 
-A load takes 1,072 cycles, 42.9 us. The chain lengths are those of the
-project's scan shift check on the routed netlist. The shift SDC gives the scan
-pins a quarter of the 40 ns period at each end, and the functional pins keep
-their functional budgets.
+A load takes 1,077 cycles, 43.1 us, in both products. The chain lengths are
+those of the project's scan shift check on the routed netlists. The shift
+SDC gives the scan pins, ``scan_en`` among them, a quarter of the 40 ns
+period at each end, and the functional pins keep their functional budgets.
+``scan_en`` is timed against each clock: it may change from the rising edge
+of that clock at the block's registers and must be settled 10 ns after it,
+and the models carry its setup and hold arcs to both clocks.
 
 Fast corner
 -----------
@@ -598,40 +647,45 @@ plain commands: clocks, uncertainty, derates, the clock-path transition
 limit, driving cell and load, case analysis, the exceptions with their
 reasons, and the port delays. Each port delay holds its budget with that
 register's clock arrival at its corner added, the late arrival for ``-max``
-and the early one for ``-min``, so it counts from the block's clock pin. The
-budgets and their values at the slow and fast corners are these.
+and the early one for ``-min``, so it counts from the block's clock pin. Each
+product, grade, mode and corner has its own file, which names the reference
+register of each clock and gives its early and late arrival in a comment
+above the port delays, so the values follow from the budgets below and those
+arrivals. The budgets are these; ``-min`` is 0 throughout.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget (ns)
-     - ``-max`` slow / fast (ns)
-     - ``-min`` slow / fast (ns)
-   * - ``in_*``, ``scan_in[0:6]`` on ``clk_core`` (input)
+     - function mode (ns)
+     - shift mode (ns)
+   * - ``in_*`` on ``clk_core`` (input)
      - 2.8
-     - 4.454 / 3.476
-     - 1.496 / 0.612
-   * - ``out_*``, ``scan_out[0:6]`` on ``clk_core`` (output)
+     - 2.8
+   * - ``scan_in[0:6]`` on ``clk_core`` (input)
+     - 2.8
+     - 10
+   * - ``out_*`` on ``clk_core`` (output)
      - 3.2
-     - 1.546 / 2.524
-     - -1.496 / -0.612
+     - 3.2
+   * - ``scan_out[0:6]`` on ``clk_core`` (output)
+     - 3.2
+     - 10
    * - AHB inputs and ``hresetn`` on ``hclk``
      - 5.2
-     - 5.579 / 5.355
-     - 0.343 / 0.140
+     - 5.2
    * - AHB outputs and ``irq`` on ``hclk``
      - 5.2
-     - 4.821 / 5.045
-     - -0.343 / -0.140
+     - 5.2
    * - ``scan_in[7]`` on ``hclk`` (input)
      - 2.8
-     - 3.179 / 2.955
-     - 0.343 / 0.140
+     - 10
    * - ``scan_out[7]`` on ``hclk`` (output)
      - 3.2
-     - 2.821 / 3.045
-     - -0.343 / -0.140
+     - 10
+   * - ``scan_en`` on ``clk_core`` and on ``hclk`` (input)
+     - held at 0
+     - 10
 
 The values are resolved in OpenROAD, the timer that sign-off runs. The layout
 tool times an output delay on a reference register against that register's
@@ -650,7 +704,8 @@ at the same time as its own registers, a chip path that meets the hand-off
 values meets the block's budgets. The chip must also keep these from the
 hand-off SDC:
 
-- ``scan_en`` and ``scan_mode`` at 0 in operation and at 1 in scan shift,
+- ``scan_mode`` at 0 in operation and at 1 in scan shift, and ``scan_en`` at 0
+  in operation and timed against both clocks in scan shift,
 - ``rst_core_n`` as an asynchronous input, which the block bounds to one core
   period from its pin with no hold check, while the chip bounds its own path
   to that pin,
@@ -719,6 +774,11 @@ a timing model does not carry.
      - 0.3 fF (``clk_core``)
      - 0.2 fF (``clk_core``)
 
-The typical model and the shift-mode constraints are not compared with
-sign-off. The shift-mode constraints are held to the block's own SDC only. How
+The slow and fast models are timed in the top with the shift hand-off SDC of
+their corner as well, and compared in the same way with the block and with
+sign-off's shift mode. There, ``scan_en``'s delay on one clock reaches the
+other clock's registers under the crossing bound, a path exception that the
+model does not carry, so a side whose worst path lies under such a bound is
+compared by its paths outside path exceptions alone. The typical model is
+not compared with sign-off. How
 the check was seen to fail is recorded in the checks notes (Hand-off views).

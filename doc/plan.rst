@@ -572,7 +572,8 @@ as well as by their reset pins.
      - ``scan_en`` = 0, ``scan_mode`` = 0
    * - ``shift``
      - both at 40 ns (25 MHz)
-     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - ``scan_mode`` = 1; ``scan_en`` is an input timed against both
+       clocks, 10 ns at each end
 
 AM differs from FM only in the spacing of input samples and the detector's
 shift set, so one functional mode covers both.
@@ -932,10 +933,11 @@ Test
 
 Scan is full. Every flop is swapped to ``sg13g2_sdfrbpq_1`` after the
 floorplan, and the chains are stitched by position after the first global
-placement, so that register clones join them. Seven chains of 1,071 or 1,072
-flops hold the ``clk_core`` flops and one of 91 holds the ``hclk`` flops, so
-no chain crosses a domain and none ends on a synchronizer's first stage. A
-load takes 42.9 us at 25 MHz. Clock gates are ``sg13g2_slgcp_1`` with their
+placement, so that register clones join them. Seven chains of 1,075 to 1,077
+flops hold the ``clk_core`` flops and one of 93 holds the ``hclk`` flops in
+both products (release 3.1's netlists), so no chain crosses a domain and none
+ends on a synchronizer's first stage. A load takes 1,077 cycles, 43.1 us at
+25 MHz. Clock gates are ``sg13g2_slgcp_1`` with their
 test enable on ``scan_en``. The SRAMs' contents are not part of any chain.
 
 Floorplan
