@@ -848,3 +848,52 @@ ideal clocks; routed rows use extracted parasitics and the built trees.
      - 48,948
      - 880,918
      - Release 3.1
+   * - scan enable timed in the shift mode, ``--only timing`` on the rebuilt
+       release 3.0 layouts
+     - ce63b08
+     - sign-off timing groups, standard and compact; slack 42 of 42
+     - +0.919, compact +0.637; ``scan_en`` +21.394, compact +17.109
+     - 0
+     - +0.270 (fast +0.105), compact +0.313 (fast +0.047, ``scan_en``)
+     - none after rerouting
+     - 0
+     - 48,189 / 48,948
+     - 883,001 / 880,918
+     - Scan enable timing
+   * - false paths between the clocks through ``scan_en``, compact
+     - not committed
+     - sign-off ``constrained`` and ``exceptions`` failed
+     - +0.637
+     - 0
+     - +0.313 (fast +0.110)
+     - none after rerouting
+     - 0
+     - 48,948
+     - 880,918
+     - Scan enable timing
+   * - first clean run with ``scan_en`` timed
+     - 89aaa34
+     - whole sign-off of the compact, three more runs stopped; ``crossings``
+       failed in every run that reached it (``rst_core_n`` in the shift
+       mode)
+     - compact +0.637
+     - 0
+     - compact +0.313 (fast +0.047)
+     - none after rerouting
+     - 0
+     - 48,948
+     - 880,918
+     - Release 3.2
+   * - release 3.2, clean run from a fresh clone, all six configurations
+     - 2a53680
+     - both layouts and both ECOs routed, GDS, views; every configuration
+       open on mutants alone
+     - +0.919 / +0.067, compact +0.637; ``scan_en`` +21.394, compact
+       +17.109
+     - 0
+     - +0.270 (fast +0.105), compact +0.313 (fast +0.047, ``scan_en``)
+     - none after rerouting
+     - 0
+     - 48,189 / 48,948, none added, removed, moved or resized by the ECOs
+     - 883,001 / 880,918
+     - Release 3.2
